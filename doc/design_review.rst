@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and
+the plan. They worked concrete cases through it and recomputed its budgets. A second
+round of cases, taken from a reading of the plan and the requirements, followed and is
+listed from S1. Each row gives the failing case, its severity, the fix and the test or
+run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lanes 0 and 2 send 1518-byte BE frames to lane 1, lanes 1 and 3 to lane 2. The free
+       list empties in about 13 us and every TT and RC frame is then dropped.
+     - serious
+     - Admission at the header against reserves: 24 pages for ring ingress only, 24
+       more that no BE frame may take.
+     - ``congestion``
+   * - R2
+     - Lane 1's schedule opens VL B before VL A, but A arrives first. A FIFO head of A
+       either leaves in B's window or blocks B.
+     - serious
+     - An 8-entry TT table per port searched by VL; a window sends the matching entry
+       or nothing, and a stale entry is dropped and counted.
+     - ``schedule``
+   * - R3
+     - With eight masters two per slice, each compression master votes over two values
+       and tolerates no fault.
+     - serious
+     - Sync frames cross the ring with the first slice's receive time in the header, and
+       the ring is a fifth input of the compression master.
+     - ``sync``
+   * - R4
+     - A sync frame whose permanence point lies in the window's last 55 cycles reaches its
+       slot after close, and one faulty master moves the result from 3 to 500 cycles.
+     - serious
+     - The window closes a configured latency (at least 64 cycles) after its end; a
+       later frame is counted late and never joins the next window.
+     - ``sync``
+   * - R5
+     - Every lane sends to ports two or three slices on, every buffer fills with ring
+       frames, every ``ring_rx_ready`` stays low and the ring hangs.
+     - serious
+     - A lane frame with a ring destination needs 24 more free pages; ring ingress never
+       stalls for pages (S2).
+     - ``ring``
+   * - R6
+     - A reset in mid ring frame makes the next word look like a header, or appends the
+       next frame to the cut one, and lane_tx adds a valid FCS.
+     - serious
+     - Ingress discards up to the next ``first`` after its own reset, checks the word
+       count against the header, and takes ``first`` as the frame boundary (S3).
+     - ``ring``, ``resets``
+   * - R7
+     - A 20-bit time field in 128-cycle ticks wraps at 143 ms, so a VL silent for 200 ms
+       is given too little credit; a backward step of ``sync_time`` gives full credit.
+     - serious
+     - Background refresh of every bucket about every 1,500 cycles, elapsed times with
+       the top bit set count as zero, and a free-running policing counter (S5).
+     - ``policing``
+   * - R8
+     - The engine reads bucket 5 at cycle t, an AHB write lands at t+1, and the engine
+       writes back the old value at t+5.
+     - minor
+     - AHB writes to a descriptor or bucket wait until no update is in flight.
+     - ``policing``
+   * - R9
+     - Rebuilding a 512-page free list takes 256 cycles, but the first frame after reset
+       needs a page within about 36.
+     - minor
+     - Pages come from a counter of never-used pages after reset.
+     - ``resets``
+   * - R10
+     - Four descriptor and bucket pairs do not fit the north strip (156 um of 143.5).
+     - fatal
+     - The pairs and the page lists stand in an east column.
+     - Floorplan check
+   * - R11
+     - An inverter-made forwarded clock leaves 77 to 98 ps of the 80 ps transmit budget at
+       SS before any clock skew.
+     - serious
+     - ``laneI_tx_fwd`` comes from a flop on each ``tx_clk`` edge combined by one gate, and
+       every launch flop has the same load.
+     - Lane skew table
+   * - R12
+     - The 80 ps tree limit is looser than the 53 ps port-register rule and the 60 ps lane
+       budget nested inside it.
+     - serious
+     - Skew groups: capture flops within 30 ps, launch and forwarding flops within 15 ps,
+       ring and sync registers within 25 ps of the mean.
+     - Clock check, lane skew table
+   * - R13
+     - Slivers of 3.3 um between the schedule tables and the banks get no taps.
+     - minor
+     - One macro wall, butted at non-pin edges, 14 um channels where pins face.
+     - Floorplan check, early tap rule
+   * - R14
+     - About 1,400 wires cross a 45 um street with about 1,160 usable tracks.
+     - minor
+     - A 57 um street, and a fifth of the crossbar on M6 over the bank rows.
+     - Global-route overflow
+   * - R15
+     - The unit table adds up to 57,500 cells, not 50,000.
+     - minor
+     - The estimate states 57,500 at eight banks and ``BANKS`` is set from the first
+       synthesis.
+     - First synthesis record
+   * - S1
+     - A bucket with 11 credit bits and an 8-bit fraction gains 0.0008 bytes per refresh
+       on a 500 B/s VL, which rounds to zero, so every frame is dropped once the initial
+       credit is spent.
+     - serious
+     - Credit is kept as time, 24 bits of 32-cycle ticks; a frame costs its length times
+       the VL's ticks per byte, and refresh loses nothing.
+     - ``policing``
+   * - S2
+     - All four slices receive 64-byte RC frames for ports three hops away. The ring
+       egress queues fill with 16 of 512 pages used, ingress waits for a queue entry at
+       every slice, and the ring hangs.
+     - serious
+     - Ring ingress never holds ``ring_rx_ready`` low for pages or queue entries; such a
+       frame is dropped and counted.
+     - ``ring``
+   * - S3
+     - A core reset of slice A after 91 of 96 words, then a 5-word frame: B counts 96
+       words and accepts the spliced frame with Y's data as its tail.
+     - serious
+     - ``first`` beside ``last`` in both ring directions; a ``first`` in mid-frame cuts the
+       old frame, which is dropped, and starts the new one.
+     - ``ring``
+   * - S4
+     - A directly attached master's frame has its permanence point 99 us after receipt,
+       so it arrives before its window opens and is counted late.
+     - serious
+     - A frame is assigned to the window that contains its permanence point; two slot
+       banks hold the current and the next window.
+     - ``sync``
+   * - S5
+     - ``sync_time`` wraps at 2^32 cycles, which is not a whole number of 1 ms schedules,
+       so windows jump by 298 us at every wrap and a reset slice cannot find the phase.
+     - serious
+     - The chip wraps ``sync_time`` at ``CYCLE_LEN``, all differences are taken modulo it,
+       and the policer runs from its own counter.
+     - ``schedule``
+   * - S6
+     - A slice's ring position is a register cleared by a core reset, so after a reset
+       it forwards its own frames around the ring forever.
+     - serious
+     - ``slice_id[1:0]`` is a static input, tied off at chip level.
+     - ``ring``, ``resets``
+
+One limit was kept as planned: ``BANKS`` is 6 to 8, inside the accepted 6 to 10, because
+64-slot pages give 512 page ids at eight banks and the two page-list macros hold 512
+entries.

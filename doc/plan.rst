@@ -1,0 +1,388 @@
+Switch slice plan
+=================
+
+The slice is one quarter of a sixteen-port time-triggered Ethernet backbone switch for
+avionics and launchers. Four slices sit on a ring. Each takes four 10 Gb/s lanes from a
+quad PHY on its west edge, stores frames in a shared buffer of linked 64-byte pages, and
+sends them out on its own lanes or over the 128-bit ring to the next slice on its east
+edge. Time-triggered (TT) frames leave in windows read from per-port schedule tables,
+rate-constrained (RC) frames are policed per virtual link (VL) and queue behind those
+windows with best-effort (BE) frames, and a compression master turns the sync frames of up
+to eight masters into one clock correction. The traffic classes, policing and
+synchronization follow the TTEthernet controller paper for space SoCs and SAE AS6802.
+
+The design is one flat level, ``ttsw_slice``, in ASAP7. What is seen at the pins and in
+the registers is specified in the interface document, and this document explains how the
+slice is built and why its sizes are what they are.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Clock
+     - Period
+     - Shift
+     - Contents
+   * - ``core_clk``
+     - 1.0667 ns
+     - 10 ns
+     - Frame processing, buffer, tables, compression master, configuration, counters
+   * - ``laneI_rx_clk``
+     - 3.2 ns
+     - 10 ns
+     - Capture flops, XGMII decoder, FCS check, write side of the lane's FIFO
+   * - ``tx_clk``
+     - 3.2 ns
+     - 10 ns
+     - Read side of the transmit FIFOs, encoders, FCS generators, launch and forwarding flops
+   * - ``laneI_tx_fwd``
+     - 3.2 ns
+     - 10 ns
+     - Generated on its output port from ``tx_clk``, inverted
+   * - ``hclk``
+     - 4.0 ns
+     - 10 ns
+     - AHB-Lite slave and its side of the register handshake
+
+All five sources are mutually asynchronous. Every crossing goes through a Gray-pointer
+FIFO or a handshake with two-flop synchronizers, and is bounded in the constraints by a
+maximum delay of the faster side's period with the hold check removed. The core clock is
+six times the 156.25 MHz line reference. A lane moves 32 bits per 3.2 ns, which is one
+128-bit word per 12 core cycles.
+
+Each domain has its own active-low reset, asserted asynchronously and released through
+a two-flop synchronizer. All other flops reset synchronously, because ASAP7 has no scan
+flop with an asynchronous reset. In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1,
+every clock runs at 100 MHz, the reset synchronizers are bypassed and the clock gates are
+forced on. There are 16 scan chains, each inside one clock domain: ten in ``core_clk``,
+one in each lane receive domain, one in ``tx_clk`` and one in ``hclk``. The reset
+synchronizer flops are not on chains.
+
+Data flow
+---------
+
+A frame on lane I is captured at the pins, decoded and checked by ``lane_rx``, and
+written without preamble and FCS into a 16-entry FIFO to the core. ``rx_port`` reads the
+FIFO, assembles 128-bit words, looks up the VL descriptor at the header, asks the page
+allocator for admission and writes the frame into the buffer page by page. At the end of
+the frame it polices RC frames, writes a 128-bit header word in front of the data and
+commits the frame: a descriptor (first page, length, class, VL) goes on the commit bus to
+every egress that must send it, and the first page gets a reference count of that many.
+
+Each ``egress_port`` keeps the descriptors in its TT table or its RC or BE queue, walks
+its schedule table against ``sync_time``, and reads the frame it picks page by page into
+its transmit FIFO. ``lane_tx`` adds preamble and FCS and sends it. The ring egress in
+``ring_port`` sends the stored header word and the data. Ring ingress stores a ring
+frame with its header the same way as a lane frame. When the last reader of a frame
+releases it, its pages return to the free list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 48 18
+
+   * - Unit
+     - Clock
+     - Job
+     - Planned cells
+   * - ``lane_rx`` x4
+     - rx
+     - Capture, XGMII decode, preamble strip, FCS check and strip, FIFO write
+     - 1,500 each
+   * - ``rx_port`` x4
+     - core
+     - Word assembly, header parse, VL lookup, admission, buffer writes, commit, receive time
+     - 1,500 each
+   * - ``vl_engine`` x4
+     - core
+     - Descriptor and bucket macros of VLs with index bits [1:0] = e; lookups, policing, refresh
+     - 1,500 each
+   * - ``page_alloc``
+     - core
+     - Free list, admission, allocation, links, reference counts, release
+     - 2,000
+   * - ``buffer_xbar``
+     - core
+     - Ten requesters to BANKS banks, per-bank arbitration, read buses
+     - 1,500 a bank
+   * - ``commit_arb``
+     - core
+     - Commit bus from five producers
+     - 200
+   * - ``egress_port`` x4
+     - core
+     - TT table, RC and BE queues, schedule walk, window gate, frame reader
+     - 2,500 each
+   * - ``lane_tx`` x4
+     - tx
+     - Preamble and FCS insertion, idle and error coding, launch and forwarding flops
+     - 1,500 each
+   * - ``ring_port``
+     - core
+     - Ring ingress with header check, ring egress with three queues
+     - 1,500
+   * - ``compression_master``
+     - core
+     - Permanence points, two slot banks, eight-value sort, fault-tolerant midpoint
+     - 5,000
+   * - ``ahb_regs``
+     - hclk, core
+     - AHB-Lite slave, handshake, configuration, counters, table windows
+     - 3,000
+
+The plan adds up to about 57,500 cells at eight banks. The first synthesis sets
+``BANKS`` between 6 and 8, whichever comes nearest 50,000 cells.
+
+Line rate
+---------
+
+Every lane needs one buffer write and one buffer read of a 128-bit word per 12 core
+cycles. A 60-byte frame is 84 bytes on the wire with preamble and gap, so it arrives every
+63 core cycles and takes five buffer words (header and four data words), which is still
+less than one word per 12 cycles. Even if all eight lane streams hit one bank, that bank
+is busy 8 cycles in 12. The ring takes the remaining slots: its requesters come after the
+lanes at every bank and stall with valid/ready. Pages are handed out bank-interleaved
+after reset and returned in whole frames, so a stream rarely stays on one bank.
+
+The lane receive FIFO holds 16 entries of 32 bits, which is 48 core cycles. ``rx_port``
+needs about 25 cycles at a header (lookup, admission, first page) before it can write,
+and the plan's 8-entry FIFO gave only 24, so the FIFO was doubled. The transmit FIFO
+also holds 16 entries, so the egress can fetch the next frame's first page while the
+lane sends the end of the current one.
+
+Page admission
+--------------
+
+A page is 64 bytes, four buffer words, and a stored frame is its header word and its
+data, so a frame of L bytes takes ``ceil((16 + L)/64)`` pages. The largest frame, 1514
+bytes without FCS, takes 24. A page id is ``{bank, slot}`` with 64 slots per bank, so eight
+banks give 512 pages and 32 KB.
+
+A lane frame is admitted at its header against the pages that are free and not reserved,
+and reserves 24 pages until its end, when the unused part returns. Three floors hold:
+the last 24 pages serve only ring ingress, the 24 above them serve no BE frame, and a
+lane frame with a ring destination needs a further 24 free after its reservation.
+At eight banks BE traffic can therefore fill 512 - 4 x 24 - 48 = 368 pages while TT and
+RC frames at every lane still find room.
+
+Ring ingress takes the pages its header asks for, and drops and counts a frame that
+finds none. It never holds ``ring_rx_ready`` low for pages or queue entries, so a full
+slice cannot stop the ring. After a core reset the free list is empty and pages come
+from a counter of never-used pages, so the first frame after reset is stored at once.
+Freed pages join the linked free list.
+
+The free list is linked through the two 256x32 page-list macros, which also hold each
+frame's chain of pages and the reference count of its first page. Page p sits in macro
+``p[0]`` at address ``p[8:1]``, which gives the allocator two accesses per cycle.
+
+Policing
+--------
+
+The policer follows ARINC 664 Part 7, with credit kept as time. Each bucket holds 24 bits
+of credit in ticks of 32 core cycles and the 8-bit tick of its last update. A frame of
+length L costs ``cost * L`` ticks, where ``cost`` is the VL's ticks per byte. Keeping the
+credit as time means that an update adds whole ticks and never rounds away the credit of
+a slow VL. A 64-byte frame every 128 ms, for example, has a cost of 58,594 ticks per
+byte, and every elapsed tick counts.
+
+Each ``vl_engine`` serves the VLs whose index ends in its number, so its descriptor and
+bucket macros hold 256 entries each. It has at most one read-modify-write in flight and
+writes the bucket 5 cycles after reading it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - 0
+     - Read the bucket and the descriptor
+   * - 1
+     - Macros
+   * - 2
+     - Read data registered
+   * - 3
+     - Elapsed ticks, ``cost * L`` and ``cost * cap_bytes``
+   * - 4
+     - Credit with elapsed ticks, capped, compared with the cost
+   * - 5
+     - Bucket written
+
+A frame of one VL that ends right behind another therefore reads the credit that the
+previous one left. In idle cycles each engine refreshes its 256 buckets in turn, about
+1,500 core cycles a pass, which is far inside half the wrap of the 8-bit update time
+(128 ticks, 4,096 core cycles). An elapsed time with its top bit set counts as zero.
+
+TT egress
+---------
+
+A TT frame's descriptor waits in its port's 8-entry TT table. When a window opens, the
+gate sends the entry whose VL matches the schedule entry, or nothing, so TT frames leave
+in schedule order whatever order they arrived in. An entry older than ``TT_MAX_AGE`` is
+dropped and counted. RC and BE frames are held when they cannot finish before the next
+window opens. The chip wraps ``sync_time`` at the schedule cycle ``CYCLE_LEN``, and every
+difference of times is taken modulo that length, so a core reset after any number of
+schedule cycles finds the schedule phase again from ``sync_time`` alone.
+
+Compression
+-----------
+
+Sync frames come from the four lanes and, with the first slice's receive time in the ring
+header, from the ring, so masters on other slices are counted. The compression master
+computes each frame's permanence point and stores it in the slot of its master, as an
+offset from the opening of the window that contains it. There are two banks of eight
+slots: the current window and the next one, so a frame from a directly attached master
+with a short transparent clock, whose permanence point lies a whole integration cycle
+ahead, waits for its window instead of being counted late.
+
+The window closes ``CM_CLOSE_LAT`` after its end. At close the eight slots are sorted by
+an odd-even merge network of six layers, one layer a cycle, with invalid slots last:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - 0
+     - Close detected, slots captured, next bank becomes current
+   * - 1 to 6
+     - Sort layers
+   * - 7
+     - f-th lowest and f-th highest selected from n
+   * - 8
+     - Mean minus expected point
+   * - 9
+     - Saturated and registered at the outputs
+
+This gives the result within 10 cycles of close, inside the 11-cycle bound.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 8 16 32
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Placement
+   * - Buffer banks
+     - ``fakeram_256x128``
+     - BANKS
+     - 16.72 x 84
+     - Two rows in the middle, mirrored in pairs so pins face a shared channel
+   * - Schedule tables
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42
+     - One beside each lane band, pins facing east into the core
+   * - VL descriptors
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42
+     - East column, each facing its bucket macro across a channel
+   * - Bucket states
+     - ``fakeram7_256x32``
+     - 4
+     - 8.36 x 42
+     - East column
+   * - Page lists
+     - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42
+     - East column, facing each other across a channel by the street
+
+Every macro sits behind an ``sram_*`` wrapper that registers its read data, so a read
+takes two cycles and no logic follows the macro output. The macros have a typical view
+only, so they are timed with a 10% derate, and figures that rest on them are estimates.
+
+Floorplan
+---------
+
+The core is sized from the first synthesis as (standard-cell area with scan flops plus
+macro area) / 0.56, in a 1.4:1 rectangle with the long side north to south, because the
+west edge must carry 297 lane pins in the PHY's order. Macros stand in one wall from
+west to east, butted where two non-pin edges meet and with a 14 um channel wherever pins
+face each other. The regions below are at the planned 190 x 267 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Region
+     - Position
+     - Contents
+   * - West strip
+     - x 0 to 30, full height
+     - Four lane bands in PHY order: capture, launch and forwarding flops in columns at
+       their pins, ``lane_rx``, ``lane_tx``, ``rx_port``, ``egress_port``
+   * - Schedule column
+     - x 30 to 47
+     - One schedule table in each lane band
+   * - Bank rows
+     - x 47 to 142, y 0 to 84 and 141 to 225
+     - Bottom row on the south edge, top row under the north strip; bank logic in the
+       pin channels
+   * - Street
+     - y 84 to 141, full width
+     - Write muxes at the channel mouths, read buses, west to east crossbar wiring
+   * - North strip
+     - y 225 to 267, x 47 to 142
+     - ``ahb_regs``, ``compression_master``, north pins
+   * - East column
+     - x 142 to 181
+     - Descriptor and bucket pairs, the page-list pair with ``page_alloc``, ``vl_engine``
+       in each pair's channel
+   * - East edge strip
+     - x 181 to 190
+     - ``ring_port`` flops at their pins
+
+The street carries about 1,400 crossbar wires across every north-south cut. A 57 um
+street gives about 1,160 usable tracks on M4 and M6 after the power grid, so about a
+fifth of the crossbar runs on M6 over the bank rows, where the straps are kept sparse,
+and comes down at the channel mouths.
+
+Signal routing uses M1 to M7. The power grid is M1 rails, M5 and M6 straps (M5 also over
+the macros to reach their M4 rails), sparse M7 straps and an M8/M9 mesh that carries
+the supply. The static IR drop must stay within 2% per rail, counting 4.0 mW per 256x128
+macro, 2.5 mW per 256x64 and 1.5 mW per 256x32, with the supply fed at the bump sites,
+each rail's bumps on a 40 um pitch over the block.
+
+Clock trees and lane skew
+-------------------------
+
+Each domain gets its own tree within 80 ps of skew and 350 ps of insertion delay. The
+``core_clk`` tree is a trunk from the north pin to the centre of the die, then balanced
+branches, with the SRAM clock pins on the register tree and the ring and sync port
+registers within 25 ps of the domain's mean arrival. Each lane's receive tree starts at
+its pin in the middle of the lane's group, with the 36 capture flops on one driver
+within 30 ps. ``tx_clk`` runs along the west strip with each lane's launch and forwarding
+flops within 15 ps.
+
+``laneI_tx_fwd`` is made like the data: a flop toggling on each rising edge of ``tx_clk``
+and one toggling on each falling edge, in the lane's launch column, combined by one XOR
+gate. Its delay then tracks the data's clock-to-output at every corner, where an
+inverter would leave about 50 ps of offset at SS. The capture, launch and forwarding
+flops are placed by script at their pins, each with the same load, so each lane's 36
+bits see the same wire.
+
+.. list-table:: Lane budgets
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Direction
+     - Budget
+   * - Receive
+     - Spread of data-minus-clock delay from pin to capture flop within 60 ps across a lane
+   * - Transmit
+     - Spread among a lane's bits and its forwarded clock at the pins within 80 ps
+
+The receive window is 2.7 ns of a 3.2 ns period, so the input delay is 1.2 ns minimum and
+1.7 ns maximum against the clock pin. The transmit window is ±1.2 ns around the forwarded
+edge, which sits 1.6 ns after the launch edge, so the data has 0.4 ns of margin on each
+side before skew and uncertainty.

@@ -1,0 +1,24 @@
+# Sign-off configuration of the slice (one flat level)
+include = "signoff/ttsw_slice.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/ttsw_slice.v"
+def = "build/final/ttsw_slice.def"
+gds = "build/final/ttsw_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ttsw_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ttsw_slice_shift.sdc"]
+
+# Scan is stitched after placement; the RTL only reserves the ports.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
