@@ -1,0 +1,522 @@
+// Egress port of one lane. Descriptors from the commit bus wait in an 8-entry TT table
+// searched by VL, or in the RC and BE queues. The schedule walker opens the TT windows, and
+// RC (then BE) frames start only between windows when they end before the next one opens.
+// Every reference we give up (sent, dropped, aged out or abandoned) leaves by one release queue.
+module egress_port #(
+  parameter LANE = 0
+) (
+  input          clk,
+  input          rst_n,
+  input  [31:0]  sync_time,
+  input  [31:0]  cycle_len,
+  input  [8:0]   sched_len,
+  input  [15:0]  guard,
+  input  [31:0]  tt_max_age,
+  input          bus_valid,
+  input  [4:0]   bus_ports,
+  input  [1:0]   bus_class,
+  input  [9:0]   bus_vl,
+  input  [8:0]   bus_first,
+  input  [10:0]  bus_len,
+  input          tbl_req,
+  input          tbl_write,
+  input  [7:0]   tbl_addr,
+  input  [63:0]  tbl_wdata,
+  output         tbl_ack,
+  output [63:0]  tbl_rdata,
+  output         buf_req_valid,
+  output [10:0]  buf_req_addr,
+  input          buf_req_ready,
+  input          buf_rd_valid,
+  input  [127:0] buf_rd_data,
+  output         link_req,
+  output [8:0]   link_page,
+  input          link_ack,
+  input  [8:0]   link_next,
+  output         done_req,
+  output [8:0]   done_first,
+  output [4:0]   done_pages,
+  input          done_ack,
+  output         fifo_wr_en,
+  output [36:0]  fifo_wr_data,
+  input          fifo_full,
+  input          fifo_peer_reset,
+  output         ev_tx_frame,
+  output         ev_tt_drop,
+  output         ev_queue_drop
+);
+
+  // A frame may start this many cycles before its first byte could reach the wire: read and
+  // FIFO latency plus the age of the window distance when the decision is taken.
+  localparam [16:0] START_MARGIN = 17'd40;
+
+  // Room kept in the release queue for bus drops, which cannot wait.
+  localparam [3:0] RELEASE_LIMIT = 4'd6;
+
+  function [2:0] lowest;
+    input [7:0] bits;
+    integer k;
+    begin
+      lowest = 3'd0;
+      for (k = 7; k >= 0; k = k - 1) begin
+        if (bits[k]) begin
+          lowest = k[2:0];
+        end
+      end
+    end
+  endfunction
+
+  // ceil((16 + len) / 64)
+  function [4:0] page_count;
+    input [10:0] length;
+    begin
+      page_count = length[10:6] + 5'd1 + {4'd0, length[5:0] > 6'd48};
+    end
+  endfunction
+
+  // ceil(0.75 * (len + 24)), the lane time of a frame in core cycles
+  function [10:0] wire_time;
+    input [10:0] length;
+    begin
+      wire_time = length - {2'b00, length[10:2]} + 11'd18;
+    end
+  endfunction
+
+  reg [31:0] sync_q;
+
+  always @(posedge clk) begin
+    sync_q <= sync_time;
+  end
+
+  // commit bus routing
+  wire bus_mine;
+  wire tt_full;
+  wire rc_full;
+  wire be_full;
+  wire bus_tt;
+  wire bus_rc;
+  wire bus_be;
+  wire tt_insert;
+  wire rc_push;
+  wire be_push;
+  wire bus_drop;
+
+  // The bus is registered at its source, so descriptors go straight into the queues.
+  // SYNC frames (class 3) queue as RC.
+  assign bus_mine  = bus_valid & bus_ports[LANE];
+  assign bus_tt    = bus_mine & (bus_class == 2'd0);
+  assign bus_rc    = bus_mine & bus_class[0];
+  assign bus_be    = bus_mine & (bus_class == 2'd2);
+  assign tt_insert = bus_tt & ~tt_full;
+  assign rc_push   = bus_rc & ~rc_full;
+  assign be_push   = bus_be & ~be_full;
+  assign bus_drop  = (bus_tt & tt_full) | (bus_rc & rc_full) | (bus_be & be_full);
+
+  // TT table
+  reg  [7:0]  tt_valid;
+  reg  [7:0]  tt_half;
+  reg  [9:0]  tt_vl    [0:7];
+  reg  [8:0]  tt_first [0:7];
+  reg  [10:0] tt_len   [0:7];
+  reg  [31:0] tt_time  [0:7];
+  wire [2:0]  tt_free;
+  wire [7:0]  insert_mask;
+  wire [7:0]  take_mask;
+  wire [7:0]  age_mask;
+  wire [7:0]  touch_mask;
+  wire        start_tt;
+  wire [2:0]  tt_pick;
+  wire        age_release;
+  reg  [2:0]  age_index;
+
+  assign tt_full     = &tt_valid;
+  assign tt_free     = lowest(~tt_valid);
+  assign insert_mask = tt_insert ? (8'd1 << tt_free) : 8'd0;
+  assign take_mask   = start_tt ? (8'd1 << tt_pick) : 8'd0;
+  assign age_mask    = age_release ? (8'd1 << age_index) : 8'd0;
+  assign touch_mask  = insert_mask | take_mask;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tt_valid <= 8'd0;
+    end else begin
+      tt_valid <= (tt_valid | insert_mask) & ~take_mask & ~age_mask;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (tt_insert) begin
+      tt_vl[tt_free]    <= bus_vl;
+      tt_first[tt_free] <= bus_first;
+      tt_len[tt_free]   <= bus_len;
+      tt_time[tt_free]  <= sync_q;
+    end
+  end
+
+  // RC and BE queues
+  wire        rc_empty;
+  wire        be_empty;
+  wire [19:0] rc_head;
+  wire [19:0] be_head;
+  wire        start_rc;
+  wire        start_be;
+
+  egress_port_fifo #(.WIDTH(20), .ADDR_BITS(4)) u_rc_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (rc_push),
+    .push_data ({bus_first, bus_len}),
+    .pop       (start_rc),
+    .head      (rc_head),
+    .empty     (rc_empty),
+    .full      (rc_full)
+  );
+
+  egress_port_fifo #(.WIDTH(20), .ADDR_BITS(4)) u_be_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (be_push),
+    .push_data ({bus_first, bus_len}),
+    .pop       (start_be),
+    .head      (be_head),
+    .empty     (be_empty),
+    .full      (be_full)
+  );
+
+  // schedule walk
+  wire        window_open;
+  wire [9:0]  window_vl;
+  wire [31:0] until_open;
+  wire        until_valid;
+  wire        no_schedule;
+
+  egress_port_schedule u_schedule (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .sync_time   (sync_q),
+    .cycle_len   (cycle_len),
+    .sched_len   (sched_len),
+    .tbl_req     (tbl_req),
+    .tbl_write   (tbl_write),
+    .tbl_addr    (tbl_addr),
+    .tbl_wdata   (tbl_wdata),
+    .tbl_ack     (tbl_ack),
+    .tbl_rdata   (tbl_rdata),
+    .window_open (window_open),
+    .window_vl   (window_vl),
+    .until_open  (until_open),
+    .until_valid (until_valid),
+    .no_schedule (no_schedule)
+  );
+
+  // TT match against the open window
+  reg  [7:0] match_q;
+  reg        served;
+  wire [7:0] match_live;
+  wire       tt_go;
+  integer    i;
+
+  always @(posedge clk) begin
+    for (i = 0; i < 8; i = i + 1) begin
+      match_q[i] <= tt_valid[i] & (tt_vl[i] == window_vl) & ~touch_mask[i] & ~age_mask[i];
+    end
+  end
+
+  assign match_live = match_q & tt_valid;
+  assign tt_pick    = lowest(match_live);
+  assign tt_go      = window_open & ~served & (match_live != 8'd0);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      served <= 1'b0;
+    end else if (!window_open) begin
+      served <= 1'b0;
+    end else if (start_tt) begin
+      served <= 1'b1;
+    end
+  end
+
+  // time left before the next window
+  wire        wire_valid;
+  wire [11:0] wire_cycles;
+  reg  [12:0] backlog;
+  reg  [16:0] guard_margin;
+  reg  [32:0] slack1;
+  reg         slack1_ok;
+  reg  [32:0] slack2;
+  reg         slack2_ok;
+
+  // Cycles of lane time already handed to the reader and not yet on the wire.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      backlog <= 13'd0;
+    end else begin
+      backlog <= backlog - {12'd0, backlog != 13'd0} + (wire_valid ? {1'b0, wire_cycles} : 13'd0);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slack1_ok <= 1'b0;
+      slack2_ok <= 1'b0;
+    end else begin
+      slack1_ok <= until_valid;
+      slack2_ok <= slack1_ok & ~slack1[32];
+    end
+  end
+
+  always @(posedge clk) begin
+    guard_margin <= {1'b0, guard} + START_MARGIN;
+    slack1       <= {1'b0, until_open} - {16'd0, guard_margin};
+    slack2       <= slack1 - {20'd0, backlog};
+  end
+
+  // RC and BE gates
+  reg  [10:0] rc_wire;
+  reg  [10:0] be_wire;
+  reg         rc_settle1;
+  reg         rc_settle2;
+  reg         be_settle1;
+  reg         be_settle2;
+  reg         rc_fit;
+  reg         be_fit;
+  wire        rc_change;
+  wire        be_change;
+  wire        rc_go;
+  wire        be_go;
+
+  assign rc_change = start_rc | (rc_push & rc_empty);
+  assign be_change = start_be | (be_push & be_empty);
+
+  always @(posedge clk) begin
+    rc_wire <= wire_time(rc_head[10:0]);
+    be_wire <= wire_time(be_head[10:0]);
+    rc_fit  <= slack2_ok & ~slack2[32] & ({21'd0, rc_wire} < slack2[31:0]);
+    be_fit  <= slack2_ok & ~slack2[32] & ({21'd0, be_wire} < slack2[31:0]);
+  end
+
+  // A new queue head is eligible once its fit has gone through the two stages above.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rc_settle1 <= 1'b0;
+      rc_settle2 <= 1'b0;
+      be_settle1 <= 1'b0;
+      be_settle2 <= 1'b0;
+    end else begin
+      rc_settle1 <= ~rc_empty & ~rc_change;
+      rc_settle2 <= rc_settle1 & ~rc_change;
+      be_settle1 <= ~be_empty & ~be_change;
+      be_settle2 <= be_settle1 & ~be_change;
+    end
+  end
+
+  assign rc_go = ~window_open & rc_settle2 & ~rc_empty & (no_schedule | rc_fit);
+  assign be_go = ~window_open & be_settle2 & ~be_empty & (no_schedule | be_fit);
+
+  // frame start
+  wire        can_start;
+  wire        start_any;
+  wire [8:0]  start_first;
+  wire [10:0] start_len;
+
+  assign start_any   = can_start & (tt_go | rc_go | be_go);
+  assign start_tt    = start_any & tt_go;
+  assign start_rc    = start_any & ~tt_go & rc_go;
+  assign start_be    = start_any & ~tt_go & ~rc_go;
+  assign start_first = tt_go ? tt_first[tt_pick] : (rc_go ? rc_head[19:11] : be_head[19:11]);
+  assign start_len   = tt_go ? tt_len[tt_pick] : (rc_go ? rc_head[10:0] : be_head[10:0]);
+
+  // frame reader
+  wire       release_valid;
+  wire [8:0] release_first;
+  wire [4:0] release_pages;
+  wire       release_taken;
+
+  egress_port_reader u_reader (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .start           (start_any),
+    .start_first     (start_first),
+    .start_len       (start_len),
+    .can_start       (can_start),
+    .wire_valid      (wire_valid),
+    .wire_cycles     (wire_cycles),
+    .buf_req_valid   (buf_req_valid),
+    .buf_req_addr    (buf_req_addr),
+    .buf_req_ready   (buf_req_ready),
+    .buf_rd_valid    (buf_rd_valid),
+    .buf_rd_data     (buf_rd_data),
+    .link_req        (link_req),
+    .link_page       (link_page),
+    .link_ack        (link_ack),
+    .link_next       (link_next),
+    .fifo_wr_en      (fifo_wr_en),
+    .fifo_wr_data    (fifo_wr_data),
+    .fifo_full       (fifo_full),
+    .fifo_peer_reset (fifo_peer_reset),
+    .release_valid   (release_valid),
+    .release_first   (release_first),
+    .release_pages   (release_pages),
+    .release_taken   (release_taken),
+    .ev_tx_frame     (ev_tx_frame)
+  );
+
+  // TT age check, one entry at a time
+  localparam AGE_IDLE    = 3'd0;
+  localparam AGE_DIFF    = 3'd1;
+  localparam AGE_WRAP    = 3'd2;
+  localparam AGE_COMPARE = 3'd3;
+  localparam AGE_DECIDE  = 3'd4;
+
+  reg  [2:0]  age_state;
+  reg  [2:0]  age_next;
+  reg         age_cancel;
+  reg  [31:0] age_arrival;
+  reg  [8:0]  age_first;
+  reg  [10:0] age_len;
+  reg  [32:0] age_diff;
+  reg  [4:0]  age_pages;
+  reg  [31:0] age_value;
+  reg         age_over;
+  reg         age_half;
+  wire        age_expired;
+  wire        age_touched;
+  wire        release_room;
+
+  assign age_touched = age_cancel | touch_mask[age_index];
+
+  // An entry that was past half a cycle and is now below it has waited a whole cycle,
+  // which the modulo age alone cannot show when tt_max_age is not below cycle_len.
+  assign age_expired = age_over | (tt_half[age_index] & ~age_half);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      age_state  <= AGE_IDLE;
+      age_next   <= 3'd0;
+      age_index  <= 3'd0;
+      age_cancel <= 1'b0;
+      tt_half    <= 8'd0;
+    end else begin
+      tt_half <= tt_half & ~insert_mask;
+      case (age_state)
+        AGE_IDLE: begin
+          age_next <= age_next + 3'd1;
+          if (tt_valid[age_next]) begin
+            age_state  <= AGE_DIFF;
+            age_index  <= age_next;
+            age_cancel <= touch_mask[age_next];
+          end
+        end
+
+        AGE_DIFF: begin
+          age_state  <= AGE_WRAP;
+          age_cancel <= age_touched;
+        end
+
+        AGE_WRAP: begin
+          age_state  <= AGE_COMPARE;
+          age_cancel <= age_touched;
+        end
+
+        AGE_COMPARE: begin
+          age_state  <= AGE_DECIDE;
+          age_cancel <= age_touched;
+        end
+
+        default: begin
+          if (age_touched) begin
+            age_state <= AGE_IDLE;
+          end else if (!age_expired) begin
+            age_state          <= AGE_IDLE;
+            tt_half[age_index] <= age_half;
+          end else if (age_release) begin
+            age_state <= AGE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (age_state == AGE_IDLE) begin
+      age_arrival <= tt_time[age_next];
+      age_first   <= tt_first[age_next];
+      age_len     <= tt_len[age_next];
+    end
+    age_diff  <= {1'b0, sync_q} - {1'b0, age_arrival};
+    age_pages <= page_count(age_len);
+    age_value <= age_diff[32] ? age_diff[31:0] + cycle_len : age_diff[31:0];
+    age_over  <= (age_value > tt_max_age);
+    age_half  <= (age_value >= {1'b0, cycle_len[31:1]});
+  end
+
+  // release queue
+  reg  [13:0] release_store [0:7];
+  reg  [2:0]  release_write;
+  reg  [2:0]  release_read;
+  reg  [3:0]  release_count;
+  reg         release_empty;
+  wire        release_push;
+  wire        release_pop;
+  wire [13:0] release_data;
+  wire [3:0]  release_count_next;
+
+  assign release_room  = (release_count < RELEASE_LIMIT);
+  assign release_taken = ~bus_drop & release_valid & release_room;
+  assign age_release   = ~bus_drop & ~release_valid & release_room & (age_state == AGE_DECIDE) &
+                         ~age_touched & age_expired;
+
+  // A bus drop into a full queue would lose its pages; RELEASE_LIMIT keeps room for a burst.
+  assign release_push  = (bus_drop & ~release_count[3]) | release_taken | age_release;
+  assign release_pop   = done_ack & ~release_empty;
+  assign release_data  = bus_drop      ? {bus_first, page_count(bus_len)} :
+                         release_taken ? {release_first, release_pages} :
+                                         {age_first, age_pages};
+  assign release_count_next = release_count + {3'd0, release_push} - {3'd0, release_pop};
+
+  always @(posedge clk) begin
+    if (release_push) begin
+      release_store[release_write] <= release_data;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_write <= 3'd0;
+      release_read  <= 3'd0;
+      release_count <= 4'd0;
+      release_empty <= 1'b1;
+    end else begin
+      if (release_push) begin
+        release_write <= release_write + 3'd1;
+      end
+      if (release_pop) begin
+        release_read <= release_read + 3'd1;
+      end
+      release_count <= release_count_next;
+      release_empty <= (release_count_next == 4'd0);
+    end
+  end
+
+  assign done_req   = ~release_empty;
+  assign done_first = release_store[release_read][13:5];
+  assign done_pages = release_store[release_read][4:0];
+
+  // event pulses
+  reg ev_tt_drop_q;
+  reg ev_queue_drop_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ev_tt_drop_q    <= 1'b0;
+      ev_queue_drop_q <= 1'b0;
+    end else begin
+      ev_tt_drop_q    <= age_release;
+      ev_queue_drop_q <= bus_drop;
+    end
+  end
+
+  assign ev_tt_drop    = ev_tt_drop_q;
+  assign ev_queue_drop = ev_queue_drop_q;
+
+endmodule

@@ -1,0 +1,778 @@
+// Receive side of one lane in the core clock. The intake reads the lane FIFO, packs entries
+// into 128-bit buffer words, parses the header, looks up the VL descriptor, asks for
+// admission and takes pages one at a time, writing data from word 1 of the first page.
+// At the end of a frame it hands the frame to the finishing stage, which polices it, writes
+// the header word, closes it and puts it on the commit bus while the intake starts the next.
+module rx_port #(
+  parameter LANE = 0
+) (
+  input          clk,
+  input          rst_n,
+  input  [1:0]   slice_id,
+  input          enable,
+  input  [31:0]  ct_marker,
+  input  [15:0]  be_mask,
+  input  [31:0]  sync_time,
+  input          fifo_empty,
+  input  [36:0]  fifo_rd_data,
+  input          fifo_peer_reset,
+  output         fifo_rd_en,
+  output [3:0]   lk_req,
+  output [9:0]   lk_vl,
+  input  [3:0]   lk_ack,
+  input  [255:0] lk_desc,
+  output [3:0]   pol_req,
+  output [9:0]   pol_vl,
+  output [10:0]  pol_len,
+  output [1:0]   pol_class,
+  input  [3:0]   pol_ack,
+  input  [3:0]   pol_pass,
+  output         adm_req,
+  output [1:0]   adm_class,
+  output         adm_ring,
+  output [4:0]   adm_pages,
+  input          adm_ack,
+  input          adm_ok,
+  output         alloc_req,
+  output         alloc_prev_valid,
+  output [8:0]   alloc_prev,
+  input          alloc_ack,
+  input  [8:0]   alloc_page,
+  output         close_req,
+  output         close_commit,
+  output [8:0]   close_first,
+  output [8:0]   close_second,
+  output         close_second_valid,
+  output [2:0]   close_refs,
+  output [4:0]   close_used,
+  input          close_ack,
+  output         buf_req_valid,
+  output [10:0]  buf_req_addr,
+  output [127:0] buf_req_wdata,
+  input          buf_req_ready,
+  output         cm_valid,
+  output [4:0]   cm_ports,
+  output [1:0]   cm_class,
+  output [9:0]   cm_vl,
+  output [8:0]   cm_first,
+  output [10:0]  cm_len,
+  input          cm_ready,
+  output         sy_valid,
+  output [2:0]   sy_master,
+  output [31:0]  sy_rx_time,
+  output [31:0]  sy_tc,
+  output         ev_rx_frame,
+  output         ev_rx_error,
+  output         ev_police_drop,
+  output         ev_admission_drop,
+  output         ev_unknown_vl
+);
+
+  localparam [1:0] CLASS_RC   = 2'd1;
+  localparam [1:0] CLASS_BE   = 2'd2;
+  localparam [1:0] CLASS_SYNC = 2'd3;
+
+  localparam [1:0] LANE_PORT = LANE[1:0];
+  localparam [3:0] LANE_BIT  = 4'b0001 << LANE_PORT;
+
+  localparam [10:0] BE_MAX_LENGTH = 11'd1514;
+  localparam [10:0] MIN_LENGTH    = 11'd60;
+
+  // entry index past the 24th page
+  localparam [8:0] OVERRUN_INDEX = 9'd380;
+
+  // intake states
+  localparam [3:0] S_IDLE    = 4'd0;
+  localparam [3:0] S_HEAD    = 4'd1;
+  localparam [3:0] S_LOOKUP  = 4'd2;
+  localparam [3:0] S_DECIDE  = 4'd3;
+  localparam [3:0] S_ADMIT   = 4'd4;
+  localparam [3:0] S_FIRST   = 4'd5;
+  localparam [3:0] S_STREAM  = 4'd6;
+  localparam [3:0] S_OVERRUN = 4'd7;
+  localparam [3:0] S_DRAIN   = 4'd8;
+  localparam [3:0] S_END     = 4'd9;
+
+  // finishing states
+  localparam [2:0] F_IDLE   = 3'd0;
+  localparam [2:0] F_POLICE = 3'd1;
+  localparam [2:0] F_COMMIT = 3'd2;
+  localparam [2:0] F_CLOSE  = 3'd3;
+  localparam [2:0] F_BUS    = 3'd4;
+
+  integer engine;
+  integer bit_index;
+
+  // intake state
+  reg  [3:0]   state;
+  reg  [3:0]   state_next;
+  reg  [8:0]   entry_index;
+  reg          frame_done;
+  reg          frame_error;
+  reg          aborted;
+  reg          overrun;
+  reg          reserved;
+  reg          is_ct;
+  reg  [9:0]   vl;
+  reg  [1:0]   frame_class;
+  reg          desc_valid;
+  reg  [10:0]  max_length;
+  reg  [15:0]  dest_mask;
+  reg  [4:0]   ports;
+  reg  [31:0]  rx_time;
+  reg  [7:0]   membership;
+  reg  [31:0]  tc_ns;
+  reg  [10:0]  length;
+  reg          length_bad;
+  reg  [3:0]   lk_req_q;
+  reg          adm_req_q;
+  reg          alloc_req_q;
+  reg          alloc_prev_valid_q;
+  reg  [8:0]   page;
+  reg          page_valid;
+  reg  [8:0]   first_page;
+  reg  [8:0]   second_page;
+  reg  [4:0]   used;
+  reg  [1:0]   word;
+  reg  [127:0] assembly;
+  reg          assembly_full;
+
+  // buffer write port
+  reg          write_pending;
+  reg          write_header;
+
+  // finishing stage
+  reg  [2:0]   fin_state;
+  reg          fin_open;
+  reg          fin_header_sent;
+  reg          fin_header_done;
+  reg          fin_close_done;
+  reg  [8:0]   fin_first;
+  reg  [8:0]   fin_second;
+  reg          fin_second_valid;
+  reg  [4:0]   fin_used;
+  reg  [4:0]   fin_ports;
+  reg  [2:0]   fin_refs;
+  reg  [1:0]   fin_class;
+  reg  [9:0]   fin_vl;
+  reg  [15:0]  fin_dest;
+  reg  [10:0]  fin_length;
+  reg  [31:0]  fin_rx_time;
+  reg  [31:0]  fin_tc;
+  reg  [2:0]   fin_master;
+  reg          fin_master_ok;
+  reg  [3:0]   pol_req_q;
+  reg          close_req_q;
+  reg          close_commit_q;
+  reg          cm_valid_q;
+
+  // events
+  reg          sy_valid_q;
+  reg          ev_rx_frame_q;
+  reg          ev_rx_error_q;
+  reg          ev_police_drop_q;
+  reg          ev_admission_drop_q;
+  reg          ev_unknown_vl_q;
+
+  // entry fields
+  wire [31:0]  entry_data   = fifo_rd_data[31:0];
+  wire [1:0]   entry_nbytes = fifo_rd_data[33:32];
+  wire         entry_sof    = fifo_rd_data[34];
+  wire         entry_eof    = fifo_rd_data[35];
+  wire         entry_err    = fifo_rd_data[36];
+
+  wire         idle     = (state == S_IDLE);
+  wire         storing  = (state == S_HEAD) | (state == S_LOOKUP) | (state == S_DECIDE) |
+                          (state == S_ADMIT) | (state == S_FIRST) | (state == S_STREAM);
+  wire         draining = (state == S_DRAIN) | (state == S_OVERRUN);
+
+  // FIFO read
+  // The FIFO ignores a read while it is empty, so the read enable is built from our own
+  // registers only and fifo_empty does not reach an output.
+  assign fifo_rd_en = ~aborted & (idle | draining | (storing & ~assembly_full & ~frame_done));
+
+  wire         accept   = fifo_rd_en & ~fifo_empty;
+  wire         start    = accept & idle & entry_sof;
+  wire         at_limit = (entry_index == OVERRUN_INDEX);
+  wire         store    = (start & enable) | (accept & storing & ~at_limit);
+  wire         page_start  = store & (state == S_STREAM) & (entry_index[3:0] == 4'd12);
+  wire         second_start = page_start & (entry_index[8:4] == 5'd0);
+  wire         new_page = page_start & ~second_start;
+  wire         word_done = store & (entry_eof | (entry_index[1:0] == 2'd3));
+  wire [1:0]   position = entry_index[1:0];
+
+  reg  [31:0]  entry_masked;
+
+  // bytes past the end of the frame stay zero
+  always @* begin
+    if (!entry_eof) begin
+      entry_masked = entry_data;
+    end else begin
+      case (entry_nbytes)
+        2'd0:    entry_masked = {24'd0, entry_data[7:0]};
+        2'd1:    entry_masked = {16'd0, entry_data[15:0]};
+        2'd2:    entry_masked = {8'd0, entry_data[23:0]};
+        default: entry_masked = entry_data;
+      endcase
+    end
+  end
+
+  wire         marker_match = ({entry_data[7:0], entry_data[15:8], entry_data[23:16], entry_data[31:24]} == ct_marker);
+
+  // descriptor from the engine that answers
+  reg  [63:0]  descriptor;
+
+  always @* begin
+    descriptor = 64'd0;
+    for (engine = 0; engine < 4; engine = engine + 1) begin
+      if (lk_req_q[engine]) begin
+        descriptor = descriptor | lk_desc[64*engine +: 64];
+      end
+    end
+  end
+
+  wire         lk_hit   = |(lk_ack & lk_req_q);
+  wire         adm_hit  = adm_req_q & adm_ack;
+  wire         alloc_hit = alloc_req_q & alloc_ack;
+  wire         close_hit = close_req_q & close_ack;
+
+  // destinations
+  reg  [3:0]   own_ports;
+
+  always @* begin
+    case (slice_id)
+      2'd0:    own_ports = dest_mask[3:0];
+      2'd1:    own_ports = dest_mask[7:4];
+      2'd2:    own_ports = dest_mask[11:8];
+      default: own_ports = dest_mask[15:12];
+    endcase
+  end
+
+  wire [15:0]  remote_mask = dest_mask & ~(16'h000F << {slice_id, 2'b00});
+  wire [3:0]   local_ports = own_ports & ~LANE_BIT;
+  wire         ring_port   = |remote_mask;
+
+  // end of frame
+  wire         discard   = aborted | frame_error | overrun | ~reserved;
+  wire         front_busy = write_pending & ~write_header;
+  wire         fin_idle  = (fin_state == F_IDLE);
+  wire         handoff   = (state == S_END) & fin_idle & ~alloc_req_q & ~front_busy &
+                           (~assembly_full | discard);
+
+  // intake next state
+  always @* begin
+    state_next = state;
+    case (state)
+      S_IDLE: begin
+        if (start) begin
+          if (!enable) begin
+            state_next = entry_eof ? S_IDLE : S_DRAIN;
+          end else if (entry_eof) begin
+            state_next = S_END;
+          end else begin
+            state_next = S_HEAD;
+          end
+        end
+      end
+      S_HEAD: begin
+        if (aborted) begin
+          state_next = S_IDLE;
+        end else if (accept) begin
+          if (entry_eof) begin
+            state_next = S_END;
+          end else if (is_ct) begin
+            state_next = S_LOOKUP;
+          end else begin
+            state_next = S_DECIDE;
+          end
+        end
+      end
+      S_LOOKUP: begin
+        if (lk_hit) begin
+          state_next = aborted ? S_IDLE : S_DECIDE;
+        end
+      end
+      S_DECIDE: begin
+        if (aborted) begin
+          state_next = S_IDLE;
+        end else if ((is_ct & ~desc_valid) | (local_ports == 4'd0 & ~ring_port)) begin
+          state_next = frame_done ? S_IDLE : S_DRAIN;
+        end else begin
+          state_next = S_ADMIT;
+        end
+      end
+      S_ADMIT: begin
+        if (adm_hit) begin
+          if (adm_ok) begin
+            state_next = aborted ? S_END : S_FIRST;
+          end else begin
+            state_next = (aborted | frame_done) ? S_IDLE : S_DRAIN;
+          end
+        end else if (aborted & ~adm_req_q) begin
+          state_next = S_IDLE;
+        end
+      end
+      S_FIRST: begin
+        if (alloc_hit) begin
+          state_next = aborted ? S_END : S_STREAM;
+        end
+      end
+      S_STREAM: begin
+        if (aborted | frame_done) begin
+          state_next = S_END;
+        end else if (accept & at_limit) begin
+          state_next = entry_eof ? S_END : S_OVERRUN;
+        end
+      end
+      S_OVERRUN: begin
+        if (aborted | (accept & entry_eof)) begin
+          state_next = S_END;
+        end
+      end
+      S_DRAIN: begin
+        if (aborted | (accept & entry_eof)) begin
+          state_next = S_IDLE;
+        end
+      end
+      S_END: begin
+        if (handoff) begin
+          state_next = S_IDLE;
+        end
+      end
+      default: begin
+        state_next = S_IDLE;
+      end
+    endcase
+  end
+
+  // intake control
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      state         <= S_IDLE;
+      entry_index   <= 9'd0;
+      frame_done    <= 1'b0;
+      aborted       <= 1'b0;
+      overrun       <= 1'b0;
+      reserved      <= 1'b0;
+      lk_req_q      <= 4'd0;
+      adm_req_q     <= 1'b0;
+      alloc_req_q   <= 1'b0;
+      page_valid    <= 1'b0;
+      used          <= 5'd0;
+      assembly_full <= 1'b0;
+    end else begin
+      state <= state_next;
+
+      if (state_next == S_IDLE) begin
+        entry_index <= 9'd0;
+      end else if (accept) begin
+        entry_index <= entry_index + 9'd1;
+      end
+
+      if (accept & entry_eof) begin
+        frame_done <= 1'b1;
+      end
+
+      if (fifo_peer_reset & ~idle & ~frame_done) begin
+        aborted <= 1'b1;
+      end
+
+      if (accept & at_limit & (state == S_STREAM)) begin
+        overrun <= 1'b1;
+      end
+
+      // lookup
+      if (accept & (state == S_HEAD) & is_ct & ~entry_eof) begin
+        case (entry_data[9:8])
+          2'd0:    lk_req_q <= 4'b0001;
+          2'd1:    lk_req_q <= 4'b0010;
+          2'd2:    lk_req_q <= 4'b0100;
+          default: lk_req_q <= 4'b1000;
+        endcase
+      end else if (lk_hit) begin
+        lk_req_q <= 4'd0;
+      end
+
+      // admission
+      if (adm_hit) begin
+        adm_req_q <= 1'b0;
+        reserved  <= adm_ok;
+      end else if ((state_next == S_ADMIT) & (~fin_open | close_hit) & ~aborted) begin
+        adm_req_q <= 1'b1;
+      end
+
+      // pages
+      // Every good frame needs a second page, so it is asked for as soon as the first
+      // arrives, to keep that request off the path of a short frame.
+      if (adm_hit & adm_ok) begin
+        alloc_req_q <= 1'b1;
+      end else if (new_page) begin
+        alloc_req_q <= 1'b1;
+      end else if (alloc_hit) begin
+        alloc_req_q <= (used == 5'd0);
+      end
+
+      if (alloc_hit) begin
+        used <= used + 5'd1;
+      end
+
+      if (alloc_hit & (used != 5'd1)) begin
+        page_valid <= 1'b1;
+      end else if (second_start) begin
+        page_valid <= alloc_hit | (used != 5'd1);
+      end else if (new_page) begin
+        page_valid <= 1'b0;
+      end else if (alloc_hit & ~page_valid) begin
+        page_valid <= 1'b1;
+      end
+
+      // word assembly
+      if (word_done) begin
+        assembly_full <= 1'b1;
+      end else if (write_pending & ~write_header & buf_req_ready) begin
+        assembly_full <= 1'b0;
+      end
+
+      // frame start and end
+      if (state_next == S_IDLE || state_next == S_DRAIN) begin
+        assembly_full <= 1'b0;
+      end
+      if (state_next == S_IDLE) begin
+        frame_done  <= 1'b0;
+        aborted     <= 1'b0;
+        overrun     <= 1'b0;
+        reserved    <= 1'b0;
+        page_valid  <= 1'b0;
+        used        <= 5'd0;
+      end
+    end
+  end
+
+  // intake data
+  always @(posedge clk) begin
+    if (start) begin
+      rx_time <= sync_time;
+      is_ct   <= marker_match;
+    end
+
+    if (accept & (state == S_HEAD)) begin
+      if (is_ct) begin
+        vl <= {entry_data[1:0], entry_data[15:8]};
+      end else begin
+        vl          <= 10'd0;
+        frame_class <= CLASS_BE;
+        desc_valid  <= 1'b1;
+        max_length  <= BE_MAX_LENGTH;
+        dest_mask   <= be_mask;
+      end
+    end
+
+    if (lk_hit) begin
+      dest_mask   <= descriptor[15:0];
+      frame_class <= descriptor[17:16];
+      desc_valid  <= descriptor[18];
+      max_length  <= descriptor[29:19];
+    end
+
+    if (state == S_DECIDE) begin
+      dest_mask <= remote_mask;
+      ports     <= {ring_port, local_ports};
+    end
+
+    if (accept & (entry_index == 9'd5)) begin
+      membership <= entry_data[15:8];
+    end
+
+    if (accept & (entry_index == 9'd9)) begin
+      tc_ns <= {entry_data[7:0], entry_data[15:8], entry_data[23:16], entry_data[31:24]};
+    end
+
+    if (accept & entry_eof) begin
+      frame_error <= entry_err;
+      length      <= {entry_index, entry_nbytes} + 11'd1;
+    end
+
+    // A frame under 60 bytes is refused here as well, because its second page was
+    // taken before the length was known and would never be released by a reader.
+    length_bad <= (length > max_length) | (length < MIN_LENGTH);
+
+    if (start) begin
+      word <= 2'd1;
+    end else if (write_pending & ~write_header & buf_req_ready) begin
+      word <= word + 2'd1;
+    end
+
+    if (alloc_hit & (used == 5'd0)) begin
+      first_page <= alloc_page;
+    end
+    if (alloc_hit & (used == 5'd1)) begin
+      second_page <= alloc_page;
+    end
+
+    if (alloc_hit & (used != 5'd1)) begin
+      page <= alloc_page;
+    end else if (second_start) begin
+      if (used != 5'd1) begin
+        page <= second_page;
+      end else if (alloc_hit) begin
+        page <= alloc_page;
+      end
+    end else if (alloc_hit & ~page_valid) begin
+      page <= alloc_page;
+    end
+
+    if (adm_hit) begin
+      alloc_prev_valid_q <= 1'b0;
+    end else if (alloc_hit) begin
+      alloc_prev_valid_q <= 1'b1;
+    end
+
+    if (store) begin
+      case (position)
+        2'd0: begin
+          assembly[31:0]   <= entry_masked;
+          assembly[127:32] <= 96'd0;
+        end
+        2'd1:    assembly[63:32]  <= entry_masked;
+        2'd2:    assembly[95:64]  <= entry_masked;
+        default: assembly[127:96] <= entry_masked;
+      endcase
+    end
+  end
+
+  // sync frame fields
+  reg  [2:0]   master_index;
+
+  always @* begin
+    master_index = 3'd0;
+    for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1) begin
+      if (membership[bit_index]) begin
+        master_index = bit_index[2:0];
+      end
+    end
+  end
+
+  wire         sync_frame = (frame_class == CLASS_SYNC);
+  wire [2:0]   port_count = {2'd0, ports[0]} + {2'd0, ports[1]} + {2'd0, ports[2]} +
+                            {2'd0, ports[3]} + {2'd0, ports[4]};
+
+  wire         fin_discard = discard | length_bad;
+  wire         fin_error   = ~aborted & (frame_error | overrun | length_bad | ~reserved);
+
+  wire         pol_hit   = |(pol_ack & pol_req_q);
+  wire         pol_ok    = |(pol_pass & pol_req_q);
+  wire         header_taken = write_pending & write_header & buf_req_ready;
+
+  // finishing control
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fin_state           <= F_IDLE;
+      fin_open            <= 1'b0;
+      fin_header_sent     <= 1'b0;
+      fin_header_done     <= 1'b0;
+      fin_close_done      <= 1'b0;
+      pol_req_q           <= 4'd0;
+      close_req_q         <= 1'b0;
+      close_commit_q      <= 1'b0;
+      cm_valid_q          <= 1'b0;
+      sy_valid_q          <= 1'b0;
+      ev_rx_frame_q       <= 1'b0;
+      ev_rx_error_q       <= 1'b0;
+      ev_police_drop_q    <= 1'b0;
+      ev_admission_drop_q <= 1'b0;
+      ev_unknown_vl_q     <= 1'b0;
+    end else begin
+      sy_valid_q          <= 1'b0;
+      ev_rx_frame_q       <= 1'b0;
+      ev_rx_error_q       <= 1'b0;
+      ev_police_drop_q    <= 1'b0;
+      ev_admission_drop_q <= adm_hit & ~adm_ok & ~aborted;
+      ev_unknown_vl_q     <= (state == S_DECIDE) & ~aborted & is_ct & ~desc_valid;
+
+      if (close_hit) begin
+        close_req_q    <= 1'b0;
+        fin_open       <= 1'b0;
+        fin_close_done <= 1'b1;
+      end
+
+      if (header_taken) begin
+        fin_header_done <= 1'b1;
+      end
+
+      case (fin_state)
+        F_IDLE: begin
+          if (handoff) begin
+            fin_open        <= reserved;
+            fin_header_sent <= 1'b0;
+            fin_header_done <= 1'b0;
+            fin_close_done  <= 1'b0;
+            ev_rx_error_q   <= fin_error;
+            if (!reserved) begin
+              fin_state <= F_IDLE;
+            end else if (fin_discard) begin
+              fin_state      <= F_CLOSE;
+              close_req_q    <= 1'b1;
+              close_commit_q <= 1'b0;
+            end else if (frame_class == CLASS_RC) begin
+              fin_state <= F_POLICE;
+              case (vl[1:0])
+                2'd0:    pol_req_q <= 4'b0001;
+                2'd1:    pol_req_q <= 4'b0010;
+                2'd2:    pol_req_q <= 4'b0100;
+                default: pol_req_q <= 4'b1000;
+              endcase
+            end else begin
+              fin_state      <= F_COMMIT;
+              close_req_q    <= 1'b1;
+              close_commit_q <= 1'b1;
+            end
+          end
+        end
+        F_POLICE: begin
+          if (pol_hit) begin
+            pol_req_q      <= 4'd0;
+            close_req_q    <= 1'b1;
+            close_commit_q <= pol_ok;
+            fin_state      <= pol_ok ? F_COMMIT : F_CLOSE;
+            ev_police_drop_q <= ~pol_ok;
+          end
+        end
+        F_COMMIT: begin
+          if (fin_header_done & fin_close_done) begin
+            fin_state  <= F_BUS;
+            cm_valid_q <= 1'b1;
+          end
+        end
+        F_CLOSE: begin
+          if (close_hit) begin
+            fin_state <= F_IDLE;
+          end
+        end
+        F_BUS: begin
+          if (cm_ready) begin
+            fin_state     <= F_IDLE;
+            cm_valid_q    <= 1'b0;
+            ev_rx_frame_q <= 1'b1;
+            sy_valid_q    <= fin_master_ok;
+          end
+        end
+        default: begin
+          fin_state <= F_IDLE;
+        end
+      endcase
+
+      if ((fin_state == F_COMMIT) & ~write_pending & ~fin_header_sent) begin
+        fin_header_sent <= 1'b1;
+      end
+    end
+  end
+
+  // finishing data
+  always @(posedge clk) begin
+    if (handoff) begin
+      fin_first        <= first_page;
+      fin_second       <= second_page;
+      fin_second_valid <= |used[4:1];
+      fin_used         <= used;
+      fin_ports        <= ports;
+      fin_refs         <= port_count;
+      fin_class        <= frame_class;
+      fin_vl           <= vl;
+      fin_dest         <= dest_mask;
+      fin_length       <= length;
+      fin_rx_time      <= rx_time;
+      fin_tc           <= tc_ns - {4'd0, tc_ns[31:4]};
+      fin_master       <= sync_frame ? master_index : 3'd0;
+      fin_master_ok    <= sync_frame & |membership;
+    end
+  end
+
+  // buffer writes
+  // The header has priority, and a write once offered is held unchanged until taken.
+  wire         header_ready = (fin_state == F_COMMIT) & ~fin_header_sent;
+  wire         word_ready   = page_valid &
+                              (((state == S_STREAM) & (assembly_full | (word_done & ~page_start))) |
+                               ((state == S_END) & assembly_full & ~discard));
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      write_header  <= 1'b0;
+    end else if (!write_pending) begin
+      if (header_ready) begin
+        write_pending <= 1'b1;
+        write_header  <= 1'b1;
+      end else if (word_ready) begin
+        write_pending <= 1'b1;
+        write_header  <= 1'b0;
+      end
+    end else if (buf_req_ready) begin
+      write_pending <= 1'b0;
+    end
+  end
+
+  wire         fin_sync = (fin_class == CLASS_SYNC);
+
+  wire [127:0] header_word = {17'd0,
+                              fin_master_ok,
+                              fin_master,
+                              fin_sync ? fin_tc : 32'd0,
+                              fin_rx_time,
+                              fin_vl,
+                              fin_class,
+                              fin_length,
+                              slice_id,
+                              LANE_PORT,
+                              fin_dest};
+
+  assign buf_req_valid = write_pending;
+  assign buf_req_addr  = write_header ? {fin_first, 2'b00} : {page, word};
+  assign buf_req_wdata = write_header ? header_word : assembly;
+
+  // handshakes
+  assign lk_req           = lk_req_q;
+  assign lk_vl            = vl;
+
+  assign adm_req          = adm_req_q;
+  assign adm_class        = frame_class;
+  assign adm_ring         = ports[4];
+  assign adm_pages        = 5'd24;
+
+  assign alloc_req        = alloc_req_q;
+  assign alloc_prev_valid = alloc_prev_valid_q;
+  assign alloc_prev       = page;
+
+  assign pol_req          = pol_req_q;
+  assign pol_vl           = fin_vl;
+  assign pol_len          = fin_length;
+  assign pol_class        = fin_class;
+
+  assign close_req          = close_req_q;
+  assign close_commit       = close_commit_q;
+  assign close_first        = fin_first;
+  assign close_second       = fin_second;
+  assign close_second_valid = fin_second_valid;
+  assign close_refs         = fin_refs;
+  assign close_used         = fin_used;
+
+  assign cm_valid   = cm_valid_q;
+  assign cm_ports   = fin_ports;
+  assign cm_class   = fin_class;
+  assign cm_vl      = fin_vl;
+  assign cm_first   = fin_first;
+  assign cm_len     = fin_length;
+
+  assign sy_valid   = sy_valid_q;
+  assign sy_master  = fin_master;
+  assign sy_rx_time = fin_rx_time;
+  assign sy_tc      = fin_tc;
+
+  assign ev_rx_frame       = ev_rx_frame_q;
+  assign ev_rx_error       = ev_rx_error_q;
+  assign ev_police_drop    = ev_police_drop_q;
+  assign ev_admission_drop = ev_admission_drop_q;
+  assign ev_unknown_vl     = ev_unknown_vl_q;
+
+  wire unused_descriptor = ^{descriptor[63:30]};
+
+endmodule
