@@ -1,0 +1,53 @@
+# OpenROAD-flow-scripts settings for ttsw_slice
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+BUILD_DIR   ?= $(PROJECT_DIR)/build
+
+export DESIGN_NAME     = ttsw_slice
+export DESIGN_NICKNAME = ttsw_slice
+export PLATFORM        = asap7
+export NUM_CORES       = 8
+
+# Design
+# The netlist comes from our own synthesis step. The flow reads it as given.
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/ttsw_slice.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(PROJECT_DIR)/constraints/ttsw_slice_func.sdc
+
+# Libraries
+# LVT gives the taps and the default buffers. The SRAM macros have a typical view only.
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER       = WC
+MACRO_LEF_DIR       = $(PLATFORM_HOME)/asap7/lef
+MACRO_LIB_DIR       = $(PLATFORM_HOME)/asap7/lib/NLDM
+export ADDITIONAL_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(MACRO_LEF_DIR)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(MACRO_LIB_DIR)/$(macro).lib)
+
+# Floorplan
+# The core is sized from the netlist with scan flops and macros (flow/core_size.tcl), pins
+# and macros are placed by script, and flops are swapped for scan flops afterwards.
+export CORE_UTILIZATION_TARGET = 0.56
+export CORE_ASPECT_RATIO_TARGET = 1.4
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/core_size.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+# Ports are buffered by flow/lane_flops.tcl, which also places the lane flops at their pins.
+export DONT_BUFFER_PORTS      = 1
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/lane_flops.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routing
+# M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
