@@ -1,0 +1,63 @@
+# Synthesis of ttsw_slice at the slow corner
+# Usage: gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES...
+
+lassign $argv out_dir sdc_file
+set rtl_files [lrange $argv 2 end]
+set top ttsw_slice
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+set_thread_count 8
+
+# Libraries
+# LVT comes first and sets the units. SLVT and RVT follow, and the macros' typical
+# views come last.
+foreach vt {L SL R} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${date}.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+  read_liberty $lib_dir/$macro.lib
+}
+read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+# Cells kept out
+# DFFHQx4 and DFFLQx4 have no scan twin, and scan flops are swapped in by the layout
+# flow. The small and fractional sizes crowd the pin tracks.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
+
+# Registers
+# Registers keep their RTL names and polarity, also the constant and equal ones, so that
+# equivalence and the RTL check pair them by name. Macros stay even where nothing reads
+# their outputs yet.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_macros
+
+# Logic is optimised across the module borders, and each cell is then named after the
+# module that it came from, so that cells can be counted by unit.
+set_keep_hierarchy -all -across
+
+read_rtl -top $top {*}$rtl_files
+link_design $top
+
+# The instantiated clock gates stay, also those that are always enabled.
+set clock_gates [get_cells -hierarchical -quiet *u_icg]
+if {[llength $clock_gates]} {
+  set_dont_touch $clock_gates
+}
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+synthesize -effort medium
+
+file mkdir $out_dir
+report_results > $out_dir/$top.results.txt
+report_cell_usage -flat > $out_dir/$top.cells.txt
+report_design_area > $out_dir/$top.area.txt
+report_checks -path_count 20 > $out_dir/$top.timing.txt
+write_register_record -flat $out_dir/$top.registers.tsv
+write_netlist -flat -paths $out_dir/$top.v
