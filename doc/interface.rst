@@ -229,8 +229,8 @@ Buffer admission
 ----------------
 
 Frames are stored whole before they are forwarded. A frame of L bytes takes
-``ceil((16 + L)/64)`` pages of 64 bytes, at most 24. The buffer holds ``64*BANKS`` pages
-(512 at eight banks). A lane frame is admitted at its header against the pages that are
+``ceil((16 + L)/64)`` pages of 64 bytes, at most 24. The buffer holds 384 pages in six
+banks (24 KB). A lane frame is admitted at its header against the pages that are
 free and not reserved by other frames, and reserves 24 pages until its end:
 
 .. list-table::
@@ -243,8 +243,10 @@ free and not reserved by other frames, and reserves 24 pages until its end:
      - 24, or 48 when the frame has a ring destination
    * - Lane, BE
      - 48, or 72 when the frame has a ring destination
-   * - Ring ingress
+   * - Ring ingress, TT, RC or SYNC
      - 0, reserving its own ``ceil((16 + L)/64)`` pages
+   * - Ring ingress, BE
+     - 48, reserving its own ``ceil((16 + L)/64)`` pages
 
 A refused lane frame is dropped and counted in ``admission_drops``. A refused ring frame
 is dropped and counted in ``ring rx_admission_drops``. The first frame after a core reset
@@ -332,9 +334,12 @@ Resets
      - Resets receive lane I. Its frame in flight is dropped and its pages returned, and
        frames arriving during the reset are discarded.
 
-Every reset is asserted asynchronously and released synchronously in its own domain.
-A port accepts nothing while the logic behind it is in reset. The first access or frame
-after the reset is taken normally.
+Every reset is asserted asynchronously and released through a two-flop synchronizer in
+its own domain, so the slice leaves a reset on the second rising edge of that domain's
+clock after the reset input rises. A port accepts nothing while the logic behind it is in
+reset. The first access, word or frame that starts after that second edge is taken
+normally. An AHB access must not start before it, as AHB-Lite requires of any transfer
+during reset.
 
 Registers
 ---------

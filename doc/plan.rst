@@ -132,8 +132,12 @@ releases it, its pages return to the free list.
      - AHB-Lite slave, handshake, configuration, counters, table windows
      - 3,000
 
-The plan adds up to about 57,500 cells at eight banks. The first synthesis sets
-``BANKS`` between 6 and 8, whichever comes nearest 50,000 cells.
+The plan added up to about 57,500 cells at eight banks. The first synthesis of the full
+RTL gave about 110,000 at eight banks, because the descriptor queues, FIFOs, counters
+and buffers are built from flops, and ASAP7 has no flop with an enable, so each stored
+bit also carries a hold multiplexer. ``BANKS`` is therefore set to 6, the value nearest
+the 50,000-cell estimate, which gives 384 pages and a 24 KB buffer. The line-rate argument
+below holds at six banks. The run records give the counts per unit.
 
 Line rate
 ---------
@@ -157,18 +161,24 @@ Page admission
 
 A page is 64 bytes, four buffer words, and a stored frame is its header word and its
 data, so a frame of L bytes takes ``ceil((16 + L)/64)`` pages. The largest frame, 1514
-bytes without FCS, takes 24. A page id is ``{bank, slot}`` with 64 slots per bank, so eight
-banks give 512 pages and 32 KB.
+bytes without FCS, takes 24. A page id is ``{bank, slot}`` with 64 slots per bank, so six
+banks give 384 pages and 24 KB. Page ids are 9 bits wide, so ``BANKS`` can be at most 8
+with the two 256-entry page-list macros.
 
 A lane frame is admitted at its header against the pages that are free and not reserved,
 and reserves 24 pages until its end, when the unused part returns. Three floors hold:
 the last 24 pages serve only ring ingress, the 24 above them serve no BE frame, and a
 lane frame with a ring destination needs a further 24 free after its reservation.
-At eight banks BE traffic can therefore fill 512 - 4 x 24 - 48 = 368 pages while TT and
-RC frames at every lane still find room.
+BE traffic can therefore fill at most 384 - 48 = 336 pages, and a lane's TT or RC frame
+then still finds its 24 pages and the ring floor under them. The TT and RC room covers
+one frame at a time: two lanes that start TT frames in the same cycle of a full buffer
+can find room for only one of them.
 
 Ring ingress takes the pages its header asks for, and drops and counts a frame that
-finds none. It never holds ``ring_rx_ready`` low for pages or queue entries, so a full
+finds none. A BE frame from the ring is held to the lanes' BE floor, so BE traffic of
+other slices cannot take the room kept for TT and RC frames either. The page ownership
+model found this gap in the first version of the rules, where every ring frame could use
+the last free page. It never holds ``ring_rx_ready`` low for pages or queue entries, so a full
 slice cannot stop the ring. After a core reset the free list is empty and pages come
 from a counter of never-used pages, so the first frame after reset is stored at once.
 Freed pages join the linked free list.

@@ -100,10 +100,15 @@ module page_alloc #(
         pick_floor = pick_floor + (adm_ring[s] ? FLOOR_RING : 7'd0);
       end
     end
+    if (adm_pick[4] && adm_class[9:8] == CLASS_BE) begin
+      pick_floor = FLOOR_BE;
+    end
   end
 
-  // Only lanes are held to the floors, so the ring source's class and ring flag are not read
-  wire [2:0] ring_admission_unused = {adm_class[9:8], adm_ring[4]};
+  // A BE frame from the ring is held to the lanes' BE floor, so it cannot take the room
+  // kept for TT and RC frames. Other ring frames may use every unreserved page. The ring
+  // source has no ring flag.
+  wire ring_flag_unused = adm_ring[4];
 
   // Admission decision
   reg        decide_valid;
