@@ -1,8 +1,9 @@
 // Register file on core_clk. A request from the bus side is decoded in one cycle and
-// carried out in the next: configuration and counter accesses complete at once, table
-// accesses go to a vl_engine or egress_port and wait for its acknowledge. The 64-bit
-// table windows stage the low word on write and keep the high word of the last fetch.
-// The answer is held with acknowledge high until the bus side drops its request.
+// carried out in the next: configuration and counter accesses complete at once, and the
+// read words and write strobes are picked while decoding. Table accesses go to a
+// vl_engine or egress_port, wait for its acknowledge and return the answer a cycle later.
+// The 64-bit table windows stage the low word on write and keep the high word of the last
+// fetch, and the answer is held with acknowledge high until the bus side drops its request.
 module ahb_regs_core (
   input          clk,
   input          rst_n,
@@ -49,17 +50,18 @@ module ahb_regs_core (
   input  [255:0] st_rdata
 );
 
-  localparam [2:0] IDLE    = 3'd0;
-  localparam [2:0] DECODE  = 3'd1;
-  localparam [2:0] EXECUTE = 3'd2;
-  localparam [2:0] TABLE   = 3'd3;
-  localparam [2:0] ANSWER  = 3'd4;
-  localparam [2:0] HOLD    = 3'd5;
+  // one-hot states, so every enable below comes straight from one register
+  localparam IDLE    = 0;
+  localparam DECODE  = 1;
+  localparam EXECUTE = 2;
+  localparam TABLE   = 3;
+  localparam ANSWER  = 4;
+  localparam HOLD    = 5;
 
   localparam [31:0] ID_VALUE = 32'h54540001;
 
   // request capture
-  reg  [2:0]  state;
+  reg  [5:0]  state;
   reg  [15:0] address;
   reg         write;
   reg  [31:0] write_data;
@@ -67,7 +69,7 @@ module ahb_regs_core (
   reg         acknowledge_q;
 
   always @(posedge clk) begin
-    if (state == IDLE) begin
+    if (state[IDLE]) begin
       address    <= request_addr;
       write      <= request_write;
       write_data <= request_wdata;
@@ -117,7 +119,7 @@ module ahb_regs_core (
   reg [7:0] decoded_table_addr;
 
   always @(posedge clk) begin
-    if (state == DECODE) begin
+    if (state[DECODE]) begin
       decoded_error <= (address[1:0] != 2'b00)
                        | ~((register_space & register_mapped)
                            | (counter_space & counter_mapped)
@@ -137,14 +139,24 @@ module ahb_regs_core (
     end
   end
 
-  // strobes
-  wire execute;
-  wire register_write;
-  wire counter_clear;
+  // write and clear strobes
+  // Each strobe is a register set while decoding, so it is high exactly in the execute
+  // cycle and the clock gate enables see no decoder in front of them.
+  wire        aligned;
+  wire        register_strobe;
+  wire        counter_strobe;
+  reg  [22:1] register_write;
+  integer     slot;
 
-  assign execute        = (state == EXECUTE) & ~decoded_error;
-  assign register_write = execute & decoded_register & write;
-  assign counter_clear  = execute & decoded_counter & write;
+  assign aligned         = (address[1:0] == 2'b00);
+  assign register_strobe = state[DECODE] & aligned & register_space & write;
+  assign counter_strobe  = state[DECODE] & aligned & counter_space & write;
+
+  always @(posedge clk) begin
+    for (slot = 1; slot <= 22; slot = slot + 1) begin
+      register_write[slot] <= rst_n & register_strobe & (register_index == slot[4:0]);
+    end
+  end
 
   // configuration registers
   reg  [4:0]  ctrl_q;
@@ -155,10 +167,10 @@ module ahb_regs_core (
       ctrl_q      <= 5'h1F;
       cm_enable_q <= 1'b0;
     end else begin
-      if (register_write & (register_index == 5'd1)) begin
+      if (register_write[1]) begin
         ctrl_q <= write_data[4:0];
       end
-      if (register_write & (register_index == 5'd16)) begin
+      if (register_write[16]) begin
         cm_enable_q <= write_data[0];
       end
     end
@@ -169,11 +181,11 @@ module ahb_regs_core (
 
   ahb_regs_field #(.WIDTH(32), .RESET_VALUE(32'hABADBABE)) u_ct_marker (
     .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .write(register_write & (register_index == 5'd2)), .wdata(write_data), .value(ct_marker));
+    .write(register_write[2]), .wdata(write_data), .value(ct_marker));
 
   ahb_regs_field #(.WIDTH(32), .RESET_VALUE(32'd937500)) u_cycle_len (
     .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .write(register_write & (register_index == 5'd3)), .wdata(write_data), .value(cycle_len));
+    .write(register_write[3]), .wdata(write_data), .value(cycle_len));
 
   genvar lane;
   generate
@@ -183,47 +195,47 @@ module ahb_regs_core (
 
       ahb_regs_field #(.WIDTH(16), .RESET_VALUE(16'd0)) u_be_mask (
         .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-        .write(register_write & (register_index == BE_MASK_SLOT)), .wdata(write_data[15:0]),
+        .write(register_write[BE_MASK_SLOT]), .wdata(write_data[15:0]),
         .value(be_mask[16 * lane + 15:16 * lane]));
 
       ahb_regs_field #(.WIDTH(9), .RESET_VALUE(9'd0)) u_sched_len (
         .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-        .write(register_write & (register_index == SCHED_LEN_SLOT)), .wdata(write_data[8:0]),
+        .write(register_write[SCHED_LEN_SLOT]), .wdata(write_data[8:0]),
         .value(sched_len[9 * lane + 8:9 * lane]));
     end
   endgenerate
 
   ahb_regs_field #(.WIDTH(16), .RESET_VALUE(16'd0)) u_guard (
     .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .write(register_write & (register_index == 5'd12)), .wdata(write_data[15:0]), .value(guard));
+    .write(register_write[12]), .wdata(write_data[15:0]), .value(guard));
 
   ahb_regs_field #(.WIDTH(32), .RESET_VALUE(32'd937500)) u_tt_max_age (
     .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .write(register_write & (register_index == 5'd13)), .wdata(write_data), .value(tt_max_age));
+    .write(register_write[13]), .wdata(write_data), .value(tt_max_age));
 
   ahb_regs_field #(.WIDTH(32), .RESET_VALUE(32'd0)) u_cm_int_cycle (
     .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .write(register_write & (register_index == 5'd17)), .wdata(write_data), .value(cm_int_cycle));
+    .write(register_write[17]), .wdata(write_data), .value(cm_int_cycle));
 
   ahb_regs_field #(.WIDTH(32), .RESET_VALUE(32'd0)) u_cm_open (
     .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .write(register_write & (register_index == 5'd18)), .wdata(write_data), .value(cm_open));
+    .write(register_write[18]), .wdata(write_data), .value(cm_open));
 
   ahb_regs_field #(.WIDTH(32), .RESET_VALUE(32'd0)) u_cm_window (
     .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .write(register_write & (register_index == 5'd19)), .wdata(write_data), .value(cm_window));
+    .write(register_write[19]), .wdata(write_data), .value(cm_window));
 
   ahb_regs_field #(.WIDTH(32), .RESET_VALUE(32'd64)) u_cm_close_lat (
     .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .write(register_write & (register_index == 5'd20)), .wdata(write_data), .value(cm_close_lat));
+    .write(register_write[20]), .wdata(write_data), .value(cm_close_lat));
 
   ahb_regs_field #(.WIDTH(32), .RESET_VALUE(32'd0)) u_cm_max_delay (
     .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .write(register_write & (register_index == 5'd21)), .wdata(write_data), .value(cm_max_delay));
+    .write(register_write[21]), .wdata(write_data), .value(cm_max_delay));
 
   ahb_regs_field #(.WIDTH(32), .RESET_VALUE(32'd0)) u_cm_expect (
     .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .write(register_write & (register_index == 5'd22)), .wdata(write_data), .value(cm_expect));
+    .write(register_write[22]), .wdata(write_data), .value(cm_expect));
 
   // counters
   wire [2047:0] counter_values;
@@ -231,8 +243,6 @@ module ahb_regs_core (
   genvar index;
   generate
     for (index = 0; index < 64; index = index + 1) begin : g_counter
-      localparam [5:0] SLOT = index[5:0];
-
       if (index <= 36 || (index >= 40 && index <= 42)) begin : g_used
         wire event_pulse;
 
@@ -244,12 +254,22 @@ module ahb_regs_core (
           assign event_pulse = ev_cm[index - 40];
         end
 
+        reg clear;
+
+        always @(posedge clk) begin
+          if (!rst_n) begin
+            clear <= 1'b0;
+          end else begin
+            clear <= counter_strobe & (counter_index == index[5:0]);
+          end
+        end
+
         ahb_regs_counter u_counter (
           .clk         (clk),
           .rst_n       (rst_n),
           .test_mode   (test_mode),
           .event_pulse (event_pulse),
-          .clear       (counter_clear & (counter_index == SLOT)),
+          .clear       (clear),
           .count       (counter_values[32 * index + 31:32 * index]));
       end else begin : g_unused
         assign counter_values[32 * index + 31:32 * index] = 32'd0;
@@ -288,47 +308,69 @@ module ahb_regs_core (
     endcase
   end
 
+  // read words picked while decoding
+  reg  [31:0] register_read;
+  reg  [31:0] counter_read;
+
+  always @(posedge clk) begin
+    if (state[DECODE]) begin
+      register_read <= register_value;
+      counter_read  <= counter_values[32 * counter_index +: 32];
+    end
+  end
+
   // table access
   reg  [3:0]  descriptor_request;
   reg  [3:0]  schedule_request;
   reg  [31:0] staged_low;
   reg  [31:0] fetched_high;
+  reg  [63:0] table_data;
   reg  [31:0] rdata_q;
   reg         error_q;
+  wire        table_access;
   wire        table_ack;
   wire [63:0] table_rdata;
   wire [63:0] table_wdata;
 
-  assign table_ack   = decoded_schedule ? st_ack[decoded_unit] : vt_ack[decoded_unit];
-  assign table_rdata = decoded_schedule ? st_rdata[64 * decoded_unit +: 64]
-                                        : vt_rdata[64 * decoded_unit +: 64];
-  assign table_wdata = decoded_bucket ? {32'd0, write_data} : {write_data, staged_low};
+  assign table_access = ~decoded_error & decoded_table;
+  assign table_ack    = |(vt_ack & descriptor_request) | |(st_ack & schedule_request);
+  assign table_rdata  = decoded_schedule ? st_rdata[64 * decoded_unit +: 64]
+                                         : vt_rdata[64 * decoded_unit +: 64];
+  assign table_wdata  = decoded_bucket ? {32'd0, write_data} : {write_data, staged_low};
 
   always @(posedge clk) begin
     if (!rst_n) begin
       descriptor_request <= 4'd0;
       schedule_request   <= 4'd0;
-    end else if (state == EXECUTE && !decoded_error && decoded_table) begin
+    end else if (state[EXECUTE] && table_access) begin
       if (decoded_schedule) begin
         schedule_request   <= 4'd1 << decoded_unit;
       end else begin
         descriptor_request <= 4'd1 << decoded_unit;
       end
-    end else if (state == TABLE && table_ack) begin
-      descriptor_request <= 4'd0;
-      schedule_request   <= 4'd0;
+    end else begin
+      descriptor_request <= descriptor_request & ~vt_ack;
+      schedule_request   <= schedule_request & ~st_ack;
+    end
+  end
+
+  // The answer of a table is taken in every wait cycle and used in the answer cycle, so
+  // no acknowledge input steers a wide mux.
+  always @(posedge clk) begin
+    if (state[TABLE]) begin
+      table_data <= table_rdata;
     end
   end
 
   always @(posedge clk) begin
-    if (execute && decoded_stage) begin
+    if (state[EXECUTE] && !decoded_error && decoded_stage) begin
       staged_low <= write_data;
     end
   end
 
   always @(posedge clk) begin
-    if (state == TABLE && table_ack && decoded_fetch) begin
-      fetched_high <= table_rdata[63:32];
+    if (state[ANSWER] && table_access && decoded_fetch) begin
+      fetched_high <= table_data[63:32];
     end
   end
 
@@ -344,19 +386,19 @@ module ahb_regs_core (
 
   // response
   always @(posedge clk) begin
-    if (state == EXECUTE) begin
+    if (state[EXECUTE]) begin
       error_q <= decoded_error;
       if (decoded_error || write) begin
         rdata_q <= 32'd0;
       end else if (decoded_register) begin
-        rdata_q <= register_value;
+        rdata_q <= register_read;
       end else if (decoded_counter) begin
-        rdata_q <= counter_values[32 * counter_index +: 32];
+        rdata_q <= counter_read;
       end else begin
         rdata_q <= fetched_high;
       end
-    end else if (state == TABLE && table_ack && !write) begin
-      rdata_q <= table_rdata[31:0];
+    end else if (state[ANSWER] && table_access && !write) begin
+      rdata_q <= table_data[31:0];
     end
   end
 
@@ -366,51 +408,48 @@ module ahb_regs_core (
   // handshake
   always @(posedge clk) begin
     if (!rst_n) begin
-      state         <= IDLE;
+      state         <= 6'd1 << IDLE;
       acknowledge_q <= 1'b0;
       orphan        <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          orphan <= 1'b0;
-          if (request && bus_running) begin
-            state <= DECODE;
-          end
+      state <= 6'd0;
+      if (state[IDLE]) begin
+        orphan <= 1'b0;
+        state[DECODE] <= request & bus_running;
+        state[IDLE]   <= ~(request & bus_running);
+      end
+      if (state[DECODE]) begin
+        orphan         <= orphan | ~bus_running;
+        state[EXECUTE] <= 1'b1;
+      end
+      if (state[EXECUTE]) begin
+        orphan        <= orphan | ~bus_running;
+        state[TABLE]  <= table_access;
+        state[ANSWER] <= ~table_access;
+      end
+      if (state[TABLE]) begin
+        orphan        <= orphan | ~bus_running;
+        state[ANSWER] <= table_ack;
+        state[TABLE]  <= ~table_ack;
+      end
+      // An access that saw the bus side in reset is finished but never acknowledged,
+      // because the bus side no longer waits for it.
+      if (state[ANSWER]) begin
+        if (orphan || !bus_running) begin
+          state[IDLE] <= 1'b1;
+        end else begin
+          acknowledge_q <= 1'b1;
+          state[HOLD]   <= 1'b1;
         end
-        DECODE: begin
-          orphan <= orphan | ~bus_running;
-          state  <= EXECUTE;
+      end
+      if (state[HOLD]) begin
+        if (!request || !bus_running) begin
+          acknowledge_q <= 1'b0;
+          state[IDLE]   <= 1'b1;
+        end else begin
+          state[HOLD]   <= 1'b1;
         end
-        EXECUTE: begin
-          orphan <= orphan | ~bus_running;
-          state  <= (!decoded_error && decoded_table) ? TABLE : ANSWER;
-        end
-        TABLE: begin
-          orphan <= orphan | ~bus_running;
-          if (table_ack) begin
-            state <= ANSWER;
-          end
-        end
-        // An access that saw the bus side in reset is finished but never acknowledged,
-        // because the bus side no longer waits for it.
-        ANSWER: begin
-          if (orphan || !bus_running) begin
-            state <= IDLE;
-          end else begin
-            acknowledge_q <= 1'b1;
-            state         <= HOLD;
-          end
-        end
-        HOLD: begin
-          if (!request || !bus_running) begin
-            acknowledge_q <= 1'b0;
-            state         <= IDLE;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      end
     end
   end
 

@@ -1,8 +1,10 @@
-// Crossbar between the ten buffer requesters and the buffer banks. Every bank takes one
-// request a cycle by fixed priority (requesters 0..7 in order, then the two ring
-// requesters in turn) and registers the winner's address, write data and read
-// destination in front of its macro. Read data is steered by that destination tag onto
-// the reader's OR bus and registered there, four cycles after the request was taken.
+// Crossbar between the ten buffer requesters and the buffer banks. Lane requests are
+// arbitrated one cycle ahead from their held address and win a registered grant, which is
+// their ready and selects them into the bank register in the cycle they are taken. The two
+// ring requesters take turns on a registered ready, are captured into a ring register and go
+// to their bank the next cycle ahead of the lanes, backing off while a lane they pushed aside
+// still waits. Lane reads leave through a read register, ring reads leave straight from the
+// bank's read register, so every reader sees its data four cycles after the handshake.
 module buffer_xbar #(
   parameter BANKS = 8
 ) (
@@ -16,88 +18,165 @@ module buffer_xbar #(
   output [639:0] rd_data
 );
 
+  // Select copies, one per 32-bit group of a word
+  localparam COPIES = 4;
+  localparam GROUP = 128 / COPIES;
+
   integer i;
   integer j;
 
-  wire [BANKS-1:0]    bank_turn;
+  reg  [9:0] ready_q;
+  reg  [7:0] pushed_aside;
+  reg        prefer_egress;
+
+  // Lane arbitration, one cycle ahead
+  wire [7:0] eligible = req_valid[7:0] & ~ready_q[7:0];
+  wire       ingress_taken = req_valid[8] & ready_q[8];
+  wire       egress_taken = req_valid[9] & ready_q[9];
+  wire       ring_taken = ingress_taken | egress_taken;
+  wire [2:0] ring_bank = ready_q[9] ? req_addr[107 +: 3] : req_addr[96 +: 3];
+
+  reg  [7:0] blocked;
+  reg  [7:0] ring_hit;
+
+  always @* begin
+    for (i = 0; i < 8; i = i + 1) begin
+      blocked[i] = 1'b0;
+      for (j = 0; j < 8; j = j + 1) begin
+        if (j < i && eligible[j] && req_addr[11*j+8 +: 3] == req_addr[11*i+8 +: 3]) begin
+          blocked[i] = 1'b1;
+        end
+      end
+      ring_hit[i] = ring_taken & (ring_bank == req_addr[11*i+8 +: 3]);
+    end
+  end
+
+  wire [7:0] lane_grant = eligible & ~blocked & ~ring_hit;
+  wire [7:0] pushed_next = (pushed_aside | (eligible & ring_hit)) & ~lane_grant;
+
+  // Ring turn
+  wire prefer_next = ingress_taken ? 1'b1 : (egress_taken ? 1'b0 : prefer_egress);
+  wire pick_egress = req_valid[9] ? (~req_valid[8] | prefer_next) : (~req_valid[8] & prefer_next);
+  wire ring_open = ~|pushed_next;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 10'd0;
+      pushed_aside <= 8'd0;
+      prefer_egress <= 1'b0;
+    end else begin
+      ready_q <= {ring_open & pick_egress, ring_open & ~pick_egress, lane_grant};
+      pushed_aside <= pushed_next;
+      prefer_egress <= prefer_next;
+    end
+  end
+
+  // Ring register, loaded every cycle and used only after a take
+  reg  [7:0]   ring_addr_q;
+  reg  [127:0] ring_data_q;
+
+  always @(posedge clk) begin
+    ring_addr_q <= ready_q[9] ? req_addr[99 +: 8] : req_addr[88 +: 8];
+    ring_data_q <= wr_data[512 +: 128];
+  end
+
   wire [5*BANKS-1:0]   bank_dest;
   wire [128*BANKS-1:0] bank_read;
+  wire [128*BANKS-1:0] bank_ring;
 
   genvar b;
-  genvar h;
+  genvar c;
   generate
     for (b = 0; b < BANKS; b = b + 1) begin : g_bank
       localparam [2:0] BANK = b;
-      wire [9:0] hit;
-      wire [9:0] grant;
-      wire [4:0] write_select;
-      reg        ring_turn;
-      reg        access;
-      reg        write;
-      reg  [4:0] dest_access;
-      reg  [4:0] dest_wait;
-      reg  [4:0] dest_ready;
-      reg  [7:0] addr_next;
-      reg  [127:0] data_next;
-      reg  [7:0] addr_q;
+      wire [7:0]  lane_hit;
+      reg  [7:0]  lane_select;
+      reg         ring_select;
+      reg         ingress_select;
+      reg         egress_select;
+      reg         access;
+      reg         write;
+      reg  [4:0]  dest_access;
+      reg  [4:0]  dest_wait;
+      reg  [4:0]  dest_ready;
+      reg  [7:0]  addr_next;
+      reg  [7:0]  addr_q;
+      wire [127:0] data_next;
       reg  [127:0] data_q;
 
-      for (h = 0; h < 10; h = h + 1) begin : g_hit
-        assign hit[h] = req_valid[h] & (req_addr[11*h+8 +: 3] == BANK);
+      for (c = 0; c < 8; c = c + 1) begin : g_hit
+        assign lane_hit[c] = lane_grant[c] & (req_addr[11*c+8 +: 3] == BANK);
       end
 
-      // Lanes by index, then ring ingress and egress in turn
-      assign grant[0] = hit[0];
-      assign grant[1] = hit[1] & ~hit[0];
-      assign grant[2] = hit[2] & ~|hit[1:0];
-      assign grant[3] = hit[3] & ~|hit[2:0];
-      assign grant[4] = hit[4] & ~|hit[3:0];
-      assign grant[5] = hit[5] & ~|hit[4:0];
-      assign grant[6] = hit[6] & ~|hit[5:0];
-      assign grant[7] = hit[7] & ~|hit[6:0];
-      assign grant[8] = hit[8] & ~|hit[7:0] & (~hit[9] | ~ring_turn);
-      assign grant[9] = hit[9] & ~|hit[7:0] & (~hit[8] | ring_turn);
+      // Registered one-hot grant
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          lane_select <= 8'd0;
+          ring_select <= 1'b0;
+          ingress_select <= 1'b0;
+          egress_select <= 1'b0;
+        end else begin
+          lane_select <= lane_hit;
+          ring_select <= ring_taken & (ring_bank == BANK);
+          ingress_select <= ingress_taken & (ring_bank == BANK);
+          egress_select <= egress_taken & (ring_bank == BANK);
+        end
+      end
 
-      // Write data follows the first writer on the bank and ignores readers, to keep the
-      // select shallow. When a reader wins, the loaded word is never written.
-      assign write_select[0] = hit[0];
-      assign write_select[1] = hit[1] & ~hit[0];
-      assign write_select[2] = hit[2] & ~|hit[1:0];
-      assign write_select[3] = hit[3] & ~|hit[2:0];
-      assign write_select[4] = hit[8] & ~|hit[3:0];
+      // Write data, one select copy per group
+      for (c = 0; c < COPIES; c = c + 1) begin : g_copy
+        (* keep *) reg [4:0] data_select;
+        reg [GROUP-1:0] group_next;
 
-      always @* begin
-        addr_next = 8'd0;
-        for (i = 0; i < 10; i = i + 1) begin
-          if (grant[i]) begin
-            addr_next = addr_next | req_addr[11*i +: 8];
+        always @(posedge clk) begin
+          if (!rst_n) begin
+            data_select <= 5'd0;
+          end else begin
+            data_select <= {ingress_taken & (ring_bank == BANK), lane_hit[3:0]};
           end
         end
-        data_next = 128'd0;
-        for (i = 0; i < 5; i = i + 1) begin
-          if (write_select[i]) begin
-            data_next = data_next | wr_data[128*i +: 128];
+
+        always @* begin
+          group_next = {GROUP{data_select[4]}} & ring_data_q[GROUP*c +: GROUP];
+          for (i = 0; i < 4; i = i + 1) begin
+            group_next = group_next | ({GROUP{data_select[i]}} & wr_data[128*i+GROUP*c +: GROUP]);
           end
+        end
+
+        assign data_next[GROUP*c +: GROUP] = group_next;
+
+        // Ring read tag, one copy per group
+        (* keep *) reg ring_read;
+
+        always @(posedge clk) begin
+          if (!rst_n) begin
+            ring_read <= 1'b0;
+          end else begin
+            ring_read <= dest_wait[4];
+          end
+        end
+
+        assign bank_ring[128*b+GROUP*c +: GROUP] = {GROUP{ring_read}} & bank_read[128*b+GROUP*c +: GROUP];
+      end
+
+      always @* begin
+        addr_next = {8{ring_select}} & ring_addr_q;
+        for (i = 0; i < 8; i = i + 1) begin
+          addr_next = addr_next | ({8{lane_select[i]}} & req_addr[11*i +: 8]);
         end
       end
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          ring_turn <= 1'b0;
           access <= 1'b0;
           write <= 1'b0;
           dest_access <= 5'd0;
           dest_wait <= 5'd0;
           dest_ready <= 5'd0;
         end else begin
-          if (grant[8]) begin
-            ring_turn <= 1'b1;
-          end else if (grant[9]) begin
-            ring_turn <= 1'b0;
-          end
-          access <= |hit;
-          write <= |{grant[8], grant[3:0]};
-          dest_access <= {grant[9], grant[7:4]};
+          access <= |{ring_select, lane_select};
+          write <= |{ingress_select, lane_select[3:0]};
+          dest_access <= {egress_select, lane_select[7:4]};
           dest_wait <= dest_access;
           dest_ready <= dest_wait;
         end
@@ -118,48 +197,15 @@ module buffer_xbar #(
         .rdata (bank_read[128*b +: 128])
       );
 
-      assign bank_turn[b] = ring_turn;
       assign bank_dest[5*b +: 5] = dest_ready;
     end
   endgenerate
 
-  // Ready repeats the bank arbitration from pairwise bank compares, so its path stays
-  // clear of the wide select nets of the bank inputs.
-  reg  [7:0] turn_by_bank;
-  reg  [9:0] blocked;
-  wire [9:0] ready;
-
-  always @* begin
-    turn_by_bank = 8'd0;
-    for (i = 0; i < BANKS; i = i + 1) begin
-      turn_by_bank[i] = bank_turn[i];
-    end
-  end
-
-  always @* begin
-    for (i = 0; i < 10; i = i + 1) begin
-      blocked[i] = 1'b0;
-      for (j = 0; j < 8; j = j + 1) begin
-        if (j < i && req_valid[j] && req_addr[11*j+8 +: 3] == req_addr[11*i+8 +: 3]) begin
-          blocked[i] = 1'b1;
-        end
-      end
-    end
-  end
-
-  wire ring_same_bank = req_addr[96 +: 3] == req_addr[107 +: 3];
-  wire ring_in_yields = req_valid[9] & ring_same_bank & turn_by_bank[req_addr[96 +: 3]];
-  wire ring_out_yields = req_valid[8] & ring_same_bank & ~turn_by_bank[req_addr[107 +: 3]];
-
-  assign ready[7:0] = req_valid[7:0] & ~blocked[7:0];
-  assign ready[8] = req_valid[8] & ~blocked[8] & ~ring_in_yields;
-  assign ready[9] = req_valid[9] & ~blocked[9] & ~ring_out_yields;
-
   // Read buses
   reg  [4:0]   bus_valid;
   reg  [639:0] bus_data;
-  reg  [4:0]   rd_valid_q;
-  reg  [639:0] rd_data_q;
+  reg  [3:0]   lane_valid_q;
+  reg  [511:0] lane_data_q;
   integer r;
 
   always @* begin
@@ -167,28 +213,28 @@ module buffer_xbar #(
     bus_data = 640'd0;
     for (i = 0; i < BANKS; i = i + 1) begin
       bus_valid = bus_valid | bank_dest[5*i +: 5];
-      for (r = 0; r < 5; r = r + 1) begin
-        if (bank_dest[5*i+r]) begin
-          bus_data[128*r +: 128] = bus_data[128*r +: 128] | bank_read[128*i +: 128];
-        end
+      for (r = 0; r < 4; r = r + 1) begin
+        bus_data[128*r +: 128] = bus_data[128*r +: 128] | ({128{bank_dest[5*i+r]}} & bank_read[128*i +: 128]);
       end
+      bus_data[512 +: 128] = bus_data[512 +: 128] | bank_ring[128*i +: 128];
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      rd_valid_q <= 5'd0;
+      lane_valid_q <= 4'd0;
     end else begin
-      rd_valid_q <= bus_valid;
+      lane_valid_q <= bus_valid[3:0];
     end
   end
 
   always @(posedge clk) begin
-    rd_data_q <= bus_data;
+    lane_data_q <= bus_data[511:0];
   end
 
-  assign req_ready = ready;
-  assign rd_valid = rd_valid_q;
-  assign rd_data = rd_data_q;
+  // Ring reads are a cycle later at the bank, so they skip the read register.
+  assign req_ready = ready_q;
+  assign rd_valid = {bus_valid[4], lane_valid_q};
+  assign rd_data = {bus_data[639:512], lane_data_q};
 
 endmodule

@@ -1,10 +1,15 @@
 // Dual-clock FIFO with Gray pointers. Storage is written in the write domain and read
 // through a mux selected by the read pointer. A reset of either side holds both sides
-// empty: each side raises a request on its own reset and drops it once the other side
-// has seen it, so a short reset pulse on a fast clock still reaches a slow peer.
+// empty: each side raises a request on its own reset, and the faster side keeps it up
+// until the slower side has seen it, because a short reset of a fast clock can fall
+// between two edges of a slow one. The slower side's reset always outlasts two edges of
+// the faster clock, so it drops its request as soon as its own reset ends and takes data
+// from its first cycle.
 module cdc_fifo #(
-  parameter WIDTH     = 37,
-  parameter ADDR_BITS = 3
+  parameter WIDTH           = 37,
+  parameter ADDR_BITS       = 3,
+  parameter WRITE_WAITS_ACK = 1,
+  parameter READ_WAITS_ACK  = 1
 ) (
   input              wclk,
   input              wrst_n,
@@ -31,7 +36,7 @@ module cdc_fifo #(
   always @(posedge wclk) begin
     if (!wrst_n) begin
       w_request <= 1'b1;
-    end else if (w_ack) begin
+    end else if (w_ack || WRITE_WAITS_ACK == 0) begin
       w_request <= 1'b0;
     end
   end
@@ -45,7 +50,7 @@ module cdc_fifo #(
   always @(posedge rclk) begin
     if (!rrst_n) begin
       r_request <= 1'b1;
-    end else if (r_ack) begin
+    end else if (r_ack || READ_WAITS_ACK == 0) begin
       r_request <= 1'b0;
     end
   end
@@ -55,8 +60,8 @@ module cdc_fifo #(
   sync_2ff #(.WIDTH(1)) u_r_sees_w (.clk(rclk), .rst_n(rrst_n), .d(w_request), .q(r_sees_w));
   sync_2ff #(.WIDTH(1)) u_w_ack    (.clk(wclk), .rst_n(wrst_n), .d(r_sees_w),  .q(w_ack));
 
-  assign w_hold = ~wrst_n | w_request | w_sees_r;
-  assign r_hold = ~rrst_n | r_request | r_sees_w;
+  assign w_hold = ~wrst_n | (w_request & (WRITE_WAITS_ACK != 0)) | w_sees_r;
+  assign r_hold = ~rrst_n | (r_request & (READ_WAITS_ACK != 0)) | r_sees_w;
 
   assign wr_peer_reset = w_sees_r;
   assign rd_peer_reset = r_sees_w;

@@ -43,14 +43,55 @@ module compression_master (
   localparam KIND_LATE    = 2'd2;
   localparam KIND_OUTSIDE = 2'd3;
 
-  // derived settings
-  reg  [31:0] cycle_minus_int;
-  reg  [32:0] int_plus_window;
+  // local copies of time and settings
+  // The settings are static and come from the far side of the die, so they are registered
+  // on arrival. The close detection below is one stage shorter to make up for the
+  // register on sync_time.
+  reg  [31:0] sync_q;
+  reg  [31:0] cycle_len_q;
+  reg  [31:0] int_cycle_q;
+  reg  [31:0] open_time_q;
+  reg  [31:0] window_q;
+  reg  [31:0] close_lat_q;
+  reg  [31:0] max_delay_q;
+  reg  [31:0] expect_q;
 
   always @(posedge clk) begin
-    cycle_minus_int <= cycle_len - int_cycle;
-    int_plus_window <= {1'b0, int_cycle} + {1'b0, window};
+    sync_q      <= sync_time;
+    cycle_len_q <= cycle_len;
+    int_cycle_q <= int_cycle;
+    open_time_q <= open_time;
+    window_q    <= window;
+    close_lat_q <= close_lat;
+    max_delay_q <= max_delay;
+    expect_q    <= expect_point;
   end
+
+  // derived settings
+  // They are summed in two halves with the carry taken from the previous cycle. The
+  // settings are static, so the sums settle within four cycles of a change.
+  reg  [16:0] cycle_minus_int_low;
+  reg  [15:0] cycle_minus_int_high;
+  reg  [16:0] int_plus_window_low;
+  reg  [16:0] int_plus_window_high;
+  reg  [16:0] past_end_low;
+  reg  [16:0] past_end_high;
+  wire [31:0] cycle_minus_int;
+  wire [32:0] int_plus_window;
+  wire [32:0] past_end;
+
+  always @(posedge clk) begin
+    cycle_minus_int_low  <= {1'b0, cycle_len_q[15:0]} - {1'b0, int_cycle_q[15:0]};
+    cycle_minus_int_high <= cycle_len_q[31:16] - int_cycle_q[31:16] - {15'd0, cycle_minus_int_low[16]};
+    int_plus_window_low  <= {1'b0, int_cycle_q[15:0]} + {1'b0, window_q[15:0]};
+    int_plus_window_high <= {1'b0, int_cycle_q[31:16]} + {1'b0, window_q[31:16]} + {16'd0, int_plus_window_low[16]};
+    past_end_low         <= {1'b0, cycle_minus_int_low[15:0]} + {1'b0, window_q[15:0]};
+    past_end_high        <= {1'b0, cycle_minus_int_high} + {1'b0, window_q[31:16]} + {16'd0, past_end_low[16]};
+  end
+
+  assign cycle_minus_int = {cycle_minus_int_high, cycle_minus_int_low[15:0]};
+  assign int_plus_window = {int_plus_window_high, int_plus_window_low[15:0]};
+  assign past_end        = {past_end_high, past_end_low[15:0]};
 
   // enable
   reg  enable_q;
@@ -94,18 +135,18 @@ module compression_master (
   always @(*) begin
     case (seq_op)
       OP_SETUP_DELAY: begin
-        seq_x   = max_delay;
-        seq_y   = open_time;
+        seq_x   = max_delay_q;
+        seq_y   = open_time_q;
         seq_sub = 1'b1;
       end
       OP_SETUP_OPEN: begin
-        seq_x   = open_time;
-        seq_y   = window;
+        seq_x   = open_time_q;
+        seq_y   = window_q;
         seq_sub = 1'b0;
       end
       OP_SETUP_LAT: begin
         seq_x   = close_point;
-        seq_y   = close_lat;
+        seq_y   = close_lat_q;
         seq_sub = 1'b0;
       end
       OP_SETUP_LAG: begin
@@ -115,12 +156,12 @@ module compression_master (
       end
       OP_NEXT_DELAY: begin
         seq_x   = delay_base;
-        seq_y   = int_cycle;
+        seq_y   = int_cycle_q;
         seq_sub = 1'b1;
       end
       default: begin
         seq_x   = close_point;
-        seq_y   = int_cycle;
+        seq_y   = int_cycle_q;
         seq_sub = 1'b0;
       end
     endcase
@@ -128,7 +169,7 @@ module compression_master (
 
   // Each step is one add or subtract, then one conditional correction by cycle_len. Every
   // operand is below cycle_len, so bit 32 is the sign of a difference.
-  assign seq_fix     = seq_sub ? seq_sum + {1'b0, cycle_len} : seq_sum - {1'b0, cycle_len};
+  assign seq_fix     = seq_sub ? seq_sum + {1'b0, cycle_len_q} : seq_sum - {1'b0, cycle_len_q};
   assign seq_use_fix = seq_sub ? seq_sum[32] : ~seq_fix[32];
   assign seq_result  = seq_use_fix ? seq_fix[31:0] : seq_sum[31:0];
 
@@ -189,15 +230,27 @@ module compression_master (
   end
 
   // close detection
-  reg  [32:0] close_diff;
-  reg  [31:0] close_distance;
-  reg  [1:0]  settle;
-  wire        detect_ok;
+  // A negative difference is compared with half_int - cycle_len rather than wrapped first.
+  reg         [32:0] close_diff;
+  reg         [31:0] half_int;
+  reg         [17:0] wrap_limit_low;
+  reg         [16:0] wrap_limit_high;
+  wire signed [33:0] wrap_limit;
+  reg         [1:0]  settle;
+  wire signed [33:0] close_diff_wide;
+  wire               close_near;
+  wire               detect_ok;
 
   always @(posedge clk) begin
-    close_diff     <= {1'b0, sync_time} - {1'b0, close_point};
-    close_distance <= close_diff[32] ? close_diff[31:0] + cycle_len : close_diff[31:0];
+    half_int        <= {1'b0, int_cycle_q[31:1]};
+    wrap_limit_low  <= {1'b0, int_cycle_q[17:1]} - {1'b0, cycle_len_q[16:0]};
+    wrap_limit_high <= {3'd0, int_cycle_q[31:18]} - {2'd0, cycle_len_q[31:17]} - {16'd0, wrap_limit_low[17]};
+    close_diff      <= {1'b0, sync_q} - {1'b0, close_point};
   end
+
+  assign wrap_limit      = {wrap_limit_high, wrap_limit_low[16:0]};
+  assign close_diff_wide = {close_diff[32], close_diff};
+  assign close_near      = close_diff[32] ? (close_diff_wide < wrap_limit) : (close_diff[31:0] < half_int);
 
   // The detection pipeline holds stale distances for a few cycles after close_point moves.
   always @(posedge clk) begin
@@ -218,25 +271,30 @@ module compression_master (
     if (!rst_n) begin
       close_now <= 1'b0;
     end else begin
-      close_now <= detect_ok & (close_distance < {1'b0, int_cycle[31:1]});
+      close_now <= detect_ok & close_near;
     end
   end
 
   // input holding
+  // The pick of the next frame is registered with the hold flags, so the select of the
+  // stage 1 multiplexer comes straight from flops.
   reg  [4:0]  hold_valid;
+  reg  [4:0]  pick;
   reg  [2:0]  hold_master [0:4];
   reg  [31:0] hold_rx [0:4];
   reg  [31:0] hold_tc [0:4];
-  wire [4:0]  pick;
+  wire [4:0]  hold_next;
 
-  assign pick = hold_valid & ~{hold_valid[3:0], 1'b0} & ~{hold_valid[2:0], 2'b0}
-              & ~{hold_valid[1:0], 3'b0} & ~{hold_valid[0], 4'b0};
+  assign hold_next = sy_valid | (hold_valid & ~pick);
 
   always @(posedge clk) begin
     if (!rst_n || !running) begin
       hold_valid <= 5'd0;
+      pick       <= 5'd0;
     end else begin
-      hold_valid <= sy_valid | (hold_valid & ~pick);
+      hold_valid <= hold_next;
+      pick       <= hold_next & ~{hold_next[3:0], 1'b0} & ~{hold_next[2:0], 2'b0}
+                  & ~{hold_next[1:0], 3'b0} & ~{hold_next[0], 4'b0};
     end
   end
 
@@ -312,8 +370,8 @@ module compression_master (
   wire [32:0] offset_down;
 
   // A positive offset is below 2 * cycle_len, so 33 bits hold its difference with the sign.
-  assign offset_up   = s2_offset[31:0] + cycle_len;
-  assign offset_down = s2_offset[32:0] - {1'b0, cycle_len};
+  assign offset_up   = s2_offset[31:0] + cycle_len_q;
+  assign offset_down = s2_offset[32:0] - {1'b0, cycle_len_q};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -336,6 +394,8 @@ module compression_master (
   end
 
   // stage 4: which window
+  // Only the window before the current one counts as late, because it is the last one
+  // closed. A point in the gap after it, or further back, belongs to no window.
   reg         s4_valid;
   reg  [2:0]  s4_master;
   reg         s4_epoch;
@@ -345,9 +405,9 @@ module compression_master (
   wire        in_next;
   wire        in_past;
 
-  assign in_current = s3_offset < window;
-  assign in_next    = (s3_offset >= int_cycle) & ({1'b0, s3_offset} < int_plus_window);
-  assign in_past    = s3_offset >= cycle_minus_int;
+  assign in_current = s3_offset < window_q;
+  assign in_next    = (s3_offset >= int_cycle_q) & ({1'b0, s3_offset} < int_plus_window);
+  assign in_past    = (s3_offset >= cycle_minus_int) & ({1'b0, s3_offset} < past_end);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -360,7 +420,7 @@ module compression_master (
   always @(posedge clk) begin
     s4_master <= s3_master;
     s4_epoch  <= s3_epoch;
-    s4_value  <= in_current ? s3_offset : s3_offset - int_cycle;
+    s4_value  <= in_current ? s3_offset : s3_offset - int_cycle_q;
     if (in_current) begin
       s4_kind <= KIND_CURRENT;
     end else if (in_next) begin
@@ -434,6 +494,7 @@ module compression_master (
   // out of order, which needs one comparator a pair and no separate min and max.
   reg  [3:0]  sort_step;
   reg  [32:0] key [0:7];
+  wire [32:0] bank_key [0:7];
   wire [6:1]  layer;
   wire        swap01, swap23, swap45, swap67;
   wire        swap02, swap13, swap46, swap57;
@@ -447,6 +508,20 @@ module compression_master (
   wire        take04, take15, take26, take37;
   wire        take24, take35;
   wire        take34;
+
+  // An empty slot enters as {1, 0}. Its value was never written, or is left from an
+  // older window, and must not reach a compare, because one unknown bit there makes the
+  // whole sort unknown in a four-state simulation.
+  generate
+    for (slot = 0; slot < 8; slot = slot + 1) begin : g_bank_key
+      wire        bank_valid;
+      wire [31:0] bank_value;
+
+      assign bank_valid     = bank_epoch ? slot_valid[slot + 8] : slot_valid[slot];
+      assign bank_value     = bank_epoch ? slot_value[slot + 8] : slot_value[slot];
+      assign bank_key[slot] = {~bank_valid, bank_value & {32{bank_valid}}};
+    end
+  endgenerate
 
   assign layer = {sort_step == 4'd6, sort_step == 4'd5, sort_step == 4'd4,
                   sort_step == 4'd3, sort_step == 4'd2, sort_step == 4'd1};
@@ -489,14 +564,14 @@ module compression_master (
 
   always @(posedge clk) begin
     if (close_now) begin
-      key[0] <= bank_epoch ? {~slot_valid[8], slot_value[8]} : {~slot_valid[0], slot_value[0]};
-      key[1] <= bank_epoch ? {~slot_valid[9], slot_value[9]} : {~slot_valid[1], slot_value[1]};
-      key[2] <= bank_epoch ? {~slot_valid[10], slot_value[10]} : {~slot_valid[2], slot_value[2]};
-      key[3] <= bank_epoch ? {~slot_valid[11], slot_value[11]} : {~slot_valid[3], slot_value[3]};
-      key[4] <= bank_epoch ? {~slot_valid[12], slot_value[12]} : {~slot_valid[4], slot_value[4]};
-      key[5] <= bank_epoch ? {~slot_valid[13], slot_value[13]} : {~slot_valid[5], slot_value[5]};
-      key[6] <= bank_epoch ? {~slot_valid[14], slot_value[14]} : {~slot_valid[6], slot_value[6]};
-      key[7] <= bank_epoch ? {~slot_valid[15], slot_value[15]} : {~slot_valid[7], slot_value[7]};
+      key[0] <= bank_key[0];
+      key[1] <= bank_key[1];
+      key[2] <= bank_key[2];
+      key[3] <= bank_key[3];
+      key[4] <= bank_key[4];
+      key[5] <= bank_key[5];
+      key[6] <= bank_key[6];
+      key[7] <= bank_key[7];
     end else begin
       key[0] <= ({33{take01}} & key[1]) | ({33{take02}} & key[2]) | ({33{take04}} & key[4])
               | ({33{~(take01 | take02 | take04)}} & key[0]);
@@ -587,18 +662,20 @@ module compression_master (
 
   // correction
   // The halves are added with the carry of the two low bits, which is the floor of the
-  // mean without a wider sum.
-  reg  [31:0] low_value;
-  reg  [31:0] high_value;
+  // mean without a wider sum. The expected point is taken off in the next cycle.
+  reg  [32:0] mean;
   reg  [33:0] corr_wide;
+  wire [31:0] low_value;
+  wire [31:0] high_value;
   wire        corr_fits;
   wire [15:0] corr_saturated;
 
+  assign low_value  = key[low_rank][31:0];
+  assign high_value = key[high_rank][31:0];
+
   always @(posedge clk) begin
-    low_value  <= key[low_rank][31:0];
-    high_value <= key[high_rank][31:0];
-    corr_wide  <= {3'd0, low_value[31:1]} + {3'd0, high_value[31:1]} - {2'd0, expect_point}
-                + {33'd0, low_value[0] & high_value[0]};
+    mean      <= {1'b0, low_value[31:1]} + {1'b0, high_value[31:1]} + {32'd0, low_value[0] & high_value[0]};
+    corr_wide <= {1'b0, mean} - {2'd0, expect_q};
   end
 
   assign corr_fits      = (corr_wide[33:15] == {19{1'b0}}) | (corr_wide[33:15] == {19{1'b1}});

@@ -47,8 +47,9 @@ module egress_port #(
 );
 
   // A frame may start this many cycles before its first byte could reach the wire: read and
-  // FIFO latency plus the age of the window distance when the decision is taken.
-  localparam [16:0] START_MARGIN = 17'd40;
+  // FIFO latency plus the age of the window distance when the decision is taken (40), and
+  // the 18 cycles of preamble and gap that lane_time leaves out.
+  localparam [16:0] START_MARGIN = 17'd58;
 
   // Room kept in the release queue for bus drops, which cannot wait.
   localparam [3:0] RELEASE_LIMIT = 4'd6;
@@ -74,39 +75,76 @@ module egress_port #(
     end
   endfunction
 
-  // ceil(0.75 * (len + 24)), the lane time of a frame in core cycles
-  function [10:0] wire_time;
+  // ceil(0.75 * len), the lane time of a frame less its fixed 18 cycles
+  function [10:0] lane_time;
     input [10:0] length;
     begin
-      wire_time = length - {2'b00, length[10:2]} + 11'd18;
+      lane_time = length - {2'b00, length[10:2]};
     end
   endfunction
 
+  // local copies of time and settings
+  // sync_time is registered twice, for the schedule and for the TT table with its age check,
+  // so each copy can sit beside its own subtract. The settings are static and are registered
+  // on arrival from the register block.
   reg [31:0] sync_q;
+  reg [31:0] sync_age;
+  reg [31:0] cycle_len_q;
+  reg [31:0] max_age_q;
+  reg [8:0]  sched_len_q;
+  reg [15:0] guard_q;
 
   always @(posedge clk) begin
-    sync_q <= sync_time;
+    sync_q      <= sync_time;
+    sync_age    <= sync_time;
+    cycle_len_q <= cycle_len;
+    max_age_q   <= tt_max_age;
+    sched_len_q <= sched_len;
+    guard_q     <= guard;
+  end
+
+  // commit bus stage
+  // The bus is registered once more here, because it comes from the far side of the die
+  // and fans out to every queue entry. SYNC frames (class 3) queue as RC.
+  wire        bus_mine;
+  reg         bus_tt;
+  reg         bus_rc;
+  reg         bus_be;
+  reg  [9:0]  bus_vl_q;
+  reg  [8:0]  bus_first_q;
+  reg  [10:0] bus_len_q;
+  reg  [4:0]  bus_pages_q;
+
+  assign bus_mine = bus_valid & bus_ports[LANE];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      bus_tt <= 1'b0;
+      bus_rc <= 1'b0;
+      bus_be <= 1'b0;
+    end else begin
+      bus_tt <= bus_mine & (bus_class == 2'd0);
+      bus_rc <= bus_mine & bus_class[0];
+      bus_be <= bus_mine & (bus_class == 2'd2);
+    end
+  end
+
+  always @(posedge clk) begin
+    bus_vl_q    <= bus_vl;
+    bus_first_q <= bus_first;
+    bus_len_q   <= bus_len;
+    bus_pages_q <= page_count(bus_len);
   end
 
   // commit bus routing
-  wire bus_mine;
   wire tt_full;
   wire rc_full;
   wire be_full;
-  wire bus_tt;
-  wire bus_rc;
-  wire bus_be;
   wire tt_insert;
   wire rc_push;
   wire be_push;
   wire bus_drop;
 
-  // The bus is registered at its source, so descriptors go straight into the queues.
-  // SYNC frames (class 3) queue as RC.
-  assign bus_mine  = bus_valid & bus_ports[LANE];
-  assign bus_tt    = bus_mine & (bus_class == 2'd0);
-  assign bus_rc    = bus_mine & bus_class[0];
-  assign bus_be    = bus_mine & (bus_class == 2'd2);
   assign tt_insert = bus_tt & ~tt_full;
   assign rc_push   = bus_rc & ~rc_full;
   assign be_push   = bus_be & ~be_full;
@@ -114,6 +152,8 @@ module egress_port #(
 
   // TT table
   reg  [7:0]  tt_valid;
+  reg         tt_full_q;
+  wire [7:0]  tt_valid_next;
   reg  [7:0]  tt_half;
   reg  [9:0]  tt_vl    [0:7];
   reg  [8:0]  tt_first [0:7];
@@ -129,27 +169,59 @@ module egress_port #(
   wire        age_release;
   reg  [2:0]  age_index;
 
-  assign tt_full     = &tt_valid;
+  assign tt_full     = tt_full_q;
   assign tt_free     = lowest(~tt_valid);
   assign insert_mask = tt_insert ? (8'd1 << tt_free) : 8'd0;
   assign take_mask   = start_tt ? (8'd1 << tt_pick) : 8'd0;
   assign age_mask    = age_release ? (8'd1 << age_index) : 8'd0;
   assign touch_mask  = insert_mask | take_mask;
+  assign tt_valid_next = (tt_valid | insert_mask) & ~take_mask & ~age_mask;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      tt_valid <= 8'd0;
+      tt_valid  <= 8'd0;
+      tt_full_q <= 1'b0;
     end else begin
-      tt_valid <= (tt_valid | insert_mask) & ~take_mask & ~age_mask;
+      tt_valid  <= tt_valid_next;
+      tt_full_q <= &tt_valid_next;
     end
   end
 
+  // arrival order
+  // For every pair of entries one flop says whether the one with the lower index arrived
+  // first. An insert makes its entry the newer one of all its pairs, and a removal needs no
+  // update. Bit 8 * i + j of earlier is set when entry j arrived before entry i.
+  wire [63:0] earlier;
+  genvar      low_entry;
+  genvar      high_entry;
+
+  generate
+    for (low_entry = 0; low_entry < 8; low_entry = low_entry + 1) begin : g_order_row
+      assign earlier[9 * low_entry] = 1'b0;
+
+      for (high_entry = low_entry + 1; high_entry < 8; high_entry = high_entry + 1) begin : g_order_pair
+        reg low_first;
+
+        always @(posedge clk) begin
+          if (insert_mask[low_entry]) begin
+            low_first <= 1'b0;
+          end else if (insert_mask[high_entry]) begin
+            low_first <= 1'b1;
+          end
+        end
+
+        assign earlier[8 * high_entry + low_entry] = low_first;
+        assign earlier[8 * low_entry + high_entry] = ~low_first;
+      end
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (tt_insert) begin
-      tt_vl[tt_free]    <= bus_vl;
-      tt_first[tt_free] <= bus_first;
-      tt_len[tt_free]   <= bus_len;
-      tt_time[tt_free]  <= sync_q;
+      tt_vl[tt_free]    <= bus_vl_q;
+      tt_first[tt_free] <= bus_first_q;
+      tt_len[tt_free]   <= bus_len_q;
+      tt_time[tt_free]  <= sync_age;
     end
   end
 
@@ -165,7 +237,7 @@ module egress_port #(
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (rc_push),
-    .push_data ({bus_first, bus_len}),
+    .push_data ({bus_first_q, bus_len_q}),
     .pop       (start_rc),
     .head      (rc_head),
     .empty     (rc_empty),
@@ -176,7 +248,7 @@ module egress_port #(
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (be_push),
-    .push_data ({bus_first, bus_len}),
+    .push_data ({bus_first_q, bus_len_q}),
     .pop       (start_be),
     .head      (be_head),
     .empty     (be_empty),
@@ -194,8 +266,8 @@ module egress_port #(
     .clk         (clk),
     .rst_n       (rst_n),
     .sync_time   (sync_q),
-    .cycle_len   (cycle_len),
-    .sched_len   (sched_len),
+    .cycle_len   (cycle_len_q),
+    .sched_len   (sched_len_q),
     .tbl_req     (tbl_req),
     .tbl_write   (tbl_write),
     .tbl_addr    (tbl_addr),
@@ -210,15 +282,27 @@ module egress_port #(
   );
 
   // TT match against the open window
+  // Only the oldest matching entry is kept, so match_q has at most one bit set. Entries
+  // that are inserted, taken or aged out in this cycle are left out before the oldest is
+  // chosen, so the next oldest takes over at once.
   reg  [7:0] match_q;
   reg        served;
+  wire [7:0] match_now;
   wire [7:0] match_live;
   wire       tt_go;
   integer    i;
+  genvar     entry;
+
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_match
+      assign match_now[entry] = tt_valid[entry] & (tt_vl[entry] == window_vl) & ~touch_mask[entry]
+                              & ~age_mask[entry];
+    end
+  endgenerate
 
   always @(posedge clk) begin
     for (i = 0; i < 8; i = i + 1) begin
-      match_q[i] <= tt_valid[i] & (tt_vl[i] == window_vl) & ~touch_mask[i] & ~age_mask[i];
+      match_q[i] <= match_now[i] & ~|(match_now & earlier[8 * i +: 8]);
     end
   end
 
@@ -237,13 +321,17 @@ module egress_port #(
   end
 
   // time left before the next window
+  // Only slack up to the longest lane time matters, so the window distance is cut to 18
+  // bits and a separate flag marks a distance beyond that, which always fits.
   wire        wire_valid;
   wire [11:0] wire_cycles;
   reg  [12:0] backlog;
   reg  [16:0] guard_margin;
-  reg  [32:0] slack1;
+  reg  [18:0] slack1;
+  reg         slack1_far;
   reg         slack1_ok;
-  reg  [32:0] slack2;
+  reg  [18:0] slack2;
+  reg         slack2_far;
   reg         slack2_ok;
 
   // Cycles of lane time already handed to the reader and not yet on the wire.
@@ -261,25 +349,32 @@ module egress_port #(
       slack2_ok <= 1'b0;
     end else begin
       slack1_ok <= until_valid;
-      slack2_ok <= slack1_ok & ~slack1[32];
+      slack2_ok <= slack1_ok & (slack1_far | ~slack1[18]);
     end
   end
 
   always @(posedge clk) begin
-    guard_margin <= {1'b0, guard} + START_MARGIN;
-    slack1       <= {1'b0, until_open} - {16'd0, guard_margin};
-    slack2       <= slack1 - {20'd0, backlog};
+    guard_margin <= {1'b0, guard_q} + START_MARGIN;
+    slack1       <= {1'b0, until_open[17:0]} - {2'b00, guard_margin};
+    slack1_far   <= |until_open[31:18];
+    slack2       <= slack1 - {6'd0, backlog};
+    slack2_far   <= slack1_far;
   end
 
   // RC and BE gates
+  reg  [10:0] rc_len;
+  reg  [10:0] be_len;
   reg  [10:0] rc_wire;
   reg  [10:0] be_wire;
   reg         rc_settle1;
   reg         rc_settle2;
+  reg         rc_settle3;
   reg         be_settle1;
   reg         be_settle2;
+  reg         be_settle3;
   reg         rc_fit;
   reg         be_fit;
+  wire        slack2_wide;
   wire        rc_change;
   wire        be_change;
   wire        rc_go;
@@ -288,30 +383,38 @@ module egress_port #(
   assign rc_change = start_rc | (rc_push & rc_empty);
   assign be_change = start_be | (be_push & be_empty);
 
+  assign slack2_wide = slack2_far | (~slack2[18] & (slack2[17:11] != 7'd0));
+
   always @(posedge clk) begin
-    rc_wire <= wire_time(rc_head[10:0]);
-    be_wire <= wire_time(be_head[10:0]);
-    rc_fit  <= slack2_ok & ~slack2[32] & ({21'd0, rc_wire} < slack2[31:0]);
-    be_fit  <= slack2_ok & ~slack2[32] & ({21'd0, be_wire} < slack2[31:0]);
+    rc_len  <= rc_head[10:0];
+    be_len  <= be_head[10:0];
+    rc_wire <= lane_time(rc_len);
+    be_wire <= lane_time(be_len);
+    rc_fit  <= slack2_ok & (slack2_wide | (~slack2[18] & (rc_wire < slack2[10:0])));
+    be_fit  <= slack2_ok & (slack2_wide | (~slack2[18] & (be_wire < slack2[10:0])));
   end
 
-  // A new queue head is eligible once its fit has gone through the two stages above.
+  // A new queue head is eligible once its fit has gone through the three stages above.
   always @(posedge clk) begin
     if (!rst_n) begin
       rc_settle1 <= 1'b0;
       rc_settle2 <= 1'b0;
+      rc_settle3 <= 1'b0;
       be_settle1 <= 1'b0;
       be_settle2 <= 1'b0;
+      be_settle3 <= 1'b0;
     end else begin
       rc_settle1 <= ~rc_empty & ~rc_change;
       rc_settle2 <= rc_settle1 & ~rc_change;
+      rc_settle3 <= rc_settle2 & ~rc_change;
       be_settle1 <= ~be_empty & ~be_change;
       be_settle2 <= be_settle1 & ~be_change;
+      be_settle3 <= be_settle2 & ~be_change;
     end
   end
 
-  assign rc_go = ~window_open & rc_settle2 & ~rc_empty & (no_schedule | rc_fit);
-  assign be_go = ~window_open & be_settle2 & ~be_empty & (no_schedule | be_fit);
+  assign rc_go = ~window_open & rc_settle3 & ~rc_empty & (no_schedule | rc_fit);
+  assign be_go = ~window_open & be_settle3 & ~be_empty & (no_schedule | be_fit);
 
   // frame start
   wire        can_start;
@@ -373,7 +476,6 @@ module egress_port #(
   reg         age_cancel;
   reg  [31:0] age_arrival;
   reg  [8:0]  age_first;
-  reg  [10:0] age_len;
   reg  [32:0] age_diff;
   reg  [4:0]  age_pages;
   reg  [31:0] age_value;
@@ -384,6 +486,17 @@ module egress_port #(
   wire        release_room;
 
   assign age_touched = age_cancel | touch_mask[age_index];
+
+  // age difference, upper half selected by the borrow of the lower half
+  wire [16:0] age_low;
+  wire [16:0] age_high_0;
+  wire [16:0] age_high_1;
+  wire [16:0] age_high;
+
+  assign age_low    = {1'b0, sync_age[15:0]} - {1'b0, age_arrival[15:0]};
+  assign age_high_0 = {1'b0, sync_age[31:16]} - {1'b0, age_arrival[31:16]};
+  assign age_high_1 = {1'b0, sync_age[31:16]} + {1'b1, ~age_arrival[31:16]};
+  assign age_high   = age_low[16] ? age_high_1 : age_high_0;
 
   // An entry that was past half a cycle and is now below it has waited a whole cycle,
   // which the modulo age alone cannot show when tt_max_age is not below cycle_len.
@@ -440,14 +553,18 @@ module egress_port #(
   always @(posedge clk) begin
     if (age_state == AGE_IDLE) begin
       age_arrival <= tt_time[age_next];
-      age_first   <= tt_first[age_next];
-      age_len     <= tt_len[age_next];
     end
-    age_diff  <= {1'b0, sync_q} - {1'b0, age_arrival};
-    age_pages <= page_count(age_len);
-    age_value <= age_diff[32] ? age_diff[31:0] + cycle_len : age_diff[31:0];
-    age_over  <= (age_value > tt_max_age);
-    age_half  <= (age_value >= {1'b0, cycle_len[31:1]});
+    age_diff  <= {age_high, age_low[15:0]};
+    age_value <= age_diff[32] ? age_diff[31:0] + cycle_len_q : age_diff[31:0];
+    age_over  <= (age_value > max_age_q);
+    age_half  <= (age_value >= {1'b0, cycle_len_q[31:1]});
+  end
+
+  // Any change to the entry under check cancels it, so its release values are simply
+  // read from the table in every cycle.
+  always @(posedge clk) begin
+    age_first <= tt_first[age_index];
+    age_pages <= page_count(tt_len[age_index]);
   end
 
   // release queue
@@ -469,7 +586,7 @@ module egress_port #(
   // A bus drop into a full queue would lose its pages; RELEASE_LIMIT keeps room for a burst.
   assign release_push  = (bus_drop & ~release_count[3]) | release_taken | age_release;
   assign release_pop   = done_ack & ~release_empty;
-  assign release_data  = bus_drop      ? {bus_first, page_count(bus_len)} :
+  assign release_data  = bus_drop      ? {bus_first_q, bus_pages_q} :
                          release_taken ? {release_first, release_pages} :
                                          {age_first, age_pages};
   assign release_count_next = release_count + {3'd0, release_push} - {3'd0, release_pop};

@@ -187,16 +187,17 @@ module egress_port_reader (
   reg  [1:0]  tag_count;
   reg         hold_valid;
   reg         split_valid;
-  wire [1:0]  word_slots_used;
-  wire        word_slot_free;
+  reg         word_slot_free;
+  wire [1:0]  tag_count_next;
+  wire [1:0]  word_slots_next;
   wire        cross_go;
   wire        link_start;
   wire        link_done;
   wire        req_taken;
 
-  assign word_slots_used = tag_count + {1'b0, hold_valid} + {1'b0, split_valid};
-  assign word_slot_free  = (word_slots_used < 2'd2);
-  assign issue           = active & ~crossing & ~req_valid & word_slot_free & (tokens != 2'd0) & ~abandon;
+  // A read issued in the first cycle of an abandon is marked discarded at once, which keeps
+  // the late peer reset off the page walk.
+  assign issue           = active & ~crossing & ~req_valid & word_slot_free & (tokens != 2'd0);
   assign cross_go        = crossing & next_ok & ~abandon;
   assign link_start      = link_need & ~link_req_q;
   assign link_done       = link_req_q & link_ack;
@@ -312,7 +313,7 @@ module egress_port_reader (
     end else begin
       if (issue) begin
         req_valid   <= 1'b1;
-        req_discard <= 1'b0;
+        req_discard <= abandon;
       end else begin
         if (req_taken) begin
           req_valid <= 1'b0;
@@ -351,7 +352,7 @@ module egress_port_reader (
       tag_read    <= 1'b0;
       tag_discard <= 2'b00;
     end else begin
-      tag_count <= tag_count + {1'b0, req_taken} - {1'b0, buf_rd_valid};
+      tag_count <= tag_count_next;
       if (req_taken) begin
         tag_write <= ~tag_write;
       end
@@ -372,7 +373,8 @@ module egress_port_reader (
     end
   end
 
-  assign capture = buf_rd_valid & ~tag_discard[tag_read] & ~abandon;
+  assign capture        = buf_rd_valid & ~tag_discard[tag_read] & ~abandon;
+  assign tag_count_next = tag_count + {1'b0, req_taken} - {1'b0, buf_rd_valid};
 
   // word slots
   reg  [127:0] hold_word;
@@ -383,51 +385,71 @@ module egress_port_reader (
   reg  [1:0]   split_last;
   reg  [1:0]   split_nbytes;
   reg  [1:0]   split_index;
+  reg          entry_valid;
   wire         first_wait;
-  wire         entry_valid;
   wire         split_step;
   wire         split_done;
   wire         move;
+  wire         hold_load;
+  wire         hold_valid_next;
+  wire         split_valid_next;
+  wire         split_sof_next;
+  wire         split_eof_next;
+  wire [1:0]   split_index_next;
   reg  [31:0]  entry_data;
   wire         entry_sof;
   wire         entry_eof;
 
   // Hold back a frame's first entry until its second word has arrived, so the lane that
   // starts on it from idle has eight entries in hand against a slow buffer bank.
-  assign first_wait  = split_sof & ~split_eof & (split_index == 2'd0) & ~hold_valid;
-  assign entry_valid = split_valid & ~first_wait;
-  assign split_step  = entry_valid & ~fifo_full;
-  assign split_done  = split_step & (split_index == split_last);
-  assign move        = hold_valid & (~split_valid | split_done);
+  // The FIFO write enable comes straight from a register, computed from the next state of
+  // the slots, because inside the FIFO it fans out to every storage entry. A word moves to
+  // the split slot only once that slot is empty, which keeps fifo_full off the 128-bit slot
+  // enables. The bubble this leaves after each word is far below the lane rate.
+  assign split_step       = entry_valid & ~fifo_full;
+  assign split_done       = split_step & (split_index == split_last);
+  assign move             = hold_valid & ~split_valid;
+  assign hold_load        = ~hold_valid | ~split_valid;
+  assign hold_valid_next  = ~abandon & (capture | (hold_valid & ~move));
+  assign split_valid_next = ~abandon & (move | (split_valid & ~split_done));
+  assign split_sof_next   = move ? hold_tag[5] : split_sof;
+  assign split_eof_next   = move ? hold_tag[4] : split_eof;
+  assign split_index_next = move ? 2'd0 : split_index + {1'b0, split_step};
+  assign first_wait       = split_sof_next & ~split_eof_next & (split_index_next == 2'd0) &
+                            ~hold_valid_next;
+
+  // Words read or being read, counted ahead so that issue starts from a register.
+  assign word_slots_next = tag_count_next + {1'b0, hold_valid_next} + {1'b0, split_valid_next};
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      hold_valid  <= 1'b0;
-      split_valid <= 1'b0;
-    end else if (abandon) begin
-      hold_valid  <= 1'b0;
-      split_valid <= 1'b0;
+      hold_valid     <= 1'b0;
+      split_valid    <= 1'b0;
+      entry_valid    <= 1'b0;
+      word_slot_free <= 1'b1;
     end else begin
-      hold_valid  <= capture | (hold_valid & ~move);
-      split_valid <= move | (split_valid & ~split_done);
+      hold_valid     <= hold_valid_next;
+      split_valid    <= split_valid_next;
+      entry_valid    <= split_valid_next & ~first_wait;
+      word_slot_free <= (word_slots_next < 2'd2);
     end
   end
 
+  // The hold slot takes the read data whenever it is free or being emptied, so buf_rd_valid
+  // stays off its enables. Both slots full means no read is in flight, so no word is lost.
   always @(posedge clk) begin
-    if (capture) begin
+    if (hold_load) begin
       hold_word <= buf_rd_data;
       hold_tag  <= tag_data[tag_read];
     end
     if (move) begin
       split_word   <= hold_word;
-      split_sof    <= hold_tag[5];
-      split_eof    <= hold_tag[4];
       split_last   <= hold_tag[3:2];
       split_nbytes <= hold_tag[1:0];
-      split_index  <= 2'd0;
-    end else if (split_step) begin
-      split_index <= split_index + 2'd1;
     end
+    split_sof   <= split_sof_next;
+    split_eof   <= split_eof_next;
+    split_index <= split_index_next;
   end
 
   // lane entries

@@ -173,11 +173,24 @@ module egress_port_schedule (
   end
 
   // distance to the window, modulo the cycle
+  // The upper half of the difference is selected by the borrow of the lower half.
+  wire [16:0] since_low;
+  wire [16:0] since_high_0;
+  wire [16:0] since_high_1;
+  wire [16:0] since_high;
+
+  assign since_low    = {1'b0, sync_time[15:0]} - {1'b0, open_time[15:0]};
+  assign since_high_0 = {1'b0, sync_time[31:16]} - {1'b0, open_time[31:16]};
+  assign since_high_1 = {1'b0, sync_time[31:16]} + {1'b1, ~open_time[31:16]};
+  assign since_high   = since_low[16] ? since_high_1 : since_high_0;
+
+  // The distance ahead is taken from the same difference as since, one cycle earlier than
+  // cycle_len - since would give it.
   always @(posedge clk) begin
-    since_diff <= {1'b0, sync_time} - {1'b0, open_time};
+    since_diff <= {since_high, since_low[15:0]};
     since      <= since_diff[32] ? since_diff[31:0] + cycle_len : since_diff[31:0];
     in_window  <= (since < {16'd0, window_len});
-    ahead      <= cycle_len - since;
+    ahead      <= since_diff[32] ? 32'd0 - since_diff[31:0] : cycle_len - since_diff[31:0];
   end
 
   assign window_open = (state == WALK_OPEN);

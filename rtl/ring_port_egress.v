@@ -33,25 +33,40 @@ module ring_port_egress (
   output         ev_queue_drop
 );
 
+  // commit bus stage
+  // The bus is registered once more here, because it comes from the far side of the die
+  // and fans out to every queue entry.
+  reg  [2:0]  queue_hit;
+  reg  [8:0]  bus_first_q;
+  reg  [10:0] bus_len_q;
+  reg  [4:0]  drop_pages;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      queue_hit <= 3'b000;
+    end else begin
+      queue_hit[0] <= bus_valid & bus_ring & (bus_class == 2'd0);
+      queue_hit[1] <= bus_valid & bus_ring & bus_class[0];
+      queue_hit[2] <= bus_valid & bus_ring & (bus_class == 2'd2);
+    end
+  end
+
+  always @(posedge clk) begin
+    bus_first_q <= bus_first;
+    bus_len_q   <= bus_len;
+    drop_pages  <= bus_len[10:6] + 5'd1 + {4'd0, bus_len[5:0] > 6'd48};
+  end
+
   // descriptor queues
-  wire [2:0]  queue_hit;
   wire [2:0]  queue_push;
   wire [2:0]  queue_pop;
   wire [2:0]  queue_empty;
   wire [2:0]  queue_full;
   wire [59:0] queue_head;
-  wire        take;
   wire        drop;
-  wire [4:0]  drop_pages;
 
-  assign queue_hit[0] = (bus_class == 2'd0);
-  assign queue_hit[1] = bus_class[0];
-  assign queue_hit[2] = (bus_class == 2'd2);
-
-  assign take       = bus_valid & bus_ring;
-  assign queue_push = {3{take}} & queue_hit & ~queue_full;
-  assign drop       = take & |(queue_hit & queue_full);
-  assign drop_pages = bus_len[10:6] + 5'd1 + {4'd0, bus_len[5:0] > 6'd48};
+  assign queue_push = queue_hit & ~queue_full;
+  assign drop       = |(queue_hit & queue_full);
 
   /* verilator lint_off PINCONNECTEMPTY */
   genvar q;
@@ -61,7 +76,7 @@ module ring_port_egress (
         .clk       (clk),
         .rst_n     (rst_n),
         .push      (queue_push[q]),
-        .push_data ({bus_len, bus_first}),
+        .push_data ({bus_len_q, bus_first_q}),
         .pop       (queue_pop[q]),
         .head      (queue_head[20*q+19:20*q]),
         .count     (),
@@ -80,7 +95,7 @@ module ring_port_egress (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (drop),
-    .push_data ({drop_pages, bus_first}),
+    .push_data ({drop_pages, bus_first_q}),
     .pop       (dropped_pop),
     .head      (dropped_head),
     .count     (),
@@ -140,13 +155,13 @@ module ring_port_egress (
   reg  [3:0] credits;
   reg        release_armed;
   reg        release_ready;
-  reg        out_req_valid_q;
+  reg  [1:0] request_count;
   wire       request_slot;
   wire       load;
   wire       final_load;
   wire       page_done;
 
-  assign request_slot = ~out_req_valid_q | out_req_ready;
+  assign request_slot = ~request_count[1];
   assign load         = request_slot & reading & cur_valid & (credits != 4'd0) &
                         ~(final_word & release_armed);
   assign final_load   = load & final_word;
@@ -243,40 +258,62 @@ module ring_port_egress (
       cur_page <= pick_first;
     end else if (page_done) begin
       cur_page <= next_valid ? next_page : link_next;
-    end else if (link_ack) begin
-      if (cur_valid) begin
-        next_page <= link_next;
-      end else begin
-        cur_page <= link_next;
-      end
+    end else if (link_ack && !cur_valid) begin
+      cur_page <= link_next;
+    end
+  end
+
+  // next_page is read only while next_valid is set, so it takes every link and keeps the
+  // page state off its enable.
+  always @(posedge clk) begin
+    if (link_ack) begin
+      next_page <= link_next;
     end
   end
 
   // read requests
-  reg [10:0] out_req_addr_q;
-  reg        request_first;
-  reg        request_last;
-  wire       taken;
+  // Requests wait in a two-entry queue, so a new one is loaded whenever an entry is free at
+  // the start of the cycle and the bank ready only moves the read side.
+  reg  [12:0] request_store [0:1];
+  reg         request_write;
+  reg         request_read;
+  reg         out_req_valid_q;
+  wire [12:0] request_head;
+  wire        request_first;
+  wire        request_last;
+  wire        taken;
+  wire [1:0]  request_count_next;
 
-  assign taken = out_req_valid_q & out_req_ready;
+  assign taken              = out_req_valid_q & out_req_ready;
+  assign request_count_next = request_count + {1'b0, load} - {1'b0, taken};
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      request_count   <= 2'd0;
+      request_write   <= 1'b0;
+      request_read    <= 1'b0;
       out_req_valid_q <= 1'b0;
-    end else if (load) begin
-      out_req_valid_q <= 1'b1;
-    end else if (out_req_ready) begin
-      out_req_valid_q <= 1'b0;
+    end else begin
+      request_count   <= request_count_next;
+      out_req_valid_q <= (request_count_next != 2'd0);
+      if (load) begin
+        request_write <= ~request_write;
+      end
+      if (taken) begin
+        request_read <= ~request_read;
+      end
     end
   end
 
   always @(posedge clk) begin
     if (load) begin
-      out_req_addr_q <= {cur_page, word_index};
-      request_first  <= header_next;
-      request_last   <= final_word;
+      request_store[request_write] <= {cur_page, word_index, header_next, final_word};
     end
   end
+
+  assign request_head  = request_store[request_read];
+  assign request_first = request_head[1];
+  assign request_last  = request_head[0];
 
   // Word flags follow the read through the fixed four-cycle latency.
   reg [3:0] flight_first;
@@ -288,17 +325,17 @@ module ring_port_egress (
   end
 
   // prefetch buffer and ring output
-  wire         advance;
+  // The ring is driven from the head of the prefetch buffer, so the ready input only moves
+  // its read pointer.
   wire         prefetch_pop;
   wire [129:0] prefetch_head;
   wire         prefetch_empty;
-  reg  [127:0] tx_data;
-  reg          tx_valid;
-  reg          tx_first;
-  reg          tx_last;
+  wire         tx_valid;
+  wire         tx_last;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  ring_port_fifo #(.WIDTH(130), .ADDR_BITS(3)) u_prefetch (
+  // Credits keep the prefetch buffer from being pushed while full.
+  ring_port_fifo #(.WIDTH(130), .ADDR_BITS(3), .WRITE_FREE(1)) u_prefetch (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (out_rd_valid),
@@ -311,22 +348,9 @@ module ring_port_egress (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign advance      = ~tx_valid | ring_tx_ready;
-  assign prefetch_pop = advance & ~prefetch_empty;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      tx_valid <= 1'b0;
-    end else if (advance) begin
-      tx_valid <= ~prefetch_empty;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (advance) begin
-      {tx_last, tx_first, tx_data} <= prefetch_head;
-    end
-  end
+  assign tx_valid     = ~prefetch_empty;
+  assign tx_last      = prefetch_head[129];
+  assign prefetch_pop = tx_valid & ring_tx_ready;
 
   // A credit goes out when a read is loaded and comes back the cycle after its word leaves
   // the buffer. The extra cycle keeps the ring ready input off the counter, and the loop is
@@ -416,15 +440,15 @@ module ring_port_egress (
 
   // outputs
   assign out_req_valid = out_req_valid_q;
-  assign out_req_addr  = out_req_addr_q;
+  assign out_req_addr  = request_head[12:2];
   assign link_req      = link_req_q;
   assign link_page     = link_page_q;
   assign done_req      = done_req_q;
   assign done_first    = done_first_q;
   assign done_pages    = done_pages_q;
-  assign ring_tx_data  = tx_data;
+  assign ring_tx_data  = prefetch_head[127:0];
   assign ring_tx_valid = tx_valid;
-  assign ring_tx_first = tx_first;
+  assign ring_tx_first = prefetch_head[128];
   assign ring_tx_last  = tx_last;
   assign ev_tx_frame   = ev_tx_frame_q;
   assign ev_queue_drop = ev_queue_drop_q;

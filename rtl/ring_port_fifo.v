@@ -1,7 +1,8 @@
 // Small synchronous FIFO with registered level and flags
 module ring_port_fifo #(
-  parameter WIDTH     = 20,
-  parameter ADDR_BITS = 3
+  parameter WIDTH      = 20,
+  parameter ADDR_BITS  = 3,
+  parameter WRITE_FREE = 0
 ) (
   input                clk,
   input                rst_n,
@@ -26,8 +27,14 @@ module ring_port_fifo #(
 
   assign level_next = level + {{ADDR_BITS{1'b0}}, push} - {{ADDR_BITS{1'b0}}, pop};
 
+  // With WRITE_FREE the free entry takes push_data in every cycle, so a late push stays off
+  // the storage enables. It is only for users that never push into a full FIFO.
+  wire store;
+
+  assign store = (WRITE_FREE != 0) ? ~full_q : push;
+
   always @(posedge clk) begin
-    if (push) begin
+    if (store) begin
       storage[write_ptr] <= push_data;
     end
   end

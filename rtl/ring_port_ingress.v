@@ -87,7 +87,7 @@ module ring_port_ingress (
 
   // skid buffer
   wire         pop;
-  wire [129:0] head;
+  wire [127:0] head;
   wire [2:0]   skid_count;
   wire         skid_empty;
   wire [127:0] head_data;
@@ -96,11 +96,11 @@ module ring_port_ingress (
   wire         head_valid;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  ring_port_fifo #(.WIDTH(130), .ADDR_BITS(2)) u_skid (
+  ring_port_fifo #(.WIDTH(128), .ADDR_BITS(2)) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (pin_valid),
-    .push_data ({pin_last, pin_first, pin_data}),
+    .push_data (pin_data),
     .pop       (pop),
     .head      (head),
     .count     (skid_count),
@@ -109,10 +109,34 @@ module ring_port_ingress (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign head_data  = head[127:0];
-  assign head_first = head[128];
-  assign head_last  = head[129];
+  assign head_data  = head;
   assign head_valid = ~skid_empty;
+
+  // The frame flags of the skid entries are kept again beside their own read pointer,
+  // because the pointer of the data words drives 130 multiplexers and the flags lead
+  // into every load decision.
+  reg  [1:0] flag_store [0:3];
+  reg  [1:0] flag_write;
+  reg  [1:0] flag_read;
+
+  always @(posedge clk) begin
+    if (pin_valid) begin
+      flag_store[flag_write] <= {pin_last, pin_first};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      flag_write <= 2'd0;
+      flag_read  <= 2'd0;
+    end else begin
+      flag_write <= flag_write + {1'b0, pin_valid};
+      flag_read  <= flag_read + {1'b0, pop};
+    end
+  end
+
+  assign head_first = flag_store[flag_read][0];
+  assign head_last  = flag_store[flag_read][1];
 
   // Ready for the next cycle counts the word in the pin register and the one the neighbour
   // may send while the old ready is still high, so four entries never overflow.
@@ -257,12 +281,19 @@ module ring_port_ingress (
     end
   end
 
+  // An allocation never completes in the cycle a frame opens, so the page registers load
+  // on alloc_ack alone and the admission ack stays off their enables.
   always @(posedge clk) begin
     if (frame_open) begin
       pages_used <= 5'd0;
     end else if (alloc_ack) begin
       pages_used <= pages_used + 5'd1;
-      last_page  <= alloc_page;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (alloc_ack) begin
+      last_page <= alloc_page;
       if (pages_used == 5'd0) begin
         first_page <= alloc_page;
       end
@@ -274,8 +305,13 @@ module ring_port_ingress (
 
   // writer
   reg          write_valid;
-  reg  [10:0]  write_addr;
-  reg  [127:0] write_data;
+  reg  [1:0]   write_count;
+  reg          write_put;
+  reg          write_get;
+  reg  [138:0] write_store [0:1];
+  wire [138:0] write_head;
+  wire [1:0]   write_count_next;
+  wire         write_taken;
   wire         write_slot;
   wire         load_ok;
   wire         load;
@@ -285,35 +321,49 @@ module ring_port_ingress (
 
   assign load_ok   = (state == FRAME) & head_valid & cur_valid &
                      (header_pending | (~head_first & (head_last == final_word)));
-  assign write_slot = ~write_valid | in_req_ready;
+  assign write_slot = ~write_count[1];
   assign load      = load_ok & write_slot;
   assign stray     = (state == FRAME) & head_valid & ~header_pending &
                      (head_first | (head_last != final_word));
   assign page_done = load & (word_index == 2'd3);
   assign good_end  = load & ~header_pending & head_last;
 
+  // Writes wait in a two-entry queue. A word is loaded while an entry is free at the start
+  // of the cycle, so the bank ready only moves the read side and stays off the page state.
+  assign write_taken      = write_valid & in_req_ready;
+  assign write_count_next = write_count + {1'b0, load} - {1'b0, write_taken};
+
   always @(posedge clk) begin
     if (!rst_n) begin
+      write_count <= 2'd0;
+      write_put   <= 1'b0;
+      write_get   <= 1'b0;
       write_valid <= 1'b0;
-    end else if (load) begin
-      write_valid <= 1'b1;
-    end else if (in_req_ready) begin
-      write_valid <= 1'b0;
-    end
-  end
-
-  // The writer register takes the head whenever its slot is free, loaded or not. This keeps
-  // the head checks off the enable of its 139 flops.
-  always @(posedge clk) begin
-    if (write_slot) begin
-      write_addr <= {cur_page, word_index};
-      if (header_pending) begin
-        write_data <= {head_data[127:16], head_data[15:0] & keep_mask};
-      end else begin
-        write_data <= head_data;
+    end else begin
+      write_count <= write_count_next;
+      write_valid <= (write_count_next != 2'd0);
+      if (load) begin
+        write_put <= ~write_put;
+      end
+      if (write_taken) begin
+        write_get <= ~write_get;
       end
     end
   end
+
+  // The free entry takes the head whenever there is one, loaded or not. This keeps the
+  // head checks off the enable of its 139 flops.
+  always @(posedge clk) begin
+    if (write_slot) begin
+      if (header_pending) begin
+        write_store[write_put] <= {cur_page, word_index, head_data[127:16], head_data[15:0] & keep_mask};
+      end else begin
+        write_store[write_put] <= {cur_page, word_index, head_data};
+      end
+    end
+  end
+
+  assign write_head = write_store[write_get];
 
   always @(posedge clk) begin
     if (frame_open) begin
@@ -524,8 +574,8 @@ module ring_port_ingress (
   assign close_refs           = close_refs_q;
   assign close_used           = close_used_q;
   assign in_req_valid         = write_valid;
-  assign in_req_addr          = write_addr;
-  assign in_req_wdata         = write_data;
+  assign in_req_addr          = write_head[138:128];
+  assign in_req_wdata         = write_head[127:0];
   assign cm_valid             = cm_valid_q;
   assign cm_ports             = cm_ports_q;
   assign cm_class             = cm_class_q;

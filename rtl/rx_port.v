@@ -1,8 +1,10 @@
 // Receive side of one lane in the core clock. The intake reads the lane FIFO, packs entries
 // into 128-bit buffer words, parses the header, looks up the VL descriptor, asks for
 // admission and takes pages one at a time, writing data from word 1 of the first page.
-// At the end of a frame it hands the frame to the finishing stage, which polices it, writes
-// the header word, closes it and puts it on the commit bus while the intake starts the next.
+// An RC frame is policed as soon as its last entry is in, while its last words are still
+// being written. The frame is then handed to the finishing stage, which takes the police
+// result, writes the header word, closes the frame and puts it on the commit bus while the
+// intake starts the next.
 module rx_port #(
   parameter LANE = 0
 ) (
@@ -112,7 +114,10 @@ module rx_port #(
   reg          aborted;
   reg          overrun;
   reg          reserved;
-  reg          is_ct;
+  reg          at_limit;
+  reg          head_match;
+  reg          start_q;
+  reg          is_ct_held;
   reg  [9:0]   vl;
   reg  [1:0]   frame_class;
   reg          desc_valid;
@@ -162,6 +167,12 @@ module rx_port #(
   reg  [2:0]   fin_master;
   reg          fin_master_ok;
   reg  [3:0]   pol_req_q;
+  reg          police_started;
+  reg          police_done;
+  reg          police_pass;
+  reg  [9:0]   police_vl;
+  reg  [10:0]  police_length;
+  reg          frame_done_q;
   reg          close_req_q;
   reg          close_commit_q;
   reg          cm_valid_q;
@@ -193,9 +204,10 @@ module rx_port #(
 
   wire         accept   = fifo_rd_en & ~fifo_empty;
   wire         start    = accept & idle & entry_sof;
-  wire         at_limit = (entry_index == OVERRUN_INDEX);
   wire         store    = (start & enable) | (accept & storing & ~at_limit);
-  wire         page_start  = store & (state == S_STREAM) & (entry_index[3:0] == 4'd12);
+  wire         page_edge   = fifo_rd_en & (state == S_STREAM) & ~at_limit &
+                             (entry_index[3:0] == 4'd12);
+  wire         page_start  = page_edge & ~fifo_empty;
   wire         second_start = page_start & (entry_index[8:4] == 5'd0);
   wire         new_page = page_start & ~second_start;
   wire         word_done = store & (entry_eof | (entry_index[1:0] == 2'd3));
@@ -218,6 +230,10 @@ module rx_port #(
   end
 
   wire         marker_match = ({entry_data[7:0], entry_data[15:8], entry_data[23:16], entry_data[31:24]} == ct_marker);
+
+  // The marker compare of the head entry is registered on its own and picked up one
+  // cycle after the start, to keep it away from the FIFO read mux.
+  wire         is_ct = start_q ? head_match : is_ct_held;
 
   // descriptor from the engine that answers
   reg  [63:0]  descriptor;
@@ -259,6 +275,8 @@ module rx_port #(
   wire         handoff   = (state == S_END) & fin_idle & ~alloc_req_q & ~front_busy &
                            (~assembly_full | discard);
 
+  wire         drop_frame = (is_ct & ~desc_valid) | (local_ports == 4'd0 & ~ring_port);
+
   // intake next state
   always @* begin
     state_next = state;
@@ -295,7 +313,7 @@ module rx_port #(
       S_DECIDE: begin
         if (aborted) begin
           state_next = S_IDLE;
-        end else if ((is_ct & ~desc_valid) | (local_ports == 4'd0 & ~ring_port)) begin
+        end else if (drop_frame) begin
           state_next = frame_done ? S_IDLE : S_DRAIN;
         end else begin
           state_next = S_ADMIT;
@@ -345,6 +363,32 @@ module rx_port #(
     endcase
   end
 
+  // return to idle or drain
+  // The same decisions as state_next, written out so that the many registers cleared on
+  // the way back to idle see a short path from the handshake inputs.
+  wire         to_idle    = (idle & ~(start & (enable | ~entry_eof)))
+                          | ((state == S_HEAD) & aborted)
+                          | ((state == S_LOOKUP) & lk_hit & aborted)
+                          | ((state == S_DECIDE) & (aborted | (drop_frame & frame_done)))
+                          | ((state == S_ADMIT) & adm_hit & ~adm_ok & (aborted | frame_done))
+                          | ((state == S_ADMIT) & ~adm_hit & aborted & ~adm_req_q)
+                          | ((state == S_DRAIN) & (aborted | (accept & entry_eof)))
+                          | ((state == S_END) & handoff);
+  wire         to_drain   = (idle & start & ~enable & ~entry_eof)
+                          | ((state == S_DECIDE) & ~aborted & drop_frame & ~frame_done)
+                          | ((state == S_ADMIT) & adm_hit & ~adm_ok & ~aborted & ~frame_done)
+                          | ((state == S_DRAIN) & ~aborted & ~(accept & entry_eof));
+
+  // Only the register terms of to_idle. They are enough for the page and reservation
+  // state, which is still clear in the states whose exit hangs on an input.
+  wire         to_idle_settled = ((state == S_HEAD) & aborted)
+                               | ((state == S_DECIDE) & (aborted | (drop_frame & frame_done)))
+                               | ((state == S_ADMIT) & aborted & ~adm_req_q)
+                               | ((state == S_END) & handoff);
+
+  wire         to_admit   = ((state == S_DECIDE) & ~aborted & ~drop_frame)
+                          | ((state == S_ADMIT) & ~adm_hit & ~(aborted & ~adm_req_q));
+
   // intake control
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -360,10 +404,20 @@ module rx_port #(
       page_valid    <= 1'b0;
       used          <= 5'd0;
       assembly_full <= 1'b0;
+      at_limit      <= 1'b0;
+      start_q       <= 1'b0;
     end else begin
-      state <= state_next;
+      state   <= state_next;
+      start_q <= start;
 
-      if (state_next == S_IDLE) begin
+      // at_limit follows entry_index == OVERRUN_INDEX
+      if (to_idle) begin
+        at_limit <= 1'b0;
+      end else if (accept) begin
+        at_limit <= (entry_index == OVERRUN_INDEX - 9'd1);
+      end
+
+      if (to_idle) begin
         entry_index <= 9'd0;
       end else if (accept) begin
         entry_index <= entry_index + 9'd1;
@@ -397,7 +451,7 @@ module rx_port #(
       if (adm_hit) begin
         adm_req_q <= 1'b0;
         reserved  <= adm_ok;
-      end else if ((state_next == S_ADMIT) & (~fin_open | close_hit) & ~aborted) begin
+      end else if (to_admit & (~fin_open | close_hit) & ~aborted) begin
         adm_req_q <= 1'b1;
       end
 
@@ -434,12 +488,14 @@ module rx_port #(
       end
 
       // frame start and end
-      if (state_next == S_IDLE || state_next == S_DRAIN) begin
+      if (to_idle | to_drain) begin
         assembly_full <= 1'b0;
       end
-      if (state_next == S_IDLE) begin
+      if (to_idle) begin
         frame_done  <= 1'b0;
         aborted     <= 1'b0;
+      end
+      if (to_idle_settled) begin
         overrun     <= 1'b0;
         reserved    <= 1'b0;
         page_valid  <= 1'b0;
@@ -450,9 +506,11 @@ module rx_port #(
 
   // intake data
   always @(posedge clk) begin
+    head_match <= marker_match;
+    is_ct_held <= is_ct;
+
     if (start) begin
       rx_time <= sync_time;
-      is_ct   <= marker_match;
     end
 
     if (accept & (state == S_HEAD)) begin
@@ -467,7 +525,8 @@ module rx_port #(
       end
     end
 
-    if (lk_hit) begin
+    // Taken in every lookup cycle, the last of which is the one with the acknowledge.
+    if (state == S_LOOKUP) begin
       dest_mask   <= descriptor[15:0];
       frame_class <= descriptor[17:16];
       desc_valid  <= descriptor[18];
@@ -561,6 +620,60 @@ module rx_port #(
 
   wire         pol_hit   = |(pol_ack & pol_req_q);
   wire         pol_ok    = |(pol_pass & pol_req_q);
+
+  // police request
+  // It starts in S_END once length_bad is valid, a cycle after frame_done. A good frame
+  // never reaches handoff before that, because its last word is still in assembly. A new
+  // request waits until the finishing stage has taken the previous result, so a result
+  // always belongs to the frame in F_POLICE.
+  wire         police_rc     = reserved & (frame_class == CLASS_RC);
+  wire         police_launch = (state == S_END) & frame_done_q & police_rc & ~discard &
+                               ~length_bad & ~police_started & ~|pol_req_q & ~police_done;
+  wire         police_result = police_done | pol_hit;
+  wire         police_ok     = police_done ? police_pass : pol_ok;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      frame_done_q   <= 1'b0;
+      police_started <= 1'b0;
+      police_done    <= 1'b0;
+      police_pass    <= 1'b0;
+      pol_req_q      <= 4'd0;
+    end else begin
+      frame_done_q <= frame_done;
+
+      if (handoff) begin
+        police_started <= 1'b0;
+      end else if (police_launch) begin
+        police_started <= 1'b1;
+      end
+
+      if (police_launch) begin
+        case (vl[1:0])
+          2'd0:    pol_req_q <= 4'b0001;
+          2'd1:    pol_req_q <= 4'b0010;
+          2'd2:    pol_req_q <= 4'b0100;
+          default: pol_req_q <= 4'b1000;
+        endcase
+      end else if (pol_hit) begin
+        pol_req_q <= 4'd0;
+      end
+
+      if (pol_hit & (fin_state != F_POLICE)) begin
+        police_done <= 1'b1;
+        police_pass <= pol_ok;
+      end else if (fin_state == F_POLICE) begin
+        police_done <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (police_launch) begin
+      police_vl     <= vl;
+      police_length <= length;
+    end
+  end
   wire         header_taken = write_pending & write_header & buf_req_ready;
 
   // finishing control
@@ -571,7 +684,6 @@ module rx_port #(
       fin_header_sent     <= 1'b0;
       fin_header_done     <= 1'b0;
       fin_close_done      <= 1'b0;
-      pol_req_q           <= 4'd0;
       close_req_q         <= 1'b0;
       close_commit_q      <= 1'b0;
       cm_valid_q          <= 1'b0;
@@ -615,12 +727,6 @@ module rx_port #(
               close_commit_q <= 1'b0;
             end else if (frame_class == CLASS_RC) begin
               fin_state <= F_POLICE;
-              case (vl[1:0])
-                2'd0:    pol_req_q <= 4'b0001;
-                2'd1:    pol_req_q <= 4'b0010;
-                2'd2:    pol_req_q <= 4'b0100;
-                default: pol_req_q <= 4'b1000;
-              endcase
             end else begin
               fin_state      <= F_COMMIT;
               close_req_q    <= 1'b1;
@@ -629,12 +735,11 @@ module rx_port #(
           end
         end
         F_POLICE: begin
-          if (pol_hit) begin
-            pol_req_q      <= 4'd0;
-            close_req_q    <= 1'b1;
-            close_commit_q <= pol_ok;
-            fin_state      <= pol_ok ? F_COMMIT : F_CLOSE;
-            ev_police_drop_q <= ~pol_ok;
+          if (police_result) begin
+            close_req_q      <= 1'b1;
+            close_commit_q   <= police_ok;
+            fin_state        <= police_ok ? F_COMMIT : F_CLOSE;
+            ev_police_drop_q <= ~police_ok;
           end
         end
         F_COMMIT: begin
@@ -668,8 +773,11 @@ module rx_port #(
   end
 
   // finishing data
+  // Loaded in every idle cycle of the finishing stage rather than on handoff alone, to take
+  // the wide handoff fan-out off these registers. Every output that shows them is
+  // qualified by a request or valid that is low while the stage is idle.
   always @(posedge clk) begin
-    if (handoff) begin
+    if (fin_idle) begin
       fin_first        <= first_page;
       fin_second       <= second_page;
       fin_second_valid <= |used[4:1];
@@ -743,9 +851,9 @@ module rx_port #(
   assign alloc_prev       = page;
 
   assign pol_req          = pol_req_q;
-  assign pol_vl           = fin_vl;
-  assign pol_len          = fin_length;
-  assign pol_class        = fin_class;
+  assign pol_vl           = police_vl;
+  assign pol_len          = police_length;
+  assign pol_class        = CLASS_RC;
 
   assign close_req          = close_req_q;
   assign close_commit       = close_commit_q;

@@ -279,7 +279,8 @@ module ttsw_slice #(
         .fifo_peer_reset (rx_fifo_wr_peer_reset)
       );
 
-      cdc_fifo #(.WIDTH(37), .ADDR_BITS(4)) u_rx_fifo (
+      // The lane clock is the slower side of the receive FIFO.
+      cdc_fifo #(.WIDTH(37), .ADDR_BITS(4), .WRITE_WAITS_ACK(0), .READ_WAITS_ACK(1)) u_rx_fifo (
         .wclk          (rx_clk[lane]),
         .wrst_n        (rx_reset_n[lane]),
         .wr_en         (rx_fifo_wr_en),
@@ -408,7 +409,7 @@ module ttsw_slice #(
         .ev_queue_drop   (ev_lane[8*lane + 7])
       );
 
-      cdc_fifo #(.WIDTH(37), .ADDR_BITS(4)) u_tx_fifo (
+      cdc_fifo #(.WIDTH(37), .ADDR_BITS(4), .WRITE_WAITS_ACK(1), .READ_WAITS_ACK(0)) u_tx_fifo (
         .wclk          (core_clk),
         .wrst_n        (core_reset_n),
         .wr_en         (tx_fifo_wr_en),

@@ -100,13 +100,15 @@ module vl_engine #(
   assign lk_open = lk_req & ~(lk_issue | lk_wait | lk_ack_q);
 
   vl_engine_arbiter u_lk_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (lk_open),
-    .grant   (lk_grant)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (lk_open),
+    .request_alt (4'd0),
+    .use_alt     (1'b0),
+    .grant       (lk_grant)
   );
 
-  assign lk_go   = |lk_grant;
+  assign lk_go   = |lk_open;
   assign lk_addr = ({8{lk_grant[0]}} & lk_vl[9:2])
                  | ({8{lk_grant[1]}} & lk_vl[19:12])
                  | ({8{lk_grant[2]}} & lk_vl[29:22])
@@ -118,6 +120,7 @@ module vl_engine #(
   wire [3:0]  pol_busy;
   wire [3:0]  pol_rc;
   wire [3:0]  pol_ready;
+  wire [3:0]  pol_ready_lookup;
   wire [3:0]  pol_grant;
   wire        pol_update;
   wire [7:0]  pol_addr;
@@ -131,15 +134,20 @@ module vl_engine #(
                    pol_class[1:0] == 2'd1};
 
   // An RC request needs both macros and a free update slot. Other classes pass at once,
-  // except in the cycle before an update's own acknowledge, which owns pol_pass.
-  assign pol_ready = pol_req & ~pol_busy
-                   & ((pol_rc & {4{rmw_idle & ~lk_go}}) | (~pol_rc & {4{~rmw_stage[4]}}));
+  // except in the cycle before an update's own acknowledge, which owns pol_pass. A lookup
+  // takes the descriptor macro, and the arbiter gets the ready set for either case so
+  // that lk_go only steers its output.
+  assign pol_ready        = pol_req & ~pol_busy
+                          & ((pol_rc & {4{rmw_idle}}) | (~pol_rc & {4{~rmw_stage[4]}}));
+  assign pol_ready_lookup = pol_req & ~pol_busy & ~pol_rc & {4{~rmw_stage[4]}};
 
   vl_engine_arbiter u_pol_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (pol_ready),
-    .grant   (pol_grant)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (pol_ready),
+    .request_alt (pol_ready_lookup),
+    .use_alt     (lk_go),
+    .grant       (pol_grant)
   );
 
   assign pol_update = |(pol_grant & pol_rc);
@@ -147,10 +155,10 @@ module vl_engine #(
                     | ({8{pol_grant[1]}} & pol_vl[19:12])
                     | ({8{pol_grant[2]}} & pol_vl[29:22])
                     | ({8{pol_grant[3]}} & pol_vl[39:32]);
-  assign pol_length = ({11{pol_grant[0]}} & pol_len[10:0])
-                    | ({11{pol_grant[1]}} & pol_len[21:11])
-                    | ({11{pol_grant[2]}} & pol_len[32:22])
-                    | ({11{pol_grant[3]}} & pol_len[43:33]);
+  assign pol_length = ({11{rmw_client[0]}} & pol_len[10:0])
+                    | ({11{rmw_client[1]}} & pol_len[21:11])
+                    | ({11{rmw_client[2]}} & pol_len[32:22])
+                    | ({11{rmw_client[3]}} & pol_len[43:33]);
 
   // table access
   reg  tbl_issue;
@@ -177,15 +185,25 @@ module vl_engine #(
   assign refresh_go = rmw_idle & ~tbl_open & ~|lk_open & ~|(pol_req & ~pol_busy);
   assign rmw_go     = pol_update | refresh_go;
 
+  // The refresh address steps one cycle after its update starts, which is long before the
+  // next update can start.
   always @(posedge clk) begin
     if (!rst_n) begin
       refresh_addr <= 8'd0;
-    end else if (refresh_go) begin
+    end else if (rmw_stage[0] & ~|rmw_client) begin
       refresh_addr <= refresh_addr + 8'd1;
     end
   end
 
   // macro commands
+  // A table access is blocked only by what already enables the macro, so its term in the
+  // enables leaves out the late pol_update.
+  wire tbl_desc_ready;
+  wire tbl_bucket_ready;
+
+  assign tbl_desc_ready   = tbl_open & ~tbl_sel & (~tbl_write | rmw_idle);
+  assign tbl_bucket_ready = tbl_open & tbl_sel & rmw_idle;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       desc_ce   <= 1'b0;
@@ -193,18 +211,20 @@ module vl_engine #(
       bucket_ce <= 1'b0;
       bucket_we <= 1'b0;
     end else begin
-      desc_ce   <= lk_go | rmw_go | (tbl_go & ~tbl_sel);
-      desc_we   <= tbl_go & ~tbl_sel & tbl_write;
-      bucket_ce <= rmw_stage[4] | rmw_go | (tbl_go & tbl_sel);
-      bucket_we <= rmw_stage[4] | (tbl_go & tbl_sel & tbl_write);
+      desc_ce   <= lk_go | rmw_go | tbl_desc_ready;
+      desc_we   <= tbl_desc_ready & tbl_write & ~lk_go & ~pol_update;
+      bucket_ce <= rmw_stage[4] | rmw_go | tbl_bucket_ready;
+      bucket_we <= rmw_stage[4] | (tbl_bucket_ready & tbl_write & ~pol_update);
     end
   end
 
+  // Lookup, update, bucket write and refresh never go together, so the late pol_update
+  // is tested first to keep it near the registers.
   always @(posedge clk) begin
-    if (lk_go) begin
-      desc_addr <= lk_addr;
-    end else if (pol_update) begin
+    if (pol_update) begin
       desc_addr <= pol_addr;
+    end else if (lk_go) begin
+      desc_addr <= lk_addr;
     end else if (refresh_go) begin
       desc_addr <= refresh_addr;
     end else begin
@@ -213,10 +233,10 @@ module vl_engine #(
   end
 
   always @(posedge clk) begin
-    if (rmw_stage[4]) begin
-      bucket_addr <= rmw_addr;
-    end else if (pol_update) begin
+    if (pol_update) begin
       bucket_addr <= pol_addr;
+    end else if (rmw_stage[4]) begin
+      bucket_addr <= rmw_addr;
     end else if (refresh_go) begin
       bucket_addr <= refresh_addr;
     end else begin
@@ -255,8 +275,10 @@ module vl_engine #(
     end
   end
 
+  // Loaded while the request waits as well, because the bus side holds tbl_write and
+  // tbl_sel until its acknowledge and tbl_go is late.
   always @(posedge clk) begin
-    if (tbl_go) begin
+    if (tbl_open) begin
       tbl_issue_write <= tbl_write;
       tbl_read_bucket <= tbl_sel;
     end
@@ -272,16 +294,18 @@ module vl_engine #(
       rmw_client <= 4'd0;
     end else begin
       rmw_stage <= {rmw_stage[4:0], rmw_go};
-      if (rmw_go) begin
+      if (rmw_idle) begin
         rmw_client <= pol_grant & pol_rc;
       end
     end
   end
 
+  // The address and length are taken one cycle after the update starts, from the
+  // descriptor address and from the length that the client holds until its acknowledge.
   always @(posedge clk) begin
-    if (rmw_go) begin
-      rmw_addr <= pol_update ? pol_addr : refresh_addr;
-      rmw_len  <= pol_update ? pol_length : 11'd0;
+    if (rmw_stage[0]) begin
+      rmw_addr <= desc_addr;
+      rmw_len  <= pol_length;
     end
   end
 
@@ -292,10 +316,12 @@ module vl_engine #(
   reg  [6:0]  grow;
   reg  [23:0] credit;
   reg  [7:0]  stamp;
-  reg  [21:0] need_low;
-  reg  [20:0] need_high;
-  reg  [21:0] cap_low;
-  reg  [21:0] cap_high;
+  reg  [19:0] need_low;
+  reg  [19:0] need_mid;
+  reg  [18:0] need_high;
+  reg  [19:0] cap_low;
+  reg  [19:0] cap_mid;
+  reg  [19:0] cap_high;
 
   assign cost      = desc_rdata[45:30];
   assign cap_bytes = desc_rdata[57:46];
@@ -307,10 +333,12 @@ module vl_engine #(
     grow      <= elapsed[7] ? 7'd0 : elapsed[6:0];
     credit    <= bucket_rdata[23:0];
     stamp     <= now_tick;
-    need_low  <= cost * rmw_len[5:0];
-    need_high <= cost * rmw_len[10:6];
-    cap_low   <= cost * cap_bytes[5:0];
-    cap_high  <= cost * cap_bytes[11:6];
+    need_low  <= cost * rmw_len[3:0];
+    need_mid  <= cost * rmw_len[7:4];
+    need_high <= cost * rmw_len[10:8];
+    cap_low   <= cost * cap_bytes[3:0];
+    cap_mid   <= cost * cap_bytes[7:4];
+    cap_high  <= cost * cap_bytes[11:8];
   end
 
   // stage 3: sums, saturated products
@@ -322,8 +350,8 @@ module vl_engine #(
   reg  [23:0] cap;
   reg  [7:0]  stamp_s3;
 
-  assign need_full = {5'd0, need_low} + {need_high, 6'd0};
-  assign cap_full  = {6'd0, cap_low} + {cap_high, 6'd0};
+  assign need_full = {7'd0, need_low} + {3'd0, need_mid, 4'd0} + {need_high, 8'd0};
+  assign cap_full  = {8'd0, cap_low} + {4'd0, cap_mid, 4'd0} + {cap_high, 8'd0};
 
   always @(posedge clk) begin
     grown_sum <= {1'b0, credit} + {18'd0, grow};
