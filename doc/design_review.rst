@@ -36,14 +36,14 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - Sync frames cross the ring with the first slice's receive time in the header, and
        the ring is a fifth input of the compression master.
-     - ``sync``
+     - ``compression``
    * - R4
      - A sync frame whose permanence point lies in the window's last 55 cycles reaches its
        slot after close, and one faulty master moves the result from 3 to 500 cycles.
      - serious
      - The window closes a configured latency (at least 64 cycles) after its end; a
        later frame is counted late and never joins the next window.
-     - ``sync``
+     - ``compression``
    * - R5
      - Every lane sends to ports two or three slices on, every buffer fills with ring
        frames, every ``ring_rx_ready`` stays low and the ring hangs.
@@ -57,7 +57,7 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - Ingress discards up to the next ``first`` after its own reset, checks the word
        count against the header, and takes ``first`` as the frame boundary (S3).
-     - ``ring``, ``resets``
+     - ``ring``, ``reset_core``
    * - R7
      - A 20-bit time field in 128-cycle ticks wraps at 143 ms, so a VL silent for 200 ms
        is given too little credit; a backward step of ``sync_time`` gives full credit.
@@ -76,7 +76,7 @@ run that covers it. Bench runs are named by their ``+test`` argument.
        needs a page within about 36.
      - minor
      - Pages come from a counter of never-used pages after reset.
-     - ``resets``
+     - ``reset_core``
    * - R10
      - Four descriptor and bucket pairs do not fit the north strip (156 um of 143.5).
      - fatal
@@ -141,7 +141,7 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - A frame is assigned to the window that contains its permanence point; two slot
        banks hold the current and the next window.
-     - ``sync``
+     - ``compression``
    * - S5
      - ``sync_time`` wraps at 2^32 cycles, which is not a whole number of 1 ms schedules,
        so windows jump by 298 us at every wrap and a reset slice cannot find the phase.
@@ -154,7 +154,26 @@ run that covers it. Bench runs are named by their ``+test`` argument.
        it forwards its own frames around the ring forever.
      - serious
      - ``slice_id[1:0]`` is a static input, tied off at chip level.
-     - ``ring``, ``resets``
+     - ``reset_core``
+
+The page ownership model added one case of its own, after the plan was fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A one-page BE frame from the ring is committed, and a two-page BE frame from the
+       ring is then admitted with four pages free, so BE frames hold the room kept for a
+       lane TT frame (scaled model, floors of two pages).
+     - serious
+     - BE frames from the ring are held to the lanes' BE floor of 48 pages.
+     - ``ring``, message model
 
 One limit was kept as planned: ``BANKS`` is 6 to 8, inside the accepted 6 to 10, because
 64-slot pages give 512 page ids at eight banks and the two page-list macros hold 512

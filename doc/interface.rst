@@ -223,7 +223,9 @@ counted. ``ring_rx_ready`` is low while the core is in reset and for short stall
 buffer write path.
 
 Ring egress serves TT frames first, then RC and sync frames, then BE frames, one frame at
-a time and without windows.
+a time and without windows. Besides its three 8-entry queues it holds the frame it is
+sending and the next one it has started to read, so up to two more frames than the queues
+hold can wait for ``ring_tx_ready``.
 
 Buffer admission
 ----------------
@@ -327,9 +329,11 @@ Resets
      - Resets the AHB slave. An access in flight is lost. Configuration, counters and
        traffic are not affected.
    * - ``tx_rst_n``
-     - Resets all four transmit lanes. The lanes send nothing and ``laneI_tx_fwd`` stops.
-       Frames that were being read for transmission are dropped, and frames still
-       queued are sent after the reset.
+     - Resets all four transmit lanes. The lanes send nothing and ``laneI_tx_fwd`` is held
+       low; it rises again on the first falling edge of ``tx_clk`` after the reset ends.
+       Each egress port drops the frames it was reading for transmission, at most two a
+       lane (the frame on the lane and the next one already fetched), and sends the frames
+       still queued after the reset.
    * - ``laneI_rx_rst_n``
      - Resets receive lane I. Its frame in flight is dropped and its pages returned, and
        frames arriving during the reset are discarded.

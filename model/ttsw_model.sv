@@ -59,8 +59,26 @@ package ttsw_model_pkg;
     return ~crc;
   endfunction
 
+  // Buffer of BANKS = 6 banks of 64 pages
+  localparam int PAGES = 384;
+  localparam int LANE_RESERVE = 24;
+
   function automatic int pages_of(int length);
     return (16 + length + 63) / 64;
+  endfunction
+
+  // Unreserved pages that must remain after a frame's own reservation
+  function automatic int admission_floor(bit from_ring, int cls, bit ring_dest);
+    if (from_ring) return cls == CLASS_BE ? 48 : 0;
+    if (cls == CLASS_BE) return ring_dest ? 72 : 48;
+    return ring_dest ? 48 : 24;
+  endfunction
+
+  // A lane frame reserves 24 pages at its header, a ring frame only its own
+  function automatic bit admitted(int unreserved, bit from_ring, int cls, bit ring_dest, int length);
+    int reserve;
+    reserve = from_ring ? pages_of(length) : LANE_RESERVE;
+    return unreserved - reserve >= admission_floor(from_ring, cls, ring_dest);
   endfunction
 
   function automatic int popcount5(bit [4:0] v);

@@ -258,12 +258,12 @@ module ttsw_tb;
   import ttsw_model_pkg::*;
   import ttsw_bench_pkg::*;
 
-  localparam int SLICE = 1;
   localparam int TT_START_BOUND = 150;
   localparam int RX_TIME_BOUND = 80;
   localparam int LINE_RATE_ALLOW = 300;
 
   // Run control
+  int     slice_number;
   int     workers;
   string  test_name;
   int     seed;
@@ -312,7 +312,6 @@ module ttsw_tb;
     hclk_rst_n = 1'b0;
     tx_rst_n = 1'b0;
     lane_rst_n = 4'h0;
-    slice_id = 2'(SLICE);
   end
 
   // Time base
@@ -397,18 +396,28 @@ module ttsw_tb;
   endfunction
 
   longint tx_reset_cycles;
+  longint tx_up_edges;
+  longint hclk_up_edges;
 
-  initial tx_reset_cycles = 0;
+  initial begin
+    tx_reset_cycles = 0;
+    tx_up_edges = 0;
+    hclk_up_edges = 0;
+  end
 
   always @(posedge tx_clk) begin
     if (tx_rst_n) tx_reset_cycles <= 0;
     else tx_reset_cycles <= tx_reset_cycles + 1;
+    tx_up_edges <= tx_rst_n ? tx_up_edges + 1 : 0;
   end
+
+  always @(posedge hclk) hclk_up_edges <= hclk_rst_n ? hclk_up_edges + 1 : 0;
 
   for (genvar g = 0; g < 4; g++) begin : lane
     logic clk;
     lane_item current;
     int index;
+    int release_wait;
 
     assign rx_clk[g] = clk;
 
@@ -421,6 +430,7 @@ module ttsw_tb;
     initial begin
       current = null;
       index = 0;
+      release_wait = 0;
       rx_data[g] = 32'h0707_0707;
       rx_ctrl[g] = 4'hF;
     end
@@ -429,11 +439,18 @@ module ttsw_tb;
     always @(negedge clk) begin
       bit [35:0] word;
       word = {4'hF, 32'h0707_0707};
+      // A lane released here leaves reset on the second rising edge after this one, so
+      // its frame is held for two more falling edges and then sampled on the third.
       if (current == null && lane_in[g] != null && lane_in[g].items.size() > 0) begin
-        if (!(lane_in[g].items[0].wait_core_up && !core_rst_n)) begin
-          current = lane_in[g].items.pop_front();
-          index = 0;
-          if (current.release_lane) lane_rst_n[g] = 1'b1;
+        if (lane_in[g].items[0].release_lane && !lane_rst_n[g]) begin
+          lane_rst_n[g] = 1'b1;
+          release_wait = 2;
+        end else begin
+          if (release_wait > 0) release_wait--;
+          if (release_wait == 0 && !(lane_in[g].items[0].wait_core_up && core_up_cycles < 2)) begin
+            current = lane_in[g].items.pop_front();
+            index = 0;
+          end
         end
       end
       if (current != null) begin
@@ -517,6 +534,7 @@ module ttsw_tb;
   int           ring_src_interval;
   int           ring_src_wait;
   int           ring_stall;
+  int           ring_stall_max;
   bit           ring_src_abandon;
 
   int           ring_sink_interval;
@@ -541,6 +559,7 @@ module ttsw_tb;
     ring_src_interval = 1;
     ring_src_wait = 0;
     ring_stall = 0;
+    ring_stall_max = 0;
     ring_src_abandon = 0;
     ring_sink_interval = 1;
     ring_sink_phase = 0;
@@ -553,10 +572,8 @@ module ttsw_tb;
     ring_prev_word = '0;
   end
 
-  // Ring source: the previous slice
-  // Ring source: the previous slice. One process owns the current word and drives with
+  // Ring source, the previous slice. One process owns the current word and drives with
   // non-blocking assignments, so the slice samples the word that was presented.
-  // Ring source: the previous slice
   always @(posedge core_clk) begin
     if (ring_rx_valid && ring_rx_ready && ring_src_busy) begin
       if (ring_src_cur.id != 0) begin
@@ -580,6 +597,7 @@ module ttsw_tb;
     end
     if (ring_rx_valid && !ring_rx_ready && core_up_cycles > 8) begin
       ring_stall++;
+      if (ring_stall > ring_stall_max) ring_stall_max = ring_stall;
       if (ring_stall == 64) fail("ring_rx_ready held low for 64 cycles with the core running");
     end else begin
       ring_stall = 0;
@@ -589,7 +607,7 @@ module ttsw_tb;
       ring_src_abandon = 0;
     end
     if (!ring_src_busy && ring_src_wait == 0 && ring_src_q.size() > 0) begin
-      if (!(ring_src_q[0].wait_core_up && !core_rst_n)) begin
+      if (!(ring_src_q[0].wait_core_up && core_up_cycles < 1)) begin
         ring_src_cur = ring_src_q.pop_front();
         ring_src_busy = 1;
       end
@@ -648,6 +666,12 @@ module ttsw_tb;
   bit          ahb_busy;
 
   assign ahb_hready = ahb_hreadyout;
+
+  // AHB-Lite forbids a transfer before the slave has left reset
+  always @(posedge hclk) begin
+    if (ahb_hsel && ahb_htrans[1] && hclk_up_edges < 2)
+      fail($sformatf("bench started an AHB access %0d hclk edges after hclk_rst_n rose", hclk_up_edges));
+  end
 
   initial begin
     ahb_hsel = 1'b0;
@@ -973,6 +997,7 @@ module ttsw_tb;
                               output bit [31:0] rdata, output bit error);
     bit saw_first_error;
     while (ahb_busy) @(posedge hclk);
+    while (!at_negedge && hclk_up_edges < 2) @(posedge hclk);
     ahb_busy = 1;
     if (!at_negedge) @(negedge hclk);
     ahb_hsel = 1'b1;
@@ -1108,7 +1133,7 @@ module ttsw_tb;
   // Frame construction and sending
 
   function automatic bit [15:0] port_bit(int lane);
-    return 16'h1 << (4 * SLICE + lane);
+    return 16'h1 << (4 * slice_number + lane);
   endfunction
 
   function automatic void put_tag(frame_rec f);
@@ -1484,7 +1509,8 @@ module ttsw_tb;
     fwd_check_on = 1;
   endtask
 
-  // Everything not yet delivered is lost in a core reset
+  // Everything not yet delivered is lost in a core reset. The chip's time base runs on,
+  // so sync_time keeps its wrap while CYCLE_LEN falls back to its reset value.
   task automatic core_reset(int cycles, bit access_during = 1);
     bit [31:0] rdata;
     bit error;
@@ -1513,7 +1539,6 @@ module ttsw_tb;
     expect_ring_rx_drops = 0;
     foreach (expect_tt_drops[i]) expect_tt_drops[i] = 0;
     foreach (sched_len[i]) sched_len[i] = 0;
-    cycle_len = 937500;
   endtask
 
   // Common configuration
@@ -1730,6 +1755,84 @@ module ttsw_tb;
     check_counters();
     if (a.seen(1) && b.seen(1) && a.tx_start_cycle[1] < b.tx_start_cycle[1]) fail("TT frames left in arrival order, not schedule order");
     $display("TT: latest start %0d cycles after its window opened", tt_latency_max);
+    schedule_after_reset();
+  endtask
+
+  // Core reset late in a schedule cycle, long after sync_time first wrapped at 8000.
+  // The windows must open at the same sync_time as before.
+  task automatic schedule_after_reset();
+    longint base;
+    longint open_abs[3];
+    frame_rec tt[3];
+    frame_rec f;
+    base = (sync_now_abs / 8000 + 1) * 8000;
+    $display("core reset at sync_time 5000, %0d schedule cycles after the first wrap", base / 8000 - 1);
+    fork
+      while (sync_now_abs < base + 3000) begin
+        if (lane_backlog(2) < 2) begin
+          f = send_lane(2, rng.range(60, 1514), 0, 0, 60);
+          f = send_lane(2, rng.range(60, 200), 1, 68, 60);
+        end
+        wait_core(200);
+      end
+    join_none
+    wait_sync(base + 3800);
+    wait_lanes_idle();
+    wait_sync(base + 4300);
+    f = send_lane(0, 200, 1, 65);
+    wait_sync(base + 5000);
+    core_reset(300);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_core(10);
+
+    // software sets up the same schedule again
+    set_cycle_len(8000);
+    reg_write(16'h0034, 32'd3000);
+    reg_write(16'h0030, 32'd200);
+    write_desc(64, port_bit(1), CLASS_TT);
+    write_desc(65, port_bit(1), CLASS_TT);
+    write_desc(66, port_bit(1), CLASS_TT);
+    set_be_mask(2, port_bit(1));
+    write_sched(1, 0, 1000, 400, 65);
+    write_sched(1, 1, 2500, 400, 64);
+    write_sched(1, 2, 5000, 400, 66);
+    set_sched_len(1, 3);
+    if (sync_now_abs > base + 6800) fail($sformatf("bench: schedule set up again only at sync_time %0d", wrap(sync_now_abs)));
+
+    fork
+      while (sync_now_abs < base + 8000 + 5500) begin
+        if (lane_backlog(2) < 2) begin
+          f = send_lane(2, rng.range(60, 1514), 0, 0, 60);
+          f = send_lane(2, rng.range(60, 200), 1, 68, 60);
+        end
+        wait_core(200);
+      end
+    join_none
+    wait_sync(base + 6800);
+    tt[0] = send_lane(0, 200, 1, 65);
+    open_abs[0] = base + 8000 + 1000;
+    wait_sync(base + 8000 + 1500);
+    tt[1] = send_lane(3, 150, 1, 64);
+    open_abs[1] = base + 8000 + 2500;
+    wait_sync(base + 8000 + 3000);
+    tt[2] = send_lane(0, 120, 1, 66);
+    open_abs[2] = base + 8000 + 5000;
+    wait_sync(base + 16000 + 200);
+    wait_lanes_idle();
+    drain(600, 20000);
+    foreach (tt[i]) begin
+      longint delta;
+      if (!tt[i].seen(1)) continue;
+      delta = tt[i].tx_start_sync_abs[1] - open_abs[i];
+      $display("after the reset: TT frame of VL %0d started %0d cycles after its window at sync_time %0d",
+               tt[i].vl, delta, wrap(open_abs[i]));
+      if (delta < 0 || delta > TT_START_BOUND)
+        fail($sformatf("after the core reset TT frame %0d of VL %0d started at sync_time %0d, expected in its window at %0d",
+                       tt[i].id, tt[i].vl, wrap(tt[i].tx_start_sync_abs[1]), wrap(open_abs[i])));
+    end
+    check_all_delivered();
+    check_counters();
   endtask
 
   // R3 and R4: eight masters over lanes and ring, held, late and out-of-window frames
@@ -1942,12 +2045,188 @@ module ttsw_tb;
     end
   end
 
+  // The drained buffer is filled with 1514-byte lane frames for the blocked ring egress, and
+  // every admission floor is tried on the way. Frames are sent one at a time and each
+  // delivered one has left before the next, so the free count is known exactly.
+  int       probe_free;
+  frame_rec probe_refused[$];
+  longint   probe_refusals[5];
+
+  task automatic wait_delivered(frame_rec f);
+    longint start;
+    start = core_cycle;
+    while (f.lanes != 0 && f.lane_seen == 0 && core_cycle - start < 5000) wait_core(50);
+    if (f.lanes != 0 && f.lane_seen == 0) fail($sformatf("frame %0d, admitted by the rules, never left on its lane", f.id));
+  endtask
+
+  task automatic probe_lane(int lane, bit ct, int vl, int length, bit held);
+    frame_rec f;
+    bit ok;
+    f = new_lane_frame(lane, length, ct, vl);
+    void'(queue_lane(f, lane, 20));
+    ok = admitted(probe_free, 1'b0, f.cls, f.ring_mask != 0, length);
+    $display("probe frame %0d: lane %0d class %0d %s, %0d pages free, %s", f.id, lane, f.cls,
+             f.ring_mask != 0 ? "for the ring" : "for a lane", probe_free, ok ? "admitted" : "refused");
+    if (ok && held) probe_free -= pages_of(length);
+    if (!ok) begin
+      f.set_may_drop_all();
+      probe_refused.push_back(f);
+      probe_refusals[lane]++;
+    end
+    wait_lanes_idle();
+    wait_core(300);
+    if (ok && !held) wait_delivered(f);
+  endtask
+
+  task automatic probe_ring(int length, bit [15:0] mask, int cls, bit held);
+    frame_rec f;
+    bit ok;
+    f = new_ring_frame(length, mask, cls, cls == CLASS_BE ? 0 : 9, 5);
+    queue_ring(f);
+    ok = admitted(probe_free, 1'b1, cls, 1'b0, length);
+    $display("probe frame %0d: ring class %0d of %0d pages %s, %0d pages free, %s", f.id, cls, pages_of(length),
+             f.lanes != 0 ? "for a lane" : "for the ring", probe_free, ok ? "admitted" : "refused");
+    if (ok && held) probe_free -= pages_of(length);
+    if (!ok) begin
+      f.set_may_drop_all();
+      probe_refused.push_back(f);
+      probe_refusals[4]++;
+    end
+    while (ring_src_q.size() > 0 || ring_src_busy) @(posedge core_clk);
+    wait_core(300);
+    if (ok && !held) wait_delivered(f);
+  endtask
+
+  task automatic fill_buffer();
+    bit [31:0] before_lane[4];
+    bit [31:0] before_ring[5];
+    longint words;
+    longint start;
+    frame_rec f;
+    write_desc(21, 16'h0200, CLASS_RC, 0, 0);
+    write_desc(22, 16'h0400, CLASS_TT);
+    write_desc(23, port_bit(2), CLASS_RC, 0, 0);
+    set_be_mask(1, port_bit(2));
+    read_counters();
+    foreach (before_lane[l]) before_lane[l] = counter_lane[l][3];
+    before_ring = counter_ring;
+    foreach (probe_refusals[k]) probe_refusals[k] = 0;
+    probe_free = PAGES;
+    ring_sink_block = 1;
+
+    // one BE frame stalls in ring egress, twelve more wait behind it
+    probe_lane(0, 0, 0, 1514, 1);
+    repeat (8) probe_lane(0, 1, 21, 1514, 1);
+    repeat (4) probe_lane(0, 0, 0, 1514, 1);
+    if (probe_free != 72) fail($sformatf("bench: %0d pages free after 13 frames, expected 72", probe_free));
+
+    // a ring BE frame of 24 pages at 72 free keeps the BE floor of 48
+    probe_ring(1514, port_bit(1), CLASS_BE, 0);
+
+    // lane frames for the ring against floors of 72 (BE) and 48 (TT)
+    probe_lane(0, 0, 0, 1514, 1);
+    probe_lane(0, 1, 22, 1514, 1);
+    probe_lane(0, 1, 22, 1514, 1);
+
+    // at 48 free only RC frames get in, from a lane or from the ring
+    probe_lane(1, 0, 0, 1514, 0);
+    probe_lane(1, 1, 23, 1514, 0);
+    probe_ring(60, port_bit(1), CLASS_BE, 0);
+    probe_ring(60, port_bit(1), CLASS_RC, 0);
+    if (probe_free != 48) fail($sformatf("bench: %0d pages free, expected 48", probe_free));
+
+    // two ring TT frames take the last 48 pages
+    probe_ring(1514, 16'h2000, CLASS_TT, 1);
+    probe_ring(1514, 16'h2000, CLASS_TT, 1);
+    probe_ring(1514, 16'h2000, CLASS_TT, 1);
+    probe_ring(60, port_bit(2), CLASS_RC, 0);
+    probe_ring(200, 16'h1000, CLASS_RC, 0);
+    if (probe_free != 0) fail($sformatf("bench: %0d pages free, expected none", probe_free));
+
+    // ring ingress with no page left still takes every word
+    start = core_cycle;
+    words = 0;
+    for (int k = 0; k < 8; k++) begin
+      f = new_ring_frame(200, k % 2 ? 16'h1000 : port_bit(k % 4), CLASS_RC, 9, 5);
+      f.set_may_drop_all();
+      probe_refused.push_back(f);
+      probe_refusals[4]++;
+      queue_ring(f);
+      words += 1 + words_of(200);
+    end
+    ring_words_taken(words, start, "with no page free");
+
+    read_counters();
+    for (int l = 0; l < 4; l++) if (counter_lane[l][3] - before_lane[l] != probe_refusals[l])
+      fail($sformatf("full buffer: lane %0d admission_drops rose by %0d, expected %0d", l, counter_lane[l][3] - before_lane[l], probe_refusals[l]));
+    if (counter_ring[2] - before_ring[2] != probe_refusals[4])
+      fail($sformatf("full buffer: ring rx_admission_drops rose by %0d, expected %0d", counter_ring[2] - before_ring[2], probe_refusals[4]));
+    if (counter_ring[4] != before_ring[4]) fail($sformatf("full buffer: ring queue_drops rose by %0d", counter_ring[4] - before_ring[4]));
+    $display("full buffer: admission drops lane 0 %0d, lane 1 %0d, ring %0d; longest ring_rx_ready stall %0d cycles",
+             counter_lane[0][3] - before_lane[0], counter_lane[1][3] - before_lane[1], counter_ring[2] - before_ring[2], ring_stall_max);
+  endtask
+
+  task automatic ring_words_taken(longint words, longint start, string state);
+    while ((ring_src_q.size() > 0 || ring_src_busy) && core_cycle - start < ring_src_interval * words + 500) @(posedge core_clk);
+    if (ring_src_q.size() > 0 || ring_src_busy)
+      fail($sformatf("ring ingress took %0d of %0d words in %0d cycles %s", words - ring_src_q.size(), words, core_cycle - start, state));
+    wait_core(500);
+  endtask
+
+  // The ring egress sends one BE frame into a blocked sink and eight RC frames fill its RC
+  // queue. Ring frames for the ring must then be dropped at the queue, not wait at ingress.
+  // How many frames the egress has already read past its queue is not specified, so some
+  // of the six may still leave. Each one must either leave or be counted.
+  task automatic fill_ring_queue();
+    bit [31:0] before_ring[5];
+    frame_rec through[$];
+    longint words;
+    longint start;
+    longint dropped;
+    int left;
+    frame_rec f;
+    read_counters();
+    before_ring = counter_ring;
+    ring_sink_block = 1;
+    f = send_lane(0, 60, 0, 0, 20);
+    wait_lanes_idle();
+    wait_core(300);
+    repeat (8) f = send_lane(0, 60, 1, 21, 20);
+    wait_lanes_idle();
+    wait_core(300);
+    start = core_cycle;
+    words = 0;
+    for (int k = 0; k < 6; k++) begin
+      f = new_ring_frame(200, 16'h1000, CLASS_RC, 9, 5);
+      f.set_may_drop_all();
+      through.push_back(f);
+      queue_ring(f);
+      f = new_ring_frame(100, port_bit(2), CLASS_RC, 9, 5);
+      queue_ring(f);
+      words += 1 + words_of(200) + 1 + words_of(100);
+    end
+    for (int k = 0; k < 2; k++) begin
+      f = new_ring_frame(300, 16'h1000, CLASS_BE, 0, 5);
+      queue_ring(f);
+      words += 1 + words_of(300);
+    end
+    ring_words_taken(words, start, "with the ring egress RC queue full");
+    read_counters();
+    dropped = counter_ring[4] - before_ring[4];
+    if (counter_ring[2] != before_ring[2]) fail($sformatf("full ring egress queue: ring rx_admission_drops rose by %0d", counter_ring[2] - before_ring[2]));
+    ring_sink_block = 0;
+    drain(1000, 30000);
+    left = 0;
+    foreach (through[i]) if (through[i].ring_seen) left++;
+    $display("full ring egress queue: %0d of 6 frames for the ring dropped and counted, %0d left later; longest ring_rx_ready stall %0d cycles",
+             dropped, left, ring_stall_max);
+    if (dropped == 0) fail("full ring egress queue: no frame was dropped at the queue, so the full queue was not reached");
+    if (dropped + left != 6) fail($sformatf("full ring egress queue: %0d frames dropped and %0d sent of 6", dropped, left));
+  endtask
+
   // R5 and R6: ring overload, a neighbour's reset, buffer drain and cut ring frames
   task automatic run_ring();
     longint stop;
-    longint adm_before;
-    longint queue_before;
-    frame_rec probe[$];
     frame_rec f;
     configure_time(100000);
     for (int l = 0; l < 4; l++) set_be_mask(l, 16'h0100 << l);
@@ -1994,29 +2273,15 @@ module ttsw_tb;
     wait_lanes_idle();
     drain(2000, 60000);
 
-    // the drained buffer takes 18 frames of 24 pages for the ring, and refuses the 19th
     read_counters();
     if (counter_lane[0][3] + counter_lane[1][3] + counter_lane[2][3] + counter_lane[3][3] == 0)
       fail("the ring overload refused no lane frame, so the ring floor was not tested");
-    adm_before = counter_lane[0][3];
-    queue_before = counter_ring[4];
-    ring_sink_block = 1;
-    for (int k = 0; k < 19; k++) begin
-      f = send_lane(0, 1514, 0, 0, 20);
-      probe.push_back(f);
-      f.set_may_drop_all();
-    end
-    wait_lanes_idle();
-    wait_core(2000);
-    read_counters();
-    if (counter_ring[4] == queue_before) begin
-      if (counter_lane[0][3] - adm_before != 1) fail($sformatf("drained buffer: %0d of 19 ring frames refused, expected 1", counter_lane[0][3] - adm_before));
-    end else begin
-      $display("ring egress dropped %0d probe frames from its queue", counter_ring[4] - queue_before);
-      if (counter_lane[0][3] != adm_before) fail("drained buffer refused one of its first frames");
-    end
+    fill_buffer();
     ring_sink_block = 0;
-    drain(1000, 20000);
+    drain(1000, 30000);
+    foreach (probe_refused[i]) if (probe_refused[i].lane_seen != 0 || probe_refused[i].ring_seen)
+      fail($sformatf("frame %0d left the slice although the buffer had no room for it", probe_refused[i].id));
+    fill_ring_queue();
 
     // the sender cuts a 96-word frame after 91 words and starts a 5-word one
     f = new_ring_frame(1514, port_bit(1), CLASS_RC, 5, 14);
@@ -2067,14 +2332,21 @@ module ttsw_tb;
   task automatic run_policing();
     frame_rec f;
     frame_rec burst[$];
+    frame_rec slow[2];
+    longint slow_written;
     int passed;
     configure_time(50000);
     write_desc(80, port_bit(2), CLASS_RC, 4, 130);
     write_desc(84, port_bit(2), CLASS_RC, 1, 300);
     write_desc(88, port_bit(2), CLASS_RC, 8, 2047);
+    // Slow VL at 100 ticks a byte. A refresh pass adds less than one byte, and 60 bytes
+    // take 192,000 cycles to build up.
+    write_desc(92, port_bit(0), CLASS_RC, 100, 100);
     wait_core(2000);
     write_bucket(80, 520);
     write_bucket(84, 0);
+    write_bucket(92, 0);
+    slow_written = core_cycle;
     wait_core(2000);
 
     // back to back: 520 ticks pay for two 60-byte frames at cost 4
@@ -2116,6 +2388,21 @@ module ttsw_tb;
       $display("bucket write round %0d: %0d of 30 frames passed", round, passed);
       if (passed != 10) fail($sformatf("bucket write round %0d: %0d frames passed, expected 10", round, passed));
     end
+
+    // slow VL frame after 6,010 ticks, then one 625 ticks later
+    while (core_cycle < slow_written + 1700 + 32 * 6010) wait_core(64);
+    slow[0] = send_lane(2, 60, 1, 92);
+    wait_core(20000);
+    slow[1] = send_lane(2, 60, 1, 92);
+    wait_lanes_idle();
+    wait_core(500);
+    $display("slow VL: frame %0d after %0d cycles %s, frame %0d after 20,000 more %s",
+             slow[0].id, slow[0].end_cycle - slow_written, slow[0].lane_seen[0] ? "passed" : "dropped",
+             slow[1].id, slow[1].lane_seen[0] ? "passed" : "dropped");
+    if (slow[0].fate != FATE_FORWARD || slow[1].fate != FATE_POLICED) fail("slow VL: the model does not expect pass, then drop");
+    if (!slow[0].lane_seen[0]) fail($sformatf("slow VL: conforming frame %0d was dropped after %0d ticks of credit",
+                                              slow[0].id, (slow[0].end_cycle - slow_written - 1700) / 32));
+    if (slow[1].lane_seen[0]) fail($sformatf("slow VL: frame %0d passed 20,000 cycles after the last one", slow[1].id));
     drain(500, 5000);
     if (policing_ambiguous != 0) fail($sformatf("%0d policing decisions were too close to call", policing_ambiguous));
     check_all_delivered();
@@ -2178,12 +2465,13 @@ module ttsw_tb;
     end
   endfunction
 
-  // R9 and the core reset in mid-traffic
+  // R9 and the core reset in mid-traffic, at ring position 2
   task automatic run_reset_core();
     bit [31:0] rdata;
     bit error;
     frame_rec first_frame;
     frame_rec ring_first;
+    frame_rec port_frames[$];
     configure_time(20000);
     configure_background(96);
     write_desc(100, port_bit(2), CLASS_RC, 0, 0);
@@ -2193,7 +2481,8 @@ module ttsw_tb;
     for (int l = 0; l < 4; l++) if (counter_lane[l][3] != 0) fail($sformatf("lane %0d refused %0d frames before the core reset", l, counter_lane[l][3]));
     core_reset(300);
 
-    // a lane frame, a ring frame and an AHB access in the first cycle after the reset
+    // a lane frame, a ring frame and an AHB access in the first cycle after the second
+    // rising core_clk edge
     background_on = 0;
     for (int l = 0; l < 4; l++) lane_in[l].items.delete();
     ring_src_q.delete();
@@ -2223,6 +2512,7 @@ module ttsw_tb;
       end
       begin
         @(posedge core_rst_n);
+        repeat (2) @(posedge core_clk);
         @(negedge hclk);
         ahb_transfer(1'b0, 16'h0004, 32'h0, 3'd2, 1'b1, rdata, error);
         if (error) fail("AHB access in the first hclk cycle after the core reset got ERROR");
@@ -2236,13 +2526,40 @@ module ttsw_tb;
     wait_core(6000);
     background_on = 0;
     wait_lanes_idle();
+
+    // Ports 8 to 11 stay this slice's own after the reset. Port 8 is lane 0 and never
+    // the ring, and port 0 is reached over the ring.
+    write_desc(120, 16'h0100, CLASS_RC, 0, 0);
+    write_desc(121, 16'h0001, CLASS_RC, 0, 0);
+    write_desc(122, 16'h0101, CLASS_RC, 0, 0);
+    port_frames.push_back(send_lane(1, 200, 1, 120));
+    port_frames.push_back(send_lane(3, 200, 1, 121));
+    port_frames.push_back(send_lane(2, 120, 1, 122));
+    port_frames.push_back(new_ring_frame(200, 16'h0100, CLASS_RC, 6, 5));
+    port_frames.push_back(new_ring_frame(200, 16'h0001, CLASS_RC, 6, 5));
+    port_frames.push_back(new_ring_frame(300, 16'h0101, CLASS_BE, 0, 5));
+    for (int i = 3; i < 6; i++) queue_ring(port_frames[i]);
+    wait_lanes_idle();
     drain(1500, 30000);
+    $display("after the core reset: %0d frames for ports 8 and 0 checked on lane 0 and ring_tx", port_frames.size());
+    foreach (port_frames[i]) begin
+      bit [15:0] mask;
+      mask = port_frames[i].source == SOURCE_RING ? port_frames[i].header_in[15:0] : model.desc[port_frames[i].vl][15:0];
+      if (mask[8] != port_frames[i].lane_seen[0])
+        fail($sformatf("frame %0d for ports %h: lane 0 %s it after the core reset", port_frames[i].id, mask,
+                       mask[8] ? "never sent" : "sent"));
+      if (mask[0] != port_frames[i].ring_seen)
+        fail($sformatf("frame %0d for ports %h: ring_tx %s it after the core reset", port_frames[i].id, mask,
+                       mask[0] ? "never carried" : "carried"));
+    end
     check_all_delivered();
     check_counters();
   endtask
 
   // hclk, tx and each lane reset alone in mid-traffic, with a transfer right after each
   frame_rec tx_window[$];
+  longint   tx_reset_from;
+  longint   tx_reset_to;
 
   task automatic run_reset_domains();
     bit [31:0] rdata;
@@ -2253,11 +2570,14 @@ module ttsw_tb;
     start_background(104);
     wait_core(3000);
 
-    // hclk: traffic is untouched, configuration kept, the first access taken
+    // hclk: traffic is untouched, configuration kept, and the access whose address phase
+    // is the first hclk cycle after the second rising edge is taken
     @(negedge hclk);
     hclk_rst_n = 1'b0;
     repeat (30) @(negedge hclk);
     hclk_rst_n = 1'b1;
+    repeat (2) @(posedge hclk);
+    @(negedge hclk);
     ahb_transfer(1'b0, 16'h0010, 32'h0, 3'd2, 1'b1, rdata, error);
     if (error) fail("AHB access in the first cycle after hclk reset got ERROR");
     else if (rdata[15:0] != (port_bit(1) | 16'h0001)) fail($sformatf("BE_MASK0 read in the first cycle after hclk reset gives %h", rdata));
@@ -2273,11 +2593,14 @@ module ttsw_tb;
     fwd_check_on = 0;
     @(negedge tx_clk);
     tx_rst_n = 1'b0;
+    tx_reset_from = core_cycle;
     repeat (100) @(negedge tx_clk);
     tx_rst_n = 1'b1;
+    tx_reset_to = core_cycle;
     mark_uncertain(-1, from - 2000, core_cycle + 100);
     foreach (model.frames[id]) if (model.frames[id].uncertain) tx_window.push_back(model.frames[id]);
-    wait_core(20);
+    // The forwarded clocks run again from the first edge after the lanes leave reset
+    while (tx_up_edges < 3) @(posedge tx_clk);
     fwd_check_on = 1;
     wait_core(2000);
 
@@ -2309,10 +2632,18 @@ module ttsw_tb;
     check_counters(8);
     begin
       int lost;
+      int lane_lost[4];
       lost = 0;
-      foreach (tx_window[i]) for (int d = 0; d < 4; d++) if (tx_window[i].goes_to(d) && !tx_window[i].seen(d)) lost++;
+      foreach (lane_lost[d]) lane_lost[d] = 0;
+      foreach (tx_window[i]) for (int d = 0; d < 4; d++) if (tx_window[i].goes_to(d) && !tx_window[i].seen(d)) begin
+        lost++;
+        lane_lost[d]++;
+        $display("tx reset: frame %0d of %0d bytes for lane %0d lost, received from cycle %0d to %0d, reset from %0d to %0d",
+                 tx_window[i].id, tx_window[i].data.size(), d, tx_window[i].start_cycle, tx_window[i].end_cycle, tx_reset_from, tx_reset_to);
+      end
       $display("tx reset: %0d of %0d frames around it lost", lost, tx_window.size());
-      if (lost > 4) fail($sformatf("tx reset lost %0d frames, more than the one each lane was reading", lost));
+      foreach (lane_lost[d]) if (lane_lost[d] > 2)
+        fail($sformatf("tx reset lost %0d frames of lane %0d, more than the two it may be reading", lane_lost[d], d));
     end
   endtask
 
@@ -2637,9 +2968,12 @@ module ttsw_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     rng = new(seed);
-    model = new(SLICE);
+    // The core reset run sits at position 2 on the ring, the others at 1
+    slice_number = test_name == "reset_core" ? 2 : 1;
+    slice_id = 2'(slice_number);
+    model = new(slice_number);
     cm = new();
-    limit_ns = 200000;
+    limit_ns = test_name == "policing" ? 320000 : 200000;
     $display("run %s, seed %0d, core period %f ns", test_name, seed, core_period);
     fork
       begin
