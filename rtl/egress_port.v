@@ -1,6 +1,7 @@
 // Egress port of one lane. Descriptors from the commit bus wait in an 8-entry TT table
-// searched by VL, or in the RC and BE queues. The schedule walker opens the TT windows, and
-// RC (then BE) frames start only between windows when they end before the next one opens.
+// searched by VL, oldest first, or in the RC and BE queues. The schedule walker opens the TT
+// windows, and RC (then BE) frames start only between windows when they end before the next
+// one opens.
 // Every reference we give up (sent, dropped, aged out or abandoned) leaves by one release queue.
 module egress_port #(
   parameter LANE = 0
@@ -163,10 +164,12 @@ module egress_port #(
   wire [7:0]  insert_mask;
   wire [7:0]  take_mask;
   wire [7:0]  age_mask;
+  wire [7:0]  age_ready_mask;
   wire [7:0]  touch_mask;
   wire        start_tt;
   wire [2:0]  tt_pick;
   wire        age_release;
+  wire        age_ready;
   reg  [2:0]  age_index;
 
   assign tt_full     = tt_full_q;
@@ -174,6 +177,7 @@ module egress_port #(
   assign insert_mask = tt_insert ? (8'd1 << tt_free) : 8'd0;
   assign take_mask   = start_tt ? (8'd1 << tt_pick) : 8'd0;
   assign age_mask    = age_release ? (8'd1 << age_index) : 8'd0;
+  assign age_ready_mask = age_ready ? (8'd1 << age_index) : 8'd0;
   assign touch_mask  = insert_mask | take_mask;
   assign tt_valid_next = (tt_valid | insert_mask) & ~take_mask & ~age_mask;
 
@@ -282,9 +286,9 @@ module egress_port #(
   );
 
   // TT match against the open window
-  // Only the oldest matching entry is kept, so match_q has at most one bit set. Entries
-  // that are inserted, taken or aged out in this cycle are left out before the oldest is
-  // chosen, so the next oldest takes over at once.
+  // Only the oldest matching entry is kept, so match_q has at most one bit set. The take
+  // of this cycle is left out of the choice to keep start_tt off this path. After a take
+  // match_q is empty for one cycle, which is never seen because served is set by then.
   reg  [7:0] match_q;
   reg        served;
   wire [7:0] match_now;
@@ -295,14 +299,13 @@ module egress_port #(
 
   generate
     for (entry = 0; entry < 8; entry = entry + 1) begin : g_match
-      assign match_now[entry] = tt_valid[entry] & (tt_vl[entry] == window_vl) & ~touch_mask[entry]
-                              & ~age_mask[entry];
+      assign match_now[entry] = tt_valid[entry] & (tt_vl[entry] == window_vl) & ~age_ready_mask[entry];
     end
   endgenerate
 
   always @(posedge clk) begin
     for (i = 0; i < 8; i = i + 1) begin
-      match_q[i] <= match_now[i] & ~|(match_now & earlier[8 * i +: 8]);
+      match_q[i] <= match_now[i] & ~touch_mask[i] & ~|(match_now & earlier[8 * i +: 8]);
     end
   end
 
@@ -580,8 +583,9 @@ module egress_port #(
 
   assign release_room  = (release_count < RELEASE_LIMIT);
   assign release_taken = ~bus_drop & release_valid & release_room;
-  assign age_release   = ~bus_drop & ~release_valid & release_room & (age_state == AGE_DECIDE) &
-                         ~age_touched & age_expired;
+  assign age_ready     = ~bus_drop & ~release_valid & release_room & (age_state == AGE_DECIDE) &
+                         ~age_cancel & age_expired;
+  assign age_release   = age_ready & ~touch_mask[age_index];
 
   // A bus drop into a full queue would lose its pages; RELEASE_LIMIT keeps room for a burst.
   assign release_push  = (bus_drop & ~release_count[3]) | release_taken | age_release;
