@@ -6,12 +6,15 @@ SDC_FUNC   = constraints/ttsw_slice_func.sdc
 SDC_FILES  = $(wildcard constraints/*.sdc)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
+# Bank count: empty keeps the top's default. Every key holds it, so a change rebuilds all.
+BANKS ?=
+
 include tools/tools.mk
 
 RESULTS = $(BUILD)/flow/results/asap7/ttsw_slice/base
 NETLIST = $(BUILD)/synth/ttsw_slice.v
 
-.PHONY: all synth floorplan place groute early picture clean FORCE
+.PHONY: all synth floorplan place floorplan-check equiv groute early picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -22,13 +25,13 @@ all: groute
 # an input does.
 define update_key
 	@mkdir -p $(dir $@)
-	@for file in $(filter-out FORCE,$^); do echo "$$file"; cat "$$file"; done | md5sum > $@.new
+	@{ echo "BANKS=$(BANKS)"; for file in $(filter-out FORCE,$^); do echo "$$file"; cat "$$file"; done; } | md5sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 FLOOR_SCRIPTS = flow/config.mk flow/core_size.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/config.mk flow/lane_flops.tcl flow/scan_stitch.tcl flow/check_design.tcl \
-                flow/write_def.tcl scripts/check_floorplan.tcl
+PLACE_SCRIPTS = flow/config.mk flow/lane_flops.tcl flow/scan_stitch.tcl flow/repair_timing.tcl \
+                flow/clock_slack.tcl flow/check_design.tcl flow/write_def.tcl
 
 $(BUILD)/keys/synth: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
 	$(update_key)
@@ -66,7 +69,14 @@ $(RESULTS)/3_place.def: $(BUILD)/keys/place
 	$(call flow_script,flow/write_def.tcl,3_write_def)
 	$(call flow_script,flow/check_design.tcl,3_check_design)
 	CHECK_MODE=shift $(call flow_script,flow/check_design.tcl,3_check_design_shift)
+
+# Floorplan and scan targets of the placed design
+floorplan-check: $(RESULTS)/3_place.def
 	$(call flow_script,scripts/check_floorplan.tcl,3_check_floorplan)
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(RESULTS)/3_place.def
+	$(call equivalence,$(BUILD)/equiv,$(RESULTS)/3_place.v,$(BUILD)/synth/stages,$(RTL_FILES))
 
 # Global route of the placed design, with the congestion report
 groute: $(RESULTS)/5_1_grt.odb
@@ -78,11 +88,50 @@ $(RESULTS)/5_1_grt.odb: $(BUILD)/keys/groute
 early: $(RESULTS)/3_place.def
 	signoff run signoff/ttsw_slice.toml --early $(RESULTS)/3_place.def
 
-# Picture of the placed layout
-picture: $(BUILD)/ttsw_slice_placed.png
+# Pictures of the placed layout and its congestion, with the run beside them
+RUN_NAME ?= $(notdir $(abspath $(BUILD)))
 
-$(BUILD)/ttsw_slice_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
+picture: $(RESULTS)/3_place.def flow/picture.tcl
 	$(call picture_script,flow/picture.tcl,3_picture)
+	convert $(BUILD)/layout_placed_full.png -resize 480x -colors 64 doc/layout_placed.png
+	convert $(BUILD)/congestion_placed_full.png -resize 480x -colors 64 doc/congestion_placed.png
+	echo "Placed design of $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl flow constraints tools || echo ' with uncommitted changes'), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/placed_run.txt
+
+# Continuous integration
+# Each step counts once. A step whose placed design is missing fails without running.
+CI_STEPS = lock bench place equiv early floorplan-check
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@passed=0; failed=0; placed=1; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if [ $$placed = 0 ] && [ $$step != lock ] && [ $$step != bench ]; then \
+	    echo "ci: $$step failed, there is no placed design"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  if $(MAKE) --no-print-directory ci-$$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "ci: $$step failed"; failed=$$((failed + 1)); \
+	    [ $$step = place ] && placed=0; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+ci-lock:
+	signoff lock
+
+ci-bench:
+	signoff run signoff/ttsw_slice.toml --only lock,design,bench
+
+ci-place: synth place
+
+ci-equiv: equiv
+
+ci-early: early
+
+ci-floorplan-check: floorplan-check
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/keys $(BUILD)/ttsw_slice_placed.png
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/keys $(BUILD)/equiv $(BUILD)/*.png

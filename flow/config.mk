@@ -39,11 +39,14 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 # Ports are buffered by flow/lane_flops.tcl, which also places the lane flops at their pins.
+# Setup repair with threshold swaps follows the stock repair_design (flow/repair_timing.tcl).
 export DONT_BUFFER_PORTS      = 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/lane_flops.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/repair_timing.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/clock_slack.tcl
 export PLACE_DENSITY          = 0.62
-export GPL_TIMING_DRIVEN      = 0
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Routing

@@ -11,16 +11,20 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 set core_height [expr {$core_top - $core_bottom}]
 
 # Macros by role
-# Banks go by name, so bank b is the b-th of buffer_xbar's banks. The others are told
-# apart by the lane or engine that holds them.
-set banks {}
+# Banks go by their index in buffer_xbar. The other macros are told apart by the lane or
+# engine that holds them.
 set page_lists {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   set plain [string map {\\ {}} $name]
   switch -glob -- $master {
-    fakeram_256x128 { lappend banks $name }
+    fakeram_256x128 {
+      if {![regexp {g_bank\[([0-9]+)\]} $plain -> index]} {
+        error "256x128 macro $name is not a buffer bank"
+      }
+      set bank($index) $name
+    }
     fakeram_256x64 {
       if {[regexp {g_lane\[([0-3])\]} $plain -> lane]} {
         set schedule($lane) $name
@@ -39,11 +43,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set banks [lsort -dictionary $banks]
 set page_lists [lsort -dictionary $page_lists]
-if {[llength $banks] != 8 || [array size schedule] != 4 || [array size descriptor] != 4 ||
-    [array size bucket] != 4 || [llength $page_lists] != 2} {
-  error "macro count differs from the floorplan: [llength $banks] banks, [array size schedule] schedule tables,\
+set bank_count [array size bank]
+for {set index 0} {$index < $bank_count} {incr index} {
+  if {![info exists bank($index)]} {
+    error "bank $index is missing among $bank_count banks"
+  }
+}
+if {$bank_count < 6 || $bank_count > 8 || [array size schedule] != 4 || [array size descriptor] != 4 || [array size bucket] != 4 || [llength $page_lists] != 2} {
+  error "macro count differs from the floorplan: $bank_count banks, [array size schedule] schedule tables,\
     [array size descriptor] descriptors, [array size bucket] buckets, [llength $page_lists] page lists"
 }
 
@@ -56,19 +64,32 @@ set channel 14.0
 set east_strip 14.0
 set north_strip 42.0
 
+# Bank columns
+# The banks stand in two rows of ceil(BANKS/2) columns, bank b in column b mod columns of
+# the bottom row, or of the top row from the second half on. fakeram pins lie on the west
+# edge at R0 and on the east edge at MY, so even columns are MY and odd columns R0: a pair
+# faces a shared channel, and an odd last column faces a channel of its own in front of
+# the descriptor column. Other neighbours butt at edges without pins.
+set columns [expr {($bank_count + 1) / 2}]
+set bank_channels [expr {($columns + 1) / 2}]
+set wall_width [expr {(2 + $columns) * $wide_width + ($bank_channels + 1) * $channel + $narrow_width}]
+
 # Columns, west to east
-# The wall ends east_strip short of the core's east edge, wide enough for tapped rows. fakeram pins lie on the west
-# edge at N and on the east edge at FN (MY), so FN/N pairs face a shared channel and other
-# neighbours butt at edges without pins.
-set wall_width [expr {5 * $wide_width + 2 * $channel + $wide_width + $channel + $narrow_width}]
+# The wall ends east_strip short of the core's east edge, wide enough for tapped rows.
 set schedule_x [expr {0.054 * floor(($core_right - $east_strip - $wall_width) / 0.054)}]
-set bank_x(0) [expr {$schedule_x + $wide_width}]
-set bank_x(1) [expr {$bank_x(0) + $wide_width + $channel}]
-set bank_x(2) [expr {$bank_x(1) + $wide_width}]
-set bank_x(3) [expr {$bank_x(2) + $wide_width + $channel}]
-set descriptor_x [expr {$bank_x(3) + $wide_width}]
+set x [expr {$schedule_x + $wide_width}]
+for {set column 0} {$column < $columns} {incr column} {
+  set bank_x($column) $x
+  set x [expr {$x + $wide_width}]
+  if {$column % 2 == 0} {
+    set bank_orientation($column) MY
+    set x [expr {$x + $channel}]
+  } else {
+    set bank_orientation($column) R0
+  }
+}
+set descriptor_x $x
 set bucket_x [expr {$descriptor_x + $wide_width + $channel}]
-set bank_orientation {MY R0 MY R0}
 
 # Rows, south to north
 # The bottom bank row stands on the core's south edge and the top row under the north
@@ -95,10 +116,10 @@ foreach lane {0 1 2 3} {
   place_fixed $schedule($lane) $schedule_x [expr {$centre - $table_height / 2}] R0
 }
 
-foreach bank {0 1 2 3 4 5 6 7} {
-  set column [expr {$bank % 4}]
-  set y [expr {$bank < 4 ? $bottom_row_y : $top_row_y}]
-  place_fixed [lindex $banks $bank] $bank_x($column) $y [lindex $bank_orientation $column]
+for {set index 0} {$index < $bank_count} {incr index} {
+  set column [expr {$index % $columns}]
+  set y [expr {$index < $columns ? $bottom_row_y : $top_row_y}]
+  place_fixed $bank($index) $bank_x($column) $y $bank_orientation($column)
 }
 
 foreach engine {0 1 2 3} {
@@ -106,6 +127,6 @@ foreach engine {0 1 2 3} {
   place_fixed $bucket($engine) $bucket_x $descriptor_y($engine) R0
 }
 
-# The page-list pair faces across a channel of its own, the west one butted to the bank.
+# The page-list pair faces across a channel of its own at the foot of the top descriptors.
 place_fixed [lindex $page_lists 0] $descriptor_x $page_list_y MY
 place_fixed [lindex $page_lists 1] [expr {$descriptor_x + $narrow_width + $channel}] $page_list_y R0

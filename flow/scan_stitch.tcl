@@ -3,7 +3,9 @@
 # their ports: lane 0..3 receive, tx_clk, hclk, then ten core chains. A domain's flops are
 # cut into stripes of equal count from west to east, and each chain runs north up the west
 # half of its stripe and back south down the east half, so both ends lie near the south
-# pins. The forwarding flops that toggle on the falling tx_clk edge go last in their chain.
+# pins. The forwarding flops that toggle on the falling tx_clk edge go first in their chain:
+# a rising-edge flop behind them takes their bit half a cycle after they shift, whereas a
+# falling-edge flop behind a rising one would take the same bit in the same cycle.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -100,7 +102,7 @@ foreach domain [lsort -unique $chain_domains] {
         lappend rising_flops $inst
       }
     }
-    set order [concat $rising_flops $falling_flops]
+    set order [concat $falling_flops $rising_flops]
 
     # Move a synchronizer's first stage away from the end of the chain.
     set end [expr {[llength $order] - 1}]
@@ -203,7 +205,7 @@ dict for {chain order} $chains {
     incr leaves
   }
   new_buffer $block $trunk_master "scan_en_trunk_$chain" $scan_enable $trunk_net \
-    [list [expr {$xs / $leaves}] [expr {$ys / $leaves}]]]
+    [list [expr {$xs / $leaves}] [expr {$ys / $leaves}]]
   puts "Scan chain $chain ([lindex $chain_domains $chain]): [llength $order] flops, $leaves scan enable leaves"
 }
 

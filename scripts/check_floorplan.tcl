@@ -1,4 +1,4 @@
-# Holds the placed design and the flow settings to the floorplan and scan targets
+# Holds the placed design and the flow settings to the floorplan, scan and threshold-voltage targets
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -80,11 +80,17 @@ if {abs($utilization - 0.56) > 0.015} {
 # 14 um, so no row sliver is left. Orientation follows the pin side that the wall needs.
 set channel_width 14.0
 set macros {}
+set banks 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} { lappend macros $inst }
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  lappend macros $inst
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} { incr banks }
 }
-if {[llength $macros] != 22} {
-  lappend failures "[llength $macros] macros, not 22"
+if {$banks < 6 || $banks > 8} {
+  lappend failures "$banks buffer banks, outside 6 to 8"
+}
+if {[llength $macros] != 14 + $banks} {
+  lappend failures "[llength $macros] macros, not [expr {14 + $banks}] with $banks banks"
 }
 
 proc gap_west {inst macros core} {
@@ -157,6 +163,19 @@ foreach inst $macros {
         lappend failures [format "macro %s leaves a %.2f um sliver to the core's %s edge" $name [um $gap] $side]
       }
     }
+  }
+}
+
+# Bank rows
+# The bottom row stands on the core's south edge, the top row under the 42 um north strip.
+set north_strip 42.0
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set box [$inst getBBox]
+  set on_bottom [expr {[$box yMin] == [$core yMin]}]
+  set on_top [expr {abs([um [expr {[$core yMax] - [$box yMax]}]] - $north_strip) < 0.05}]
+  if {!$on_bottom && !$on_top} {
+    lappend failures [format "bank %s stands at y %.2f um, in neither bank row" [plain [$inst getName]] [um [$box yMin]]]
   }
 }
 
@@ -272,7 +291,7 @@ if {$placed_ports != $signal_ports} {
 # Scan chains
 # Each chain is followed from its scan input through SI and QN to its scan output. All its
 # flops share one clock, that of the chain in the constraints, and the falling-edge flops
-# come last.
+# come first.
 set chain_domains {lane0_rx_clk lane1_rx_clk lane2_rx_clk lane3_rx_clk tx_clk hclk}
 lappend chain_domains {*}[lrepeat 10 core_clk]
 
@@ -298,18 +317,27 @@ proc clock_root {net} {
   return ""
 }
 
-# Loads of a net through buffers and inverters, as pins.
+# Loads of a net through buffers and inverters, as pins. Repair picks any cell with one
+# input and one output for these (BUF, INV, CKINVDC, HB), so cells are told by their pins.
 proc scan_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match {SDF*} $master]} {
+    set master [$inst getMaster]
+    if {[string match {SDF*} [$master getName]]} {
       if {[[$iterm getMTerm] getName] eq "SI"} { lappend found $iterm }
-    } elseif {[regexp {^(BUF|INV)} $master]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} { lappend found {*}[scan_loads [$output getNet]] }
+      continue
+    }
+    set inputs 0
+    set output ""
+    foreach pin [$inst getITerms] {
+      if {[[$pin getMTerm] getSigType] in {POWER GROUND}} continue
+      if {[$pin isInputSignal]} { incr inputs }
+      if {[$pin isOutputSignal]} { set output $pin }
+    }
+    if {$inputs == 1 && $output ne "" && [$output getNet] ne "NULL"} {
+      lappend found {*}[scan_loads [$output getNet]]
     }
   }
   foreach bterm [$net getBTerms] {
@@ -324,7 +352,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set net [$bterm getNet]
   set length 0
-  set seen_falling 0
+  set seen_rising 0
   set end ""
   while {$length < 100000} {
     set loads [scan_loads $net]
@@ -343,10 +371,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
       lappend failures "chain $chain ($domain) holds [plain [$flop getName]] clocked from $root"
     }
     set falling [string match {SDFL*} [[$flop getMaster] getName]]
-    if {$seen_falling && !$falling} {
-      lappend failures "chain $chain has a rising-edge flop after a falling-edge one"
+    if {$seen_rising && $falling} {
+      lappend failures "chain $chain has the falling-edge flop [plain [$flop getName]] after a rising-edge one"
     }
-    set seen_falling [expr {$seen_falling || $falling}]
+    set seen_rising [expr {$seen_rising || !$falling}]
     incr length
     set net [[$flop findITerm QN] getNet]
   }
@@ -362,6 +390,28 @@ foreach inst [$block getInsts] {
 }
 if {$chained != $scan_flops} {
   lappend failures "chains hold $chained of $scan_flops scan flops"
+}
+
+# Threshold voltages
+# SLVT may take at most 28% of the standard cells. Taps and other cells without signal
+# pins are left out of the count.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} continue
+  set signal_pins 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} { incr signal_pins }
+  }
+  if {!$signal_pins} continue
+  incr logic_cells
+  if {[string match *_SL [$master getName]]} { incr slvt_cells }
+}
+set slvt_share [expr {100.0 * $slvt_cells / max($logic_cells, 1)}]
+puts [format "Threshold voltages: %d of %d cells SLVT (%.1f%%)" $slvt_cells $logic_cells $slvt_share]
+if {$slvt_share > 28.0} {
+  lappend failures [format "SLVT takes %.1f%% of the cells, above 28%%" $slvt_share]
 }
 
 puts [format "Floorplan: core %.2f x %.2f um, starting utilization %.1f%%" $core_width $core_height [expr {100 * $utilization}]]
