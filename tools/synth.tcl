@@ -41,7 +41,14 @@ set_design_rules -same_polarity -keep_macros
 # module that it came from, so that cells can be counted by unit.
 set_keep_hierarchy -all -across
 
-read_rtl -top $top {*}$rtl_files
+# Bank count
+# BANKS in the environment overrides the top's default, for trial synthesis at 6 to 8 banks.
+set parameters {}
+if {[info exists ::env(BANKS)] && $::env(BANKS) ne ""} {
+  lappend parameters -parameter BANKS=$::env(BANKS)
+}
+
+read_rtl -top $top {*}$parameters {*}$rtl_files
 link_design $top
 
 # The instantiated clock gates stay, also those that are always enabled.
@@ -52,7 +59,8 @@ if {[llength $clock_gates]} {
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort medium
+# The inner stages guide the equivalence check of the placed netlist.
+synthesize -effort medium -stages $out_dir/stages
 
 file mkdir $out_dir
 report_results > $out_dir/$top.results.txt

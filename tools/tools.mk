@@ -2,7 +2,7 @@
 
 # Synthesis
 SYNTH ?= gatesyn
-synthesize = PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
+synthesize = PLATFORM_DIR=$(PLATFORM_DIR) BANKS=$(BANKS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
 
 # Place and route: the OpenROAD flow with the router as its OpenROAD
 PNR  ?= /usr/local/bin/laypnr
@@ -16,3 +16,6 @@ flow_script = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 VIEWER ?= openroad
 picture_script = QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE=$$(command -v $(VIEWER)) \
                  run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
+
+# Equivalence of the placed netlist with the RTL, guided by the synthesis stages
+equivalence = PLATFORM_DIR=$(PLATFORM_DIR) BANKS=$(BANKS) tools/equivalence.sh $(1) $(2) $(3) $(4)
