@@ -592,9 +592,14 @@ module page_alloc #(
     end
   end
 
+  // The prefetch slot is decoded with a constant index per slot. A variable part-select
+  // on the left becomes a shift by a negative amount in the synthesis view, which the
+  // simulator reads as out of range and fills with random data.
   always @(posedge clk) begin
-    if (pop_fire) begin
-      prefetch[9*prefetch_write +: 9] <= list_head;
+    for (s = 0; s < 4; s = s + 1) begin
+      if (pop_fire && prefetch_write == s[1:0]) begin
+        prefetch[9*s +: 9] <= list_head;
+      end
     end
     if (chain_pushed) begin
       list_head <= chain_first;
