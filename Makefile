@@ -122,8 +122,9 @@ ci:
 ci-lock:
 	signoff lock
 
+# Mutants run with the bench from the first landing whose bench passes.
 ci-bench:
-	signoff run signoff/ttsw_slice.toml --only lock,design,bench
+	signoff run signoff/ttsw_slice.toml --only lock,design,bench,mutants -j 8
 
 ci-place: synth place
 

@@ -1,0 +1,38 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS with 5% OCV and the
+specified uncertainty. WNS and TNS are of ``core_clk``, the clock that binds; hold is
+before any clock tree. Area is the standard-cell area with macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 12 10 10 10 10 8 10
+
+   * - Run
+     - What
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - First full RTL, 8 banks, compression master stubbed
+     - global route
+     - -404
+     - -126.9
+     - -10
+     - 97
+     - not run
+     - 34,903
+   * - r02
+     - Clock gates inferred by synthesis (not adopted)
+     - synthesis
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not run
+     - 34,648
