@@ -95,7 +95,7 @@ picture: $(RESULTS)/3_place.def flow/picture.tcl
 	$(call picture_script,flow/picture.tcl,3_picture)
 	convert $(BUILD)/layout_placed_full.png -resize 480x -colors 64 doc/layout_placed.png
 	convert $(BUILD)/congestion_placed_full.png -resize 480x -colors 64 doc/congestion_placed.png
-	echo "Placed design of $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl flow constraints tools || echo ' with uncommitted changes'), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/placed_run.txt
+	echo "Placed design of RTL $$(git log -1 --format=%h -- rtl)$$(git diff --quiet HEAD -- rtl || echo ' with uncommitted changes'), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/placed_run.txt
 
 # Continuous integration
 # Each step counts once. A step whose placed design is missing fails without running.

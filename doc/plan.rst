@@ -314,48 +314,114 @@ only, so they are timed with a 10% derate, and figures that rest on them are est
 Floorplan
 ---------
 
-The core is sized from the first synthesis as (standard-cell area with scan flops plus
-macro area) / 0.56, in a 1.4:1 rectangle with the long side north to south, because the
-west edge must carry 297 lane pins in the PHY's order. Macros stand in one wall from
-west to east, butted where two non-pin edges meet and with a 14 um channel wherever pins
-face each other. The regions below are at the planned 190 x 267 um.
+The core is sized from the synthesized netlist as (standard-cell area with every flop at
+its scan twin's size plus macro area) / 0.56, in a 1.4:1 rectangle with the long side north
+to south, because the west edge must carry 297 lane pins in the PHY's order. At six banks
+the cells take 20,087 um2 and the 20 macros 16,152 um2, so the core needs 64,712 um2. That
+gives 214.97 um across (snapped to the 0.054 um site) and 300.24 um tall (snapped to eight
+rows, 2.16 um, which is also a whole number of M4 tracks). A margin of 2.16 um on every side
+makes the die 219.29 x 304.56 um. All coordinates below are in the die's frame.
+
+Macros stand in one wall from west to east, butted where two edges without pins meet and
+with a 14 um channel wherever pins face each other. The banks stand in two rows of three
+columns. Column 0 and column 2 are mirrored (MY) so that their pins face east, and column 1
+(R0) faces column 0 across a shared channel. The wall ends 14 um short of the core's east
+edge, so the east strip is wide enough for tapped rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 22 30
+
+   * - Column
+     - x (um)
+     - Orientation
+     - Macros
+   * - Schedule
+     - 69.17 to 85.89
+     - R0
+     - One 256x64 table centred in each lane band (y 18.67, 93.74, 168.82, 243.89)
+   * - Bank column 0
+     - 85.89 to 102.61
+     - MY
+     - Banks 0 and 3
+   * - Channel
+     - 102.61 to 116.61
+     -
+     - Pins of columns 0 and 1
+   * - Bank column 1
+     - 116.61 to 133.33
+     - R0
+     - Banks 1 and 4
+   * - Bank column 2
+     - 133.33 to 150.05
+     - MY
+     - Banks 2 and 5
+   * - Channel
+     - 150.05 to 164.05
+     -
+     - Pins of column 2
+   * - Descriptor
+     - 164.05 to 180.77
+     - MY
+     - Descriptor tables at y 2.16, 44.16, 218.40 and 260.40; page list 0 at y 176.40
+   * - Channel
+     - 180.77 to 194.77
+     -
+     - Pins of the descriptor and bucket pairs
+   * - Bucket
+     - 194.77 to 203.13
+     - R0
+     - Bucket tables beside their descriptors; page list 1 at x 186.41, y 176.40
 
 .. list-table::
    :header-rows: 1
    :widths: 22 30 48
 
    * - Region
-     - Position
+     - Position (um)
      - Contents
    * - West strip
-     - x 0 to 30, full height
+     - x 2.16 to 69.17, full height
      - Four lane bands in PHY order: capture, launch and forwarding flops in columns at
        their pins, ``lane_rx``, ``lane_tx``, ``rx_port``, ``egress_port``
-   * - Schedule column
-     - x 30 to 47
-     - One schedule table in each lane band
-   * - Bank rows
-     - x 47 to 142, y 0 to 84 and 141 to 225
-     - Bottom row on the south edge, top row under the north strip; bank logic in the
-       pin channels
+   * - Bottom bank row
+     - y 2.16 to 86.16
+     - Banks 0 to 2 on the south edge
    * - Street
-     - y 84 to 141, full width
-     - Write muxes at the channel mouths, read buses, west to east crossbar wiring
+     - y 86.16 to 176.40, full width
+     - Write muxes near the channel mouths, read buses, crossbar wiring from west to east
+   * - Top bank row
+     - y 176.40 to 260.40
+     - Banks 3 to 5
    * - North strip
-     - y 225 to 267, x 47 to 142
+     - y 260.40 to 302.40, x 85.89 to 164.05
      - ``ahb_regs``, ``compression_master``, north pins
    * - East column
-     - x 142 to 181
-     - Descriptor and bucket pairs, the page-list pair with ``page_alloc``, ``vl_engine``
-       in each pair's channel
-   * - East edge strip
-     - x 181 to 190
+     - x 164.05 to 203.13
+     - Descriptor and bucket pairs, the page-list pair with ``page_alloc``, ``vl_engine`` in
+       each pair's channel
+   * - East strip
+     - x 203.13 to 217.13
      - ``ring_port`` flops at their pins
 
-The street carries about 1,400 crossbar wires across every north-south cut. A 57 um
-street gives about 1,160 usable tracks on M4 and M6 after the power grid, so about a
-fifth of the crossbar runs on M6 over the bank rows, where the straps are kept sparse,
-and comes down at the channel mouths.
+The north strip is 42 um, one table height. The street takes what the core height leaves
+between the bank rows, 90.24 um at six banks. The crossbar needs about 1,400 wires across
+every north-south cut of it. M4 (48 nm pitch) gives about 1,880 tracks in that height and
+M6 (64 nm, less the straps) about 1,310, so after the global router's reserve the street
+alone offers about 2,400 for the crossbar. The M6 tracks over the bank rows are then left
+to the bank pin wires.
+
+Cells are kept out of the bank channels on every side that has pins, 7 um wide including the
+2 um row halo, and out of each channel's mouth for 12 um and 3 um into the street, by soft
+blockages. A bank pair brings 534 signal pins into its channel, and these wires leave only
+through the mouth, or over the banks on M6, which is the only horizontal layer over a
+macro. The bank port logic therefore stands mostly in the street in front of the mouths.
+Placement aims at a density of 0.50 so that the hub between the bank rows spreads into the
+west and north strips.
+
+Pins are on M4 on the west edge (lanes, 0.768 um pitch) and the east edge (ring, 0.96 um
+pitch), and on M5 on the north edge (bus, resets, clocks and time base, 0.912 um pitch) and
+the south edge (scan).
 
 Signal routing uses M1 to M7. The power grid is M1 rails, M5 and M6 straps (M5 also over
 the macros to reach their M4 rails), sparse M7 straps and an M8/M9 mesh that carries

@@ -45,9 +45,12 @@ export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/lane_flops.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/repair_timing.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/clock_slack.tcl
-export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# The crossbar's hub between the bank rows packs to the target density, and at 0.62 its
+# wires overflowed there. At 0.50 the logic spreads into the west and north strips.
+export PLACE_DENSITY          = 0.50
 
 # Routing
 # M8 and M9 carry only the supply mesh.

@@ -130,3 +130,37 @@ foreach engine {0 1 2 3} {
 # The page-list pair faces across a channel of its own at the foot of the top descriptors.
 place_fixed [lindex $page_lists 0] $descriptor_x $page_list_y MY
 place_fixed [lindex $page_lists 1] [expr {$descriptor_x + $narrow_width + $channel}] $page_list_y R0
+
+# Pin channels
+# A bank pair's 534 pin wires leave their channel through its mouth or over the banks on M6,
+# the only horizontal layer there. Soft blockages keep cells out of the pin side of each
+# bank channel (7 um, the halo included) and out of its mouth, 12 um deep and 3 um into the
+# street, so those tracks stay free for the pin wires. Taps may still stand under them.
+set pin_side 7.0
+set mouth_depth 12.0
+set street_reach 3.0
+
+proc soft_blockage {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+
+for {set column 0} {$column < $columns} {incr column} {
+  if {$bank_orientation($column) ne "MY"} continue
+  set channel_west [expr {$bank_x($column) + $wide_width}]
+  set channel_east [expr {$channel_west + $channel}]
+  set paired [expr {$column + 1 < $columns}]
+  foreach {row_bottom mouth_bottom mouth_top} [list \
+      $bottom_row_y [expr {$bottom_row_y + $bank_height - $mouth_depth}] [expr {$bottom_row_y + $bank_height + $street_reach}] \
+      $top_row_y [expr {$top_row_y - $street_reach}] [expr {$top_row_y + $mouth_depth}]] {
+    set row_top [expr {$row_bottom + $bank_height}]
+    soft_blockage $channel_west $mouth_bottom $channel_east $mouth_top
+    soft_blockage $channel_west $row_bottom [expr {$channel_west + $pin_side}] $row_top
+    if {$paired} {
+      soft_blockage [expr {$channel_east - $pin_side}] $row_bottom $channel_east $row_top
+    }
+  }
+}

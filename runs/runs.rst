@@ -36,3 +36,21 @@ before any clock tree. Area is the standard-cell area with macros.
      - not routed
      - not run
      - 34,648
+   * - r03
+     - Timing repair through placement, six-bank wall
+     - global route
+     - +39
+     - 0
+     - -10
+     - 67
+     - not run
+     - 37,298
+   * - r04
+     - Pin channels and mouths kept free, density 0.50, M6 reserve 20%
+     - global route
+     - +35
+     - 0
+     - -10
+     - 0
+     - not run
+     - 37,332
