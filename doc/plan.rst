@@ -133,7 +133,7 @@ releases it, its pages return to the free list.
      - 3,000
 
 The plan added up to about 57,500 cells at eight banks. The first synthesis of the full
-RTL gave about 110,000 at eight banks, because the descriptor queues, FIFOs, counters
+RTL gave about 117,000 at eight banks, because the descriptor queues, FIFOs, counters
 and buffers are built from flops, and ASAP7 has no flop with an enable, so each stored
 bit also carries a hold multiplexer. ``BANKS`` is therefore set to 6, the value nearest
 the 50,000-cell estimate, which gives 384 pages and a 24 KB buffer. The line-rate argument

@@ -57,3 +57,65 @@ them up.
 
 All CI steps passed (lock, bench, place, equivalence, early sign-off, floorplan check).
 Hold was -10 ps before any clock tree, and no detailed route or DRC was run.
+
+Cells per unit
+--------------
+
+Synthesis of the same RTL with all units real, at eight banks (the first full synthesis)
+and at six banks, from the synthesis reports of this run's snapshot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 8 banks
+     - 6 banks
+   * - ``egress_port`` x4
+     - 33,118
+     - 34,735
+   * - ``vl_engine`` x4
+     - 8,759
+     - 9,483
+   * - ``rx_port`` x4
+     - 8,186
+     - 8,511
+   * - receive FIFOs x4
+     - 7,855
+     - 7,817
+   * - transmit FIFOs x4
+     - 5,824
+     - 5,807
+   * - ``lane_tx`` x4
+     - 4,557
+     - 4,567
+   * - ``lane_rx`` x4
+     - 3,878
+     - 3,895
+   * - ``buffer_xbar``
+     - 12,214
+     - 9,177
+   * - ``ring_port``
+     - 9,170
+     - 9,298
+   * - ``compression_master``
+     - 7,712
+     - 8,560
+   * - ``ahb_regs``
+     - 8,401
+     - 8,158
+   * - ``page_alloc``
+     - 2,561
+     - 2,582
+   * - ``commit_arb``
+     - 197
+     - 198
+   * - top level and reset synchronizers
+     - 4,433
+     - 6,442
+   * - total
+     - 116,865
+     - 119,230
+
+Going from eight to six banks saves the crossbar's 3,000 cells, but the retimed units grew
+by more between the two snapshots, so neither count comes near 50,000. The synthesis of
+this run itself gave 118,737 cells.
