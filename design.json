@@ -130,7 +130,8 @@
       "+test=reset_core",
       "+test=reset_domains",
       "+test=frames",
-      "+test=registers"
+      "+test=registers",
+      "+test=tables"
     ]
   },
   "spec": "doc/plan.rst",

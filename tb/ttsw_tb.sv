@@ -11,12 +11,14 @@ package ttsw_bench_pkg;
     int        end_word;
     bit        wait_core_up;
     bit        release_lane;
+    bit        release_early;
 
     function new();
       rec = null;
       end_word = 0;
       wait_core_up = 0;
       release_lane = 0;
+      release_early = 0;
     endfunction
   endclass
 
@@ -440,17 +442,18 @@ module ttsw_tb;
       bit [35:0] word;
       word = {4'hF, 32'h0707_0707};
       // A lane released here leaves reset on the second rising edge after this one, so
-      // its frame is held for two more falling edges and then sampled on the third.
+      // its frame is held for two more falling edges and then sampled on the third. An
+      // early frame is sampled on the first edge, while the lane is still in reset.
       if (current == null && lane_in[g] != null && lane_in[g].items.size() > 0) begin
         if (lane_in[g].items[0].release_lane && !lane_rst_n[g]) begin
           lane_rst_n[g] = 1'b1;
-          release_wait = 2;
-        end else begin
-          if (release_wait > 0) release_wait--;
-          if (release_wait == 0 && !(lane_in[g].items[0].wait_core_up && core_up_cycles < 2)) begin
-            current = lane_in[g].items.pop_front();
-            index = 0;
-          end
+          release_wait = lane_in[g].items[0].release_early ? 0 : 2;
+        end else if (release_wait > 0) begin
+          release_wait--;
+        end
+        if (release_wait == 0 && !(lane_in[g].items[0].wait_core_up && core_up_cycles < 2)) begin
+          current = lane_in[g].items.pop_front();
+          index = 0;
         end
       end
       if (current != null) begin
@@ -1075,11 +1078,21 @@ module ttsw_tb;
 
   longint bucket_touched[int];
 
+  // The two halves of a table entry must not interleave with another process's entry
+  bit table_owned;
+
+  task automatic take_table();
+    while (table_owned) @(posedge hclk);
+    table_owned = 1;
+  endtask
+
   task automatic write_desc(int vl, bit [15:0] mask, int cls, int cost = 0, int cap_bytes = 0, bit valid = 1, int max_length = 1514);
     bit [63:0] d;
     d = model.make_desc(mask, cls, valid, max_length, cost, cap_bytes);
+    take_table();
     reg_write(16'(32'h4000 + 8 * vl), d[31:0]);
     reg_write(16'(32'h4000 + 8 * vl + 4), d[63:32]);
+    table_owned = 0;
     model.desc[vl] = d;
     if (cls == CLASS_RC) begin
       reg_write(16'(32'h6000 + 4 * vl), 32'h0);
@@ -1110,8 +1123,10 @@ module ttsw_tb;
     e[47:32] = 16'(length);
     e[57:48] = 10'(vl);
     e[63] = valid;
+    take_table();
     reg_write(16'(32'h8000 + 32'h800 * port + 8 * entry), e[31:0]);
     reg_write(16'(32'h8000 + 32'h800 * port + 8 * entry + 4), e[63:32]);
+    table_owned = 0;
     sched[port][entry] = e;
   endtask
 
@@ -2103,10 +2118,6 @@ module ttsw_tb;
     longint words;
     longint start;
     frame_rec f;
-    write_desc(21, 16'h0200, CLASS_RC, 0, 0);
-    write_desc(22, 16'h0400, CLASS_TT);
-    write_desc(23, port_bit(2), CLASS_RC, 0, 0);
-    set_be_mask(1, port_bit(2));
     read_counters();
     foreach (before_lane[l]) before_lane[l] = counter_lane[l][3];
     before_ring = counter_ring;
@@ -2276,12 +2287,19 @@ module ttsw_tb;
     read_counters();
     if (counter_lane[0][3] + counter_lane[1][3] + counter_lane[2][3] + counter_lane[3][3] == 0)
       fail("the ring overload refused no lane frame, so the ring floor was not tested");
+    write_desc(21, 16'h0200, CLASS_RC, 0, 0);
+    write_desc(22, 16'h0400, CLASS_TT);
+    write_desc(23, port_bit(2), CLASS_RC, 0, 0);
+    set_be_mask(1, port_bit(2));
+
+    // Frames dropped at the ring egress queue must give back all their pages, and the
+    // exact fill that follows counts every page of the buffer.
+    fill_ring_queue();
     fill_buffer();
     ring_sink_block = 0;
     drain(1000, 30000);
     foreach (probe_refused[i]) if (probe_refused[i].lane_seen != 0 || probe_refused[i].ring_seen)
       fail($sformatf("frame %0d left the slice although the buffer had no room for it", probe_refused[i].id));
-    fill_ring_queue();
 
     // the sender cuts a 96-word frame after 91 words and starts a 5-word one
     f = new_ring_frame(1514, port_bit(1), CLASS_RC, 5, 14);
@@ -2554,12 +2572,111 @@ module ttsw_tb;
     end
     check_all_delivered();
     check_counters();
+    short_core_reset();
+  endtask
+
+  // A core_rst_n pulse of 50 ps lands just after a rising tx_clk edge, so the core
+  // leaves reset before the next one. The transmit FIFOs must still be emptied on both
+  // sides: every frame in flight ends with Error within 16 words and no lane starts
+  // another until new frames are stored.
+  realtime tx_rise_time;
+
+  always @(posedge tx_clk) tx_rise_time = $realtime;
+
+  task automatic short_core_reset();
+    bit [3:0] in_frame;
+    bit [3:0] ended;
+    longint aborted_before[4];
+    longint started_before[4];
+    realtime next_rise;
+    frame_rec f;
+    for (int l = 0; l < 4; l++) write_desc(124 + l, port_bit((l + 1) % 4), CLASS_RC, 0, 0);
+    background_on = 1;
+    for (int l = 0; l < 4; l++) begin
+      automatic int lane_index = l;
+      fork
+        while (background_on) begin
+          if (lane_backlog(lane_index) < 2) f = send_lane(lane_index, 1514, 1, 124 + lane_index);
+          wait_core(60);
+        end
+      join_none
+    end
+    wait_core(3000);
+    in_frame = 0;
+    for (int k = 0; k < 4000 && in_frame != 4'hF; k++) begin
+      @(posedge core_clk);
+      foreach (in_frame[l]) in_frame[l] = lane_out[l].state == 2 && lane_out[l].bytes.size() < 400;
+    end
+    background_on = 0;
+    for (int l = 0; l < 4; l++) lane_in[l].items.delete();
+
+    foreach (model.frames[id]) begin
+      model.frames[id].set_may_drop_all();
+      model.frames[id].uncertain = 1;
+    end
+    for (int l = 0; l < 4; l++) begin
+      abort_ok_from[l] = core_cycle;
+      abort_ok_until[l] = core_cycle + 2000;
+    end
+
+    // pulse between the core edge and the tx_clk edge that follows it
+    do begin
+      @(posedge core_clk);
+      next_rise = tx_rise_time + 3.2;
+    end while (next_rise - $realtime < 0.15 || next_rise - $realtime > 0.8);
+    foreach (in_frame[l]) begin
+      in_frame[l] = lane_out[l].state != 0;
+      aborted_before[l] = lane_aborted[l];
+      started_before[l] = lane_out[l].frames_started;
+    end
+    #(next_rise - $realtime + 0.01);
+    core_rst_n = 1'b0;
+    #0.05;
+    core_rst_n = 1'b1;
+    $display("short core reset at core cycle %0d, lanes %b in a frame", core_cycle, in_frame);
+
+    ended = 0;
+    for (int w = 0; w < 64; w++) begin
+      @(posedge tx_clk);
+      #0.1;
+      for (int l = 0; l < 4; l++) begin
+        if (in_frame[l] && !ended[l] && lane_out[l].state == 0) begin
+          ended[l] = 1;
+          if (lane_aborted[l] == aborted_before[l]) fail($sformatf("lane %0d finished its frame in flight normally after the core reset", l));
+          $display("short core reset: lane %0d ended its frame %0d words later", l, w);
+          if (w > 16) fail($sformatf("lane %0d ended its frame in flight only %0d words after the core reset", l, w));
+        end
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (in_frame[l] && !ended[l]) fail($sformatf("lane %0d still sends its frame 64 words after the core reset", l));
+      if (lane_out[l].frames_started != started_before[l]) fail($sformatf("lane %0d started a frame within 64 words of the core reset", l));
+    end
+
+    epoch++;
+    for (int l = 0; l < 4; l++) lane_delivered_base[l] = lane_delivered[l];
+    ring_delivered_base = ring_delivered;
+    model.reset_core();
+    expect_ring_rx_drops = 0;
+    foreach (expect_tt_drops[i]) expect_tt_drops[i] = 0;
+    foreach (sched_len[i]) sched_len[i] = 0;
+    drain(500, 10000);
+
+    // every lane transmits again
+    configure_time(20000);
+    for (int l = 0; l < 4; l++) f = send_lane(l, 300, 1, 124 + l);
+    wait_lanes_idle();
+    drain(500, 10000);
+    check_all_delivered();
+    check_counters();
   endtask
 
   // hclk, tx and each lane reset alone in mid-traffic, with a transfer right after each
   frame_rec tx_window[$];
   longint   tx_reset_from;
   longint   tx_reset_to;
+
+  frame_rec early_frames[$];
 
   task automatic run_reset_domains();
     bit [31:0] rdata;
@@ -2620,7 +2737,18 @@ module ttsw_tb;
       model.classify_lane(f, l, 0);
       add_to_streams(f);
       item = build_lane_item(f, wire_bytes_of(f, 0), -1, 1'b1, 0);
+      lane_in[l].items.push_front(item);
+
+      // a frame whose Start comes one edge early is discarded
+      f = new_lane_frame(l, 200, 1, 104 + l);
+      model.classify_lane(f, l, 0);
+      f.lanes = 4'h0;
+      f.ring_mask = 16'h0;
+      f.uncertain = 1;
+      early_frames.push_back(f);
+      item = build_lane_item(f, wire_bytes_of(f, 0), -1, 1'b1, 0);
       item.release_lane = 1;
+      item.release_early = 1;
       lane_in[l].items.push_front(item);
       while (!lane_rst_n[l]) @(posedge core_clk);
       wait_core(1500);
@@ -2630,6 +2758,8 @@ module ttsw_tb;
     drain(1500, 30000);
     check_all_delivered();
     check_counters(8);
+    foreach (early_frames[i]) if (early_frames[i].lane_seen != 0 || early_frames[i].ring_seen)
+      fail($sformatf("lane %0d took frame %0d, which started before the lane left reset", early_frames[i].source, early_frames[i].id));
     begin
       int lost;
       int lane_lost[4];
@@ -2688,6 +2818,17 @@ module ttsw_tb;
       lane_in[2].items.push_back(item);
     end
     f = send_lane(2, 100, 0, 0);
+    // each lane counts its own errors
+    for (int l = 0; l < 4; l++) begin
+      if (l == 2) continue;
+      f = new_lane_frame(l, 120 + 10 * l, 1, 112);
+      void'(queue_lane(f, l, 0, 1));
+      f = new_lane_frame(l, 50, 1, 112);
+      void'(queue_lane(f, l));
+      f = new_lane_frame(l, 150, 1, 112);
+      void'(queue_lane(f, l, 0, 0, 90));
+    end
+
     // invalid descriptor
     f = send_lane(3, 100, 1, 1023);
     f = send_lane(3, 100, 1, 112);
@@ -2805,6 +2946,50 @@ module ttsw_tb;
         fail($sformatf("bucket 202 credit %0d, expected 1234 plus at most one tick per 32 cycles since the write", data[23:0]));
     end
 
+    // descriptors and buckets of all four engines
+    for (int e = 0; e < 4; e++) begin
+      int vl;
+      bit [31:0] old;
+      vl = 204 + e;
+      write_desc(vl, 16'h0010 << e, CLASS_RC, 3001 * (e + 1), 4000 - 7 * e);
+      reg_read(16'(32'h4000 + 8 * vl), low);
+      reg_read(16'(32'h4000 + 8 * vl + 4), data);
+      if ({data, low} != model.desc[vl]) fail($sformatf("descriptor %0d reads %h, expected %h", vl, {data, low}, model.desc[vl]));
+      reg_read(16'(32'h6000 + 4 * vl), old);
+      reg_write(16'(32'h6000 + 4 * vl), {old[31:24] + 8'd100, 24'h5A5A5 + 24'(e)});
+      reg_read(16'(32'h6000 + 4 * vl), data);
+      if (data[23:0] < 24'h5A5A5 + 24'(e) || data[23:0] > 24'h5A5A5 + 24'(e) + 24'd4)
+        fail($sformatf("bucket %0d credit %h right after the write of %h", vl, data[23:0], 24'h5A5A5 + 24'(e)));
+    end
+
+    // Register writes between the two halves of a table entry must leave the staged low word alone
+    begin
+      bit [63:0] entry;
+      entry = model.make_desc(16'h0C30, CLASS_BE, 1'b1, 777, 0, 0);
+      reg_write(16'(32'h4000 + 8 * 210), entry[31:0]);
+      reg_write(16'h0030, 32'h0000_1357);
+      reg_write(16'h0108, 32'h0);
+      reg_write(16'h0010, 32'h0);
+      reg_write(16'(32'h4000 + 8 * 210 + 4), entry[63:32]);
+      model.desc[210] = entry;
+      reg_read(16'(32'h4000 + 8 * 210), low);
+      reg_read(16'(32'h4000 + 8 * 210 + 4), data);
+      if ({data, low} != entry) fail($sformatf("descriptor 210 reads %h after register writes between its halves, expected %h", {data, low}, entry));
+      entry = '0;
+      entry[31:0] = 32'd4321;
+      entry[47:32] = 16'd99;
+      entry[57:48] = 10'd210;
+      entry[63] = 1'b1;
+      reg_write(16'(32'h8000 + 32'h800 * 3 + 8 * 40), entry[31:0]);
+      reg_write(16'h0008, 32'hABAD_BABE);
+      reg_write(16'(32'h8000 + 32'h800 * 3 + 8 * 40 + 4), entry[63:32]);
+      sched[3][40] = entry;
+      reg_read(16'(32'h8000 + 32'h800 * 3 + 8 * 40), low);
+      reg_read(16'(32'h8000 + 32'h800 * 3 + 8 * 40 + 4), data);
+      if ({data, low} != entry) fail($sformatf("schedule entry 40 of port 3 reads %h after a register write between its halves", {data, low}));
+      reg_write(16'h0030, 32'h0);
+    end
+
     // counters count, and a write clears them
     configure_time(40000);
     set_be_mask(0, port_bit(1));
@@ -2849,6 +3034,109 @@ module ttsw_tb;
     wait_lanes_idle();
     drain(500, 10000);
     check_all_delivered();
+  endtask
+
+  // Each engine polices frames whose cost times length spreads over every partial
+  // product. The credit is set 200 ticks above or below the cost of one frame, so the
+  // verdict turns on the whole product.
+  task automatic police_products(int lane);
+    int vl;
+    int cost[3];
+    int length[3];
+    frame_rec f;
+    vl = 128 + lane;
+    cost = '{9973 - 1234 * lane, 4789 + 777 * lane, 1365 + 2048 * lane};
+    length = '{1514 - 100 * lane, 1189 + 45 * lane, 730 + 85 * lane};
+    for (int k = 0; k < 3; k++) begin
+      write_desc(vl, port_bit((lane + 1) % 4), CLASS_RC, cost[k], 4095);
+      for (int side = 0; side < 2; side++) begin
+        longint need;
+        need = longint'(cost[k]) * length[k];
+        write_bucket(vl, int'(side == 0 ? need + 200 : need - 200));
+        wait_core(100);
+        f = send_lane(lane, length[k], 1, vl);
+        wait_lanes_idle();
+        if (f.fate != (side == 0 ? FATE_FORWARD : FATE_POLICED))
+          fail($sformatf("bench: model gives frame %0d of VL %0d fate %s", f.id, vl, f.fate.name()));
+      end
+    end
+  endtask
+
+  // Port 1 walks 32 entries, 31 of them unusable, while AHB reads entry 32 beyond
+  // SCHED_LEN1 as fast as it can. Entry 32 opens a window of VL 141, and a frame of that
+  // VL always waits in the TT table until it ages out, so a walk that ever loads an AHB
+  // read as its own entry sends it.
+  bit       sched_reads_on;
+  frame_rec held_frames[$];
+
+  task automatic schedule_reads_during_walk();
+    bit [31:0] data;
+    longint reads;
+    reg_write(16'h0034, 32'd900);
+    write_desc(140, port_bit(1), CLASS_TT);
+    write_desc(141, port_bit(1), CLASS_TT);
+    write_sched(1, 0, 100, 150, 140);
+    for (int e = 1; e < 32; e++) write_sched(1, e, 200 + 20 * e, e % 2 ? 0 : 40, 140, e % 2);
+    write_sched(1, 32, 700, 200, 141);
+    set_sched_len(1, 32);
+    fork
+      while (sched_reads_on) begin
+        frame_rec f;
+        f = send_lane(2, 100, 1, 141);
+        f.lanes = 4'h0;
+        held_frames.push_back(f);
+        expect_tt_drops[1]++;
+        wait_core(600);
+      end
+    join_none
+    reads = 0;
+    while (sched_reads_on) begin
+      reg_read(16'(32'h8000 + 32'h800 + 8 * 32), data);
+      reads++;
+    end
+    $display("schedule walk: %0d reads of an unused entry while the walk ran", reads);
+  endtask
+
+  // Engine products, schedule reads against the walk, a lane counter past 2^10
+  task automatic run_tables();
+    bit [31:0] count;
+    int flood;
+    configure_time(1000);
+    write_desc(1000, port_bit(2), CLASS_RC, 0, 0, 0);
+    fork
+      police_products(0);
+      police_products(1);
+      police_products(2);
+      police_products(3);
+    join
+
+    // Lane 0 sends unknown-VL frames with one Idle word between them
+    flood = 1030;
+    sched_reads_on = 1;
+    fork
+      schedule_reads_during_walk();
+      begin
+        wait_core(4000);
+        for (int k = 0; k < flood; k++) begin
+          frame_rec f;
+          lane_item item;
+          f = new_lane_frame(0, 60, 1, 1000);
+          item = queue_lane(f, 0);
+          repeat (2) void'(item.words.pop_back());
+        end
+        wait_lanes_idle();
+        wait_core(200);
+        sched_reads_on = 0;
+      end
+    join
+    reg_read(16'h0110, count);
+    if (count != 32'(flood)) fail($sformatf("lane 0 unknown_vl_drops %0d after %0d frames", count, flood));
+    wait_core(1200);
+    drain(300, 5000);
+    foreach (held_frames[i]) if (held_frames[i].lane_seen[1])
+      fail($sformatf("frame %0d of VL 141 left in a window of an entry beyond SCHED_LEN1", held_frames[i].id));
+    check_all_delivered();
+    check_counters();
   endtask
 
   // Main
@@ -2936,6 +3224,14 @@ module ttsw_tb;
 
   initial begin
     wait (run_go);
+    if (test_name == "tables") begin
+      run_tables();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
     if (test_name == "registers") begin
       run_registers();
       run_done = 1;
@@ -2946,6 +3242,7 @@ module ttsw_tb;
     longint limit_ns;
     errors = 0;
     workers = 0;
+    table_owned = 0;
     measure_on = 0;
     measure_cycles = 0;
     measure_idle = 0;
@@ -2986,7 +3283,7 @@ module ttsw_tb;
     #20;
     release_all_resets();
     if (!(test_name inside {"workload", "congestion", "schedule", "compression", "ring", "policing",
-                            "reset_core", "reset_domains", "frames", "registers"})) begin
+                            "reset_core", "reset_domains", "frames", "registers", "tables"})) begin
       fail($sformatf("unknown run %s", test_name));
       run_done = 1;
     end
