@@ -57,7 +57,11 @@ Runs
    * - ``registers``
      - Reset values, every read-write register, read-only and unmapped writes, byte and
        halfword accesses, counter clear, table staging and fetch, table writes during
-       traffic.
+       traffic, and the staged low word kept across other register writes.
+   * - ``tables``
+     - The policer's cost times length on every engine at both sides of the credit, a
+       schedule walk past ``SCHED_LENi`` while AHB reads the table, and a counter past
+       1,023 events.
 
 Every check was seen to fail on a bad input in a scratch copy of the bench (a corrupted
 expected byte, a wrong floor in the model, a changed ``slice_id``, an AHB access one edge
@@ -69,10 +73,18 @@ for the line-rate figure 300 cycles after its end at the receive pins.
 Results
 -------
 
-All ten runs pass in Verilator, as the sign-off command runs them, and in the
-four-state simulator, in about 16 s of Verilator time together. The mutants check caught
-20 of 30 mutants of its main draw and 16 of 20 in control logic; the survivors are listed
-in ``signoff/pending`` and get better tests.
+All eleven runs pass in Verilator, as the sign-off command runs them, in about 34 s of
+Verilator time together, close to the 40 s that the sign-off command allows. The ten
+runs before the ``tables`` run also pass in the four-state simulator. The mutants check
+catches 26 of 30 mutants of its main draw (bar 26) and 18 of 20 in control logic (bar 14).
+
+Six mutants survive, and we found no specified behaviour at the pins that they break:
+two change only the round-robin order of VL lookups and page-list users, which the
+interface leaves free; one makes AHB descriptor reads wait for a bucket update, whose
+latency is not specified; one changes the transmit lane's drain of a frame without an
+end entry, which no input was found to produce; one needs a table insert in the cycle the
+age check picks that entry; and one needs the next frame's header between a policing
+request and its grant. The last two were not proved unreachable.
 
 Not covered by the bench: ring ingress disabled by ``CTRL[4]``, the end of an RC or BE
 frame against the next window other than through the TT start bound, scan shift, and
