@@ -538,9 +538,12 @@ Where requests meet
    * - Resource
      - Outcome
    * - A buffer bank
-     - Lane writes and reads win over the ring, lane 0 first. The two ring requesters
-       take turns. Every lane access is served within 8 core cycles, so the order among
-       lanes is not visible at the pins.
+     - Lane writes and reads are arbitrated one cycle ahead in a fixed order (receive
+       lanes 0 to 3, then transmit lanes 0 to 3), and a ring request goes ahead of them on
+       its bank for one cycle. The two ring requesters take turns. With each lane asking
+       at most once in 12 cycles, a lane access waits at most 2 cycles for receive lane 0
+       and 55 for transmit lane 3, which the lane FIFOs cover, so the order is not visible
+       at the pins.
    * - A VL engine's macros
      - Header lookups come first, then policing, then AHB accesses, then the background
        refresh. An AHB write to a descriptor or bucket waits until no policing update is
