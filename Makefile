@@ -122,9 +122,9 @@ ci:
 ci-lock:
 	signoff lock
 
-# Mutants run with the bench from the first landing whose bench passes.
+# Mutants and coverage run with the bench.
 ci-bench:
-	signoff run signoff/ttsw_slice.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/ttsw_slice.toml --only lock,design,bench,mutants,coverage -j 8
 
 ci-place: synth place
 

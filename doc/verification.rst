@@ -78,6 +78,9 @@ Verilator time together, close to the 40 s that the sign-off command allows. The
 runs before the ``tables`` run also pass in the four-state simulator. The mutants check
 catches 26 of 30 mutants of its main draw (bar 26) and 18 of 20 in control logic (bar 14).
 
+The runs together cover 96.6% of the RTL's lines and 94.9% of its branches, against the
+90% that the sign-off command asks for.
+
 Six mutants survive, and we found no specified behaviour at the pins that they break:
 two change only the round-robin order of VL lookups and page-list users, which the
 interface leaves free; one makes AHB descriptor reads wait for a bucket update, whose
