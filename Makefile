@@ -12,9 +12,10 @@ BANKS ?=
 include tools/tools.mk
 
 RESULTS = $(BUILD)/flow/results/asap7/ttsw_slice/base
+REPORTS = $(BUILD)/flow/reports/asap7/ttsw_slice/base
 NETLIST = $(BUILD)/synth/ttsw_slice.v
 
-.PHONY: all synth floorplan place floorplan-check equiv groute early picture clean FORCE
+.PHONY: all synth floorplan place floorplan-check equiv groute cts clock-report cts-groute early picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -32,6 +33,7 @@ endef
 FLOOR_SCRIPTS = flow/config.mk flow/core_size.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/config.mk flow/lane_flops.tcl flow/scan_stitch.tcl flow/repair_timing.tcl \
                 flow/clock_slack.tcl flow/check_design.tcl flow/write_def.tcl
+CTS_SCRIPTS   = flow/config.mk flow/clock_tree.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl
 
 $(BUILD)/keys/synth: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
 	$(update_key)
@@ -40,6 +42,8 @@ $(BUILD)/keys/floorplan: $(NETLIST) $(SDC_FILES) $(FLOOR_SCRIPTS) tools/tools.mk
 $(BUILD)/keys/place: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) FORCE
 	$(update_key)
 $(BUILD)/keys/groute: $(RESULTS)/3_place.def flow/global_route.tcl FORCE
+	$(update_key)
+$(BUILD)/keys/cts: $(RESULTS)/3_place.def $(SDC_FILES) $(CTS_SCRIPTS) FORCE
 	$(update_key)
 
 # Synthesis
@@ -83,6 +87,34 @@ groute: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/5_1_grt.odb: $(BUILD)/keys/groute
 	$(call flow_script,flow/global_route.tcl,5_1_grt)
+
+# Clock trees, with setup and hold repair at the slow and fast corners
+TREE_CORNERS = slow fast
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(BUILD)/keys/cts
+	$(call flow_step,do-cts CORNERS="$(TREE_CORNERS)")
+
+# Skew, insertion delay and lane spreads of the trees, one session for each corner
+# because a forwarded clock's latency mixes corners in a session that holds several.
+CLOCK_REPORT_DB ?= 4_cts.odb
+
+clock-report: $(RESULTS)/4_cts.odb
+	@failed=0; \
+	for corner in slow typical fast; do \
+	  rm -f $(REPORTS)/clock_report_$$corner.txt; \
+	  $(call flow_script,scripts/clock_report.tcl,4_clock_report_$$corner) CORNERS=$$corner \
+	    CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) > /dev/null || failed=1; \
+	  cat $(REPORTS)/clock_report_$$corner.txt || failed=1; \
+	done; \
+	[ $$failed = 0 ]
+
+# Global route after the clock trees, for congestion and timing at both corners
+cts-groute: $(RESULTS)/5_1_4_cts_grt.odb
+
+$(RESULTS)/5_1_4_cts_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
+	$(call flow_script,flow/global_route.tcl,5_1_4_cts_grt) ROUTE_INPUT=4_cts CORNERS="$(TREE_CORNERS)"
 
 # Early sign-off on the placed DEF
 early: $(RESULTS)/3_place.def

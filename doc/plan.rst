@@ -432,20 +432,58 @@ each rail's bumps on a 40 um pitch over the block.
 Clock trees and lane skew
 -------------------------
 
-Each domain gets its own tree within 80 ps of skew and 350 ps of insertion delay. The
-``core_clk`` tree is a trunk from the north pin to the centre of the die, then balanced
-branches, with the SRAM clock pins on the register tree and the ring and sync port
-registers within 25 ps of the domain's mean arrival. Each lane's receive tree starts at
-its pin in the middle of the lane's group, with the 36 capture flops on one driver
-within 30 ps. ``tx_clk`` runs along the west strip with each lane's launch and forwarding
-flops within 15 ps.
+Each domain gets its own tree within 80 ps of skew and 350 ps of insertion delay at every
+corner. The ``core_clk`` tree is a trunk from the north pin to the centre of the die, then
+balanced branches, with the SRAM clock pins on the register tree. Each lane's receive tree
+starts at its pin in the middle of the lane's group, and ``tx_clk`` runs along the west
+strip. The trees are built after placement (``make cts``) from SLVT buffers, BUFx4f to
+BUFx16f, because the buffers that the tree builder picks by itself are RVT and gave 480 ps
+of insertion at SS. Clock wires are estimated as M5 (19 ohm/um) in place of the
+platform's 51 ohm/um, since the tree is routed on M4 to M7.
+
+Inside each tree some groups of registers are held closer than the tree limit, because a
+lane budget or a port budget depends on them:
+
+.. list-table:: Skew groups
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Group
+     - Limit
+     - How it is held
+   * - The 36 capture flops of a lane
+     - 30 ps
+     - One BUFx6f beside the flop column drives all 36. The tree builder takes that
+       buffer as a sink and leaves the net below it alone.
+   * - The 36 launch flops and two forwarding flops of a lane
+     - 15 ps
+     - Likewise one BUFx6f for the 38 flops.
+   * - Registers on ``ring_*`` and ``sync_*`` port paths
+     - 25 ps from the mean of ``core_clk``
+     - No special handling. The whole tree is balanced to about 20 ps, so every register
+       lies near the mean. Sign-off allows 53 ps (5% of the period).
+
+An SRAM clock pin loads 25 fF, about as much as a leaf of 24 flops. The tree builder puts
+macros on a tree of their own, which can arrive 150 ps ahead of the registers, so the SRAM
+clock pins are taken off before the tree is built. Afterwards each SRAM gets a
+buffer of its own beside its clock pin, of the same cell as the nearest leaf driver and
+fed from the same net, so it is clocked about when the registers around it are. Hanging
+the pins on the leaf nets directly was tried first, and two SRAMs on one leaf gave 130 ps
+of clock slew at TT against sign-off's 60.
 
 ``laneI_tx_fwd`` is made like the data: a flop toggling on each rising edge of ``tx_clk``
 and one toggling on each falling edge, in the lane's launch column, combined by one XOR
 gate. Its delay then tracks the data's clock-to-output at every corner, where an
 inverter would leave about 50 ps of offset at SS. The capture, launch and forwarding
 flops are placed by script at their pins, each with the same load, so each lane's 36
-bits see the same wire.
+bits see the same wire. Two things in the flow work against this, and the clock tree
+step undoes them. Placement repair buffers the forwarding flop's output when that flop
+also feeds a distant scan input, and the buffer ends up in front of the XOR gate (65 ps
+at SS). The XOR inputs are therefore moved back onto the flop outputs. Repair also leaves
+the forwarding flops RVT while the launch flops become LVT. So the forwarding flops take
+the launch flops' threshold, and the XOR gate is SLVT because it is 25 to 50 ps slower
+than the inverter that each data bit passes. These cells and nets are then kept from
+later repairs.
 
 .. list-table:: Lane budgets
    :header-rows: 1
@@ -462,3 +500,26 @@ The receive window is 2.7 ns of a 3.2 ns period, so the input delay is 1.2 ns mi
 1.7 ns maximum against the clock pin. The transmit window is ±1.2 ns around the forwarded
 edge, which sits 1.6 ns after the launch edge, so the data has 0.4 ns of margin on each
 side before skew and uncertainty.
+
+``make clock-report`` (``scripts/clock_report.tcl``) measures the trees, the skew groups
+and the lane budgets at SS, TT and FF, one session per corner, because a forwarded clock's
+latency mixes corners in a session that holds several. It fails on any miss. Times are
+arrivals at the clock pins with the 5% derates of the constraints:
+
+- Skew is the spread of the late arrivals over a domain's registers and SRAMs, and
+  insertion delay is the latest of them. Clock gates are not counted as sinks. Clock slew
+  is held to 60 ps at TT only, as sign-off does.
+- The distance of a port register from the mean uses the point midway between early and
+  late arrival, and the mean leaves out the SRAMs, as sign-off's clock check does.
+- On receive, each bit's data arrival at the capture flop minus the clock arrival there is
+  taken for the late and for the early times, and the larger of the two spreads counts.
+  The input delay is the same for every bit of a lane, so it drops out.
+- On transmit, each pin's delay is counted from the ``tx_clk`` edge that launches it, and
+  again the larger of the late and early spreads counts.
+
+After the tree the constraints are read again with ``clock_tree_built`` set, so that the
+ring, time base and AHB budgets count from the mean arrival of the built tree. Setup and
+hold are then repaired at SS and FF together, hold with a margin of 15 ps at FF, the
+corner that binds. Global route after the tree took up to 15 ps of that margin on a ring
+input and 7 ps on ``hclk``, so a smaller margin would leave hold misses for the repair
+after routing. The run record of the first trees gives the figures.

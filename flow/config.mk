@@ -57,3 +57,7 @@ export PLACE_DENSITY          = 0.50
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Clock tree
+# Its settings stand apart, so that changing them leaves the placement as it is.
+include $(FLOW_DIR)/clock_tree.mk

@@ -1,7 +1,15 @@
-# Global route of the placed design, before the clock tree, for congestion and timing
+# Global route for congestion and timing, of the placed design or of the clock trees
+
+# ROUTE_INPUT names another stage's database (4_cts), whose results then carry its name.
+set input 3_place
+set output 5_1
+if {[info exists ::env(ROUTE_INPUT)]} {
+  set input $::env(ROUTE_INPUT)
+  set output 5_1_$input
+}
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design $input.odb $input.sdc
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
@@ -12,16 +20,17 @@ set_global_routing_layer_adjustment M6 0.20
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $::env(REPORTS_DIR)/${output}_congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 
-# Slack per clock at the slow corner, with derates and uncertainty from the constraints
-report_checks -path_delay max -group_path_count 1 -format end > $::env(REPORTS_DIR)/5_1_clock_slack.rpt
-report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} > $::env(REPORTS_DIR)/5_1_paths.rpt
+# Slack per clock, with derates and uncertainty from the constraints
+report_checks -path_delay max -group_path_count 1 -format end > $::env(REPORTS_DIR)/${output}_clock_slack.rpt
+report_checks -path_delay min -group_path_count 1 -format end > $::env(REPORTS_DIR)/${output}_clock_hold.rpt
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} > $::env(REPORTS_DIR)/${output}_paths.rpt
 report_wns
 report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_db $::env(RESULTS_DIR)/${output}_grt.odb

@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Timing is at SS with 5% OCV and the
 specified uncertainty. WNS and TNS are of ``core_clk``, the clock that binds; hold is
-before any clock tree. Area is the standard-cell area with macros.
+before any clock tree up to r04, and at FF after the tree's repair from r05 on. Area is
+the standard-cell area with macros.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +55,13 @@ before any clock tree. Area is the standard-cell area with macros.
      - 0
      - not run
      - 37,332
+   * - r05
+     - Clock trees of SLVT buffers, SRAM clocks on the register tree, lane drivers,
+       repair at SS and FF
+     - clock tree, global route
+     - +23
+     - 0
+     - +13
+     - 0
+     - not run
+     - 37,815
