@@ -448,8 +448,8 @@ module ring_port_egress (
   assign done_pages    = done_pages_q;
   assign ring_tx_data  = prefetch_head[127:0];
   assign ring_tx_valid = tx_valid;
-  assign ring_tx_first = prefetch_head[128];
-  assign ring_tx_last  = tx_last;
+  assign ring_tx_first = tx_valid & prefetch_head[128];
+  assign ring_tx_last  = tx_valid & tx_last;
   assign ev_tx_frame   = ev_tx_frame_q;
   assign ev_queue_drop = ev_queue_drop_q;
 
