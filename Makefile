@@ -168,3 +168,6 @@ ci-floorplan-check: floorplan-check
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/keys $(BUILD)/equiv $(BUILD)/*.png
+
+include model.mk
+include scan.mk
