@@ -65,3 +65,12 @@ the standard-cell area with macros.
      - 0
      - not run
      - 37,815
+   * - r06
+     - Scan shift of the placed netlist, four-state check of the RTL
+     - simulation
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
