@@ -89,7 +89,12 @@ end entry, which no input was found to produce; one needs a table insert in the 
 age check picks that entry; and one needs the next frame's header between a policing
 request and its grant. The last two were not proved unreachable.
 
+Two short checks of our own sit beside the bench. ``make xcheck`` runs the RTL in the
+four-state simulator with every reset released alone and fails if a control output is
+unknown afterwards (``tests/cases/xcheck_tb.sv``). ``make scan-sim`` traces the 16 chains
+of the placed netlist and flushes five patterns through them in shift mode
+(``tests/cases/scan_shift_tb.sv``). Run r06 gives their results.
+
 Not covered by the bench: ring ingress disabled by ``CTRL[4]``, the end of an RC or BE
-frame against the next window other than through the TT start bound, scan shift, and
-the netlists (gate-level simulation is part of the full sign-off run, which has not been
+frame against the next window other than through the TT start bound, and the netlists (gate-level simulation is part of the full sign-off run, which has not been
 made).
