@@ -3,6 +3,7 @@
 BUILD     ?= build
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FUNC   = constraints/ttsw_slice_func.sdc
+SDC_LAYOUT = constraints/ttsw_slice_layout.sdc
 SDC_FILES  = $(wildcard constraints/*.sdc)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -15,10 +16,10 @@ RESULTS = $(BUILD)/flow/results/asap7/ttsw_slice/base
 REPORTS = $(BUILD)/flow/reports/asap7/ttsw_slice/base
 NETLIST = $(BUILD)/synth/ttsw_slice.v
 
-.PHONY: all synth floorplan place floorplan-check equiv groute cts clock-report cts-groute early picture clean FORCE
+.PHONY: all synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route final bump-sources signoff skew-table final-scan-sim early picture clean FORCE
 .DELETE_ON_ERROR:
 
-all: groute
+all: final
 
 # Content keys
 # A stage depends on the checksum of its inputs, not on their dates. The key file is
@@ -34,6 +35,7 @@ FLOOR_SCRIPTS = flow/config.mk flow/core_size.tcl flow/pins.tcl flow/scan_swap.t
 PLACE_SCRIPTS = flow/config.mk flow/lane_flops.tcl flow/scan_stitch.tcl flow/repair_timing.tcl \
                 flow/clock_slack.tcl flow/check_design.tcl flow/write_def.tcl
 CTS_SCRIPTS   = flow/config.mk flow/clock_tree.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl
+ROUTE_SCRIPTS = flow/config.mk flow/clock_tree.mk flow/route_layers.tcl
 
 $(BUILD)/keys/synth: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
 	$(update_key)
@@ -44,6 +46,10 @@ $(BUILD)/keys/place: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) FORCE
 $(BUILD)/keys/groute: $(RESULTS)/3_place.def flow/global_route.tcl FORCE
 	$(update_key)
 $(BUILD)/keys/cts: $(RESULTS)/3_place.def $(SDC_FILES) $(CTS_SCRIPTS) FORCE
+	$(update_key)
+$(BUILD)/keys/route: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) FORCE
+	$(update_key)
+$(BUILD)/keys/final: $(RESULTS)/5_route.odb flow/config.mk flow/final_report.tcl FORCE
 	$(update_key)
 
 # Synthesis
@@ -62,7 +68,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(BUILD)/keys/floorplan
 	@mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	echo "source $(abspath $(SDC_FUNC))" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(abspath $(SDC_LAYOUT))" > $(RESULTS)/1_2_yosys.sdc
 	$(call flow_step,do-1_synth do-floorplan)
 
 # Placement through global placement and detailed placement, with its checks
@@ -73,6 +79,7 @@ $(RESULTS)/3_place.def: $(BUILD)/keys/place
 	$(call flow_script,flow/write_def.tcl,3_write_def)
 	$(call flow_script,flow/check_design.tcl,3_check_design)
 	CHECK_MODE=shift $(call flow_script,flow/check_design.tcl,3_check_design_shift)
+	CHECK_MODE=layout $(call flow_script,flow/check_design.tcl,3_check_design_layout)
 
 # Floorplan and scan targets of the placed design
 floorplan-check: $(RESULTS)/3_place.def
@@ -103,10 +110,11 @@ CLOCK_REPORT_DB ?= 4_cts.odb
 clock-report: $(RESULTS)/4_cts.odb
 	@failed=0; \
 	for corner in slow typical fast; do \
-	  rm -f $(REPORTS)/clock_report_$$corner.txt; \
-	  $(call flow_script,scripts/clock_report.tcl,4_clock_report_$$corner) CORNERS=$$corner \
-	    CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) > /dev/null || failed=1; \
-	  cat $(REPORTS)/clock_report_$$corner.txt || failed=1; \
+	  report=$(REPORTS)/clock_report_$(basename $(CLOCK_REPORT_DB))_$$corner.txt; \
+	  rm -f $$report; \
+	  $(call flow_script,scripts/clock_report.tcl,clock_report_$(basename $(CLOCK_REPORT_DB))_$$corner) \
+	    CORNERS=$$corner CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) > /dev/null || failed=1; \
+	  cat $$report || failed=1; \
 	done; \
 	[ $$failed = 0 ]
 
@@ -115,6 +123,58 @@ cts-groute: $(RESULTS)/5_1_4_cts_grt.odb
 
 $(RESULTS)/5_1_4_cts_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
 	$(call flow_script,flow/global_route.tcl,5_1_4_cts_grt) ROUTE_INPUT=4_cts CORNERS="$(TREE_CORNERS)"
+
+# Routing: global route with repair at both corners, detailed route and filler cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(BUILD)/keys/route
+	$(call flow_step,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc CORNERS="$(TREE_CORNERS)")
+
+# Final database, netlist, DEF and GDS, copied where sign-off reads them
+FINAL = $(BUILD)/final
+
+final: $(FINAL)/ttsw_slice.gds
+
+$(FINAL)/ttsw_slice.gds: $(BUILD)/keys/final
+	$(call flow_step,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds CORNERS="$(TREE_CORNERS)")
+	@mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL)/ttsw_slice.def
+	cp $(RESULTS)/6_final.v $(FINAL)/ttsw_slice.v
+	cp $(RESULTS)/6_final.gds $(FINAL)/ttsw_slice.gds
+
+# Bump sites for the IR analysis, from the floorplan's M9 straps. The committed sign-off
+# configuration must hold the same list.
+bump-sources: $(RESULTS)/2_floorplan.odb
+	$(call flow_script,scripts/bump_sources.tcl,2_bump_sources)
+	@grep -qxF -f $(REPORTS)/bump_sources.toml signoff/ttsw_slice.toml \
+	  && [ $$(grep -c -xF -f $(REPORTS)/bump_sources.toml signoff/ttsw_slice.toml) = 2 ] \
+	  || (echo "bump sources: signoff/ttsw_slice.toml differs from $(REPORTS)/bump_sources.toml"; exit 1)
+
+# Sign-off
+# The whole command on the final layout in both modes, then the project's own checks:
+# bump sites, floorplan and scan targets, the skew table from sign-off's extraction, the
+# scan shift of the final netlist and the four-state check. Each failure is counted, and
+# the target fails at the end.
+SIGNOFF_OUT  = $(BUILD)/signoff
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS   = bump-sources floorplan-check skew-table final-scan-sim xcheck
+
+signoff: final
+	@failed=0; \
+	signoff run signoff/ttsw_slice.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff: $$failed failed"; \
+	[ $$failed = 0 ]
+
+# Skew, insertion and lane spreads of the routed trees, with sign-off's parasitics
+skew-table: $(FINAL)/ttsw_slice.gds
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=6_final.odb \
+	  CLOCK_REPORT_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics
+
+final-scan-sim: $(FINAL)/ttsw_slice.gds
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL)/ttsw_slice.v
 
 # Early sign-off on the placed DEF
 early: $(RESULTS)/3_place.def
@@ -167,7 +227,7 @@ ci-early: early
 ci-floorplan-check: floorplan-check
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/keys $(BUILD)/equiv $(BUILD)/*.png
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/keys $(BUILD)/equiv $(BUILD)/final $(BUILD)/*.png
 
 include model.mk
 include scan.mk

@@ -111,3 +111,9 @@ foreach lane {0 1 2 3} {
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {slice_id[*]}]
 # Static slice_id has no hold check
 set_false_path -hold -from [get_ports {slice_id[*]}]
+
+# Scan chains
+# Each chain stays inside one clock domain, given here by chain number. The chain
+# stitching in the layout uses the same order.
+set scan_clocks {lane0_rx_clk lane1_rx_clk lane2_rx_clk lane3_rx_clk tx_clk hclk}
+lappend scan_clocks {*}[lrepeat 10 core_clk]

@@ -6,9 +6,12 @@ set hclk_period 4000.0
 source [file join [file dirname [info script]] ttsw_slice_common.sdc]
 
 # Mode
-# Scan and the reset bypass are off in normal operation.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Scan and the reset bypass are off in normal operation. The layout's constraints leave
+# both free (scan_free), so that repair sees the shift paths too.
+if {![info exists scan_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # The PHY's lane pins load less than the other ports.
 set_load 5 [get_ports {lane*_rx_data* lane*_rx_ctrl* lane*_tx_data* lane*_tx_ctrl*}]
@@ -55,11 +58,13 @@ set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 # Scan ports
 # The tester drives them only in shift mode. Here they are bounded like asynchronous
 # ports, at the core period and without a hold check.
-# Scan inputs carry no data in this mode, bounded at the core period
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
-# Scan inputs carry no data in this mode, so no hold check
-set_false_path -hold -from [get_ports {scan_in[*]}]
-# Scan outputs carry no data in this mode, bounded at the core period
-set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# Scan outputs carry no data in this mode, so no hold check
-set_false_path -hold -to [get_ports {scan_out[*]}]
+if {![info exists scan_free]} {
+  # Scan inputs carry no data in this mode, bounded at the core period
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  # Scan inputs carry no data in this mode, so no hold check
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+  # Scan outputs carry no data in this mode, bounded at the core period
+  set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  # Scan outputs carry no data in this mode, so no hold check
+  set_false_path -hold -to [get_ports {scan_out[*]}]
+}

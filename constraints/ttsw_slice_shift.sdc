@@ -50,10 +50,7 @@ set_output_delay {*}$outside -max $tester_max $ahb_outputs
 set_output_delay {*}$outside -min $tester_min $ahb_outputs
 
 # Scan chains
-# Each chain stays inside one clock domain, so its ports are timed to that clock. The chain
-# stitching in the layout uses the same order.
-set scan_clocks {lane0_rx_clk lane1_rx_clk lane2_rx_clk lane3_rx_clk tx_clk hclk}
-lappend scan_clocks {*}[lrepeat 10 core_clk]
+# Each chain stays inside one clock domain, so its ports are timed to that clock.
 foreach chain [lsearch -all $scan_clocks *] {
   set outside [at_mean_arrival [lindex $scan_clocks $chain]]
   set_input_delay {*}$outside -max $tester_max [get_ports "scan_in\[$chain\]"]

@@ -13,7 +13,8 @@ export NUM_CORES       = 8
 # The netlist comes from our own synthesis step. The flow reads it as given.
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/ttsw_slice.v
 export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
-export SDC_FILE            = $(PROJECT_DIR)/constraints/ttsw_slice_func.sdc
+# The layout reads the functional constraints with scan left free.
+export SDC_FILE            = $(PROJECT_DIR)/constraints/ttsw_slice_layout.sdc
 
 # Libraries
 # LVT gives the taps and the default buffers. The SRAM macros have a typical view only.
@@ -58,6 +59,13 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Layer reserves, for the flow's global route and our own
+export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+
 # Clock tree
 # Its settings stand apart, so that changing them leaves the placement as it is.
 include $(FLOW_DIR)/clock_tree.mk
+
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

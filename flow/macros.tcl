@@ -64,6 +64,10 @@ set channel 14.0
 set east_strip 14.0
 set north_strip 42.0
 
+# Macros stacked one above the other stand apart by a gap, because rd_out[0] lies 48 nm
+# above a macro's bottom edge and its wire broke M4 spacing to the macro below.
+set stack_gap 0.48
+
 # Bank columns
 # The banks stand in two rows of ceil(BANKS/2) columns, bank b in column b mod columns of
 # the bottom row, or of the top row from the second half on. fakeram pins lie on the west
@@ -96,11 +100,11 @@ set bucket_x [expr {$descriptor_x + $wide_width + $channel}]
 # strip. The street between them takes what the core height gives beyond the plan.
 set bottom_row_y $core_bottom
 set top_row_y [expr {$core_top - $north_strip - $bank_height}]
-set page_list_y $top_row_y
 set descriptor_y(0) $core_bottom
-set descriptor_y(1) [expr {$core_bottom + $table_height}]
-set descriptor_y(2) [expr {$core_top - 2 * $table_height}]
+set descriptor_y(1) [expr {$core_bottom + $table_height + $stack_gap}]
+set descriptor_y(2) [expr {$core_top - 2 * $table_height - $stack_gap}]
 set descriptor_y(3) [expr {$core_top - $table_height}]
+set page_list_y [expr {$descriptor_y(2) - $table_height - $stack_gap}]
 
 # Placement
 # Positions are given exactly. y stays on the 48 nm M4 grid, so the macro pins are on track.

@@ -5,11 +5,20 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(CLOCK_REPORT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-
 set corner $::env(CORNERS)
+
+# Parasitics
+# A routed database is read with the parasitics that sign-off extracted at this corner.
+# Before routing they are estimated from placement.
+if {[info exists ::env(CLOCK_REPORT_SPEF_DIR)]} {
+  set spef $::env(CLOCK_REPORT_SPEF_DIR)/[dict get {slow SS typical TT fast FF} $corner].spef
+  read_spef $spef
+  puts "Clock report: parasitics from $spef"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set rows {}
 set misses 0
 
@@ -177,7 +186,7 @@ foreach lane {0 1 2 3} {
 }
 
 # Table
-set report [open $::env(REPORTS_DIR)/clock_report_$corner.txt w]
+set report [open $::env(REPORTS_DIR)/clock_report_[file rootname $::env(CLOCK_REPORT_DB)]_$corner.txt w]
 foreach line [concat [list "Clock trees at $corner ($::env(CLOCK_REPORT_DB))" \
     [format "%-34s %9s %9s  %s" item "ps" limit verdict]] $rows \
     [list "$misses of [llength $rows] missed"]] {

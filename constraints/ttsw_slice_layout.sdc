@@ -1,0 +1,21 @@
+# Layout constraints of ttsw_slice (ps, fF)
+
+# Functional timing with scan_en and test_mode left free, so that placement and the tree's
+# repair see the shift paths and fix their hold. Sign-off holds both in each mode.
+set scan_free 1
+source [file join [file dirname [info script]] ttsw_slice_func.sdc]
+
+# Scan and test controls
+# The tester sets both before the clocks run, so they are bounded at the core period and
+# have no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+# Static scan and test controls have no hold check
+set_false_path -hold -from [get_ports {scan_en test_mode}]
+
+# Chain ports, against their chain's clock at the mean arrival as in shift mode, with no
+# tester time in the functional period
+foreach chain [lsearch -all $scan_clocks *] {
+  set outside [at_mean_arrival [lindex $scan_clocks $chain]]
+  set_input_delay {*}$outside 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside 0 [get_ports "scan_out\[$chain\]"]
+}
