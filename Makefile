@@ -16,7 +16,7 @@ RESULTS = $(BUILD)/flow/results/asap7/ttsw_slice/base
 REPORTS = $(BUILD)/flow/reports/asap7/ttsw_slice/base
 NETLIST = $(BUILD)/synth/ttsw_slice.v
 
-.PHONY: all synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route final bump-sources signoff skew-table final-scan-sim early picture clean FORCE
+.PHONY: all synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route final bump-sources signoff skew-table final-floorplan-check final-scan-sim early picture picture-routed handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -152,12 +152,12 @@ bump-sources: $(RESULTS)/2_floorplan.odb
 
 # Sign-off
 # The whole command on the final layout in both modes, then the project's own checks:
-# bump sites, floorplan and scan targets, the skew table from sign-off's extraction, the
-# scan shift of the final netlist and the four-state check. Each failure is counted, and
-# the target fails at the end.
+# bump sites, the floorplan, scan and threshold targets of the final database, the skew
+# table from sign-off's extraction, the scan shift of the final netlist and the
+# four-state check. Each failure is counted, and the target fails at the end.
 SIGNOFF_OUT  = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS   = bump-sources floorplan-check skew-table final-scan-sim xcheck
+OWN_CHECKS   = bump-sources final-floorplan-check skew-table final-scan-sim xcheck
 
 signoff: final
 	@failed=0; \
@@ -172,6 +172,9 @@ signoff: final
 skew-table: $(FINAL)/ttsw_slice.gds
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=6_final.odb \
 	  CLOCK_REPORT_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics
+
+final-floorplan-check: $(FINAL)/ttsw_slice.gds
+	CHECK_DB=$(abspath $(RESULTS))/6_final.odb $(call flow_script,scripts/check_floorplan.tcl,6_check_floorplan)
 
 final-scan-sim: $(FINAL)/ttsw_slice.gds
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL)/ttsw_slice.v
@@ -188,6 +191,32 @@ picture: $(RESULTS)/3_place.def flow/picture.tcl
 	convert $(BUILD)/layout_placed_full.png -resize 480x -colors 64 doc/layout_placed.png
 	convert $(BUILD)/congestion_placed_full.png -resize 480x -colors 64 doc/congestion_placed.png
 	echo "Placed design of RTL $$(git log -1 --format=%h -- rtl)$$(git diff --quiet HEAD -- rtl || echo ' with uncommitted changes'), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/placed_run.txt
+
+# Hand-off views
+# GDS, DEF, netlist, abstract LEF, SPEF, Liberty at SS, TT and FF, and the constraints of
+# both modes. Liberty and SPEF come from sign-off's extraction, so sign-off runs first. The
+# kit's extraction rules have one corner, so one SPEF serves all three.
+# Each corner's model is written in a session of its own, because with several corners
+# loaded a fast model can take the slow corner's clock-to-output.
+HANDOFF = $(BUILD)/handoff
+
+handoff: $(FINAL)/ttsw_slice.gds
+	@mkdir -p $(HANDOFF)
+	cp $(FINAL)/ttsw_slice.gds $(FINAL)/ttsw_slice.def $(FINAL)/ttsw_slice.v $(HANDOFF)/
+	cp $(SDC_FILES) $(HANDOFF)/
+	for corner in slow typical fast; do \
+	  $(call flow_script,flow/handoff_views.tcl,6_handoff_$$corner) CORNERS=$$corner \
+	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics \
+	    HANDOFF_SDC=$(abspath $(SDC_FUNC)) > /dev/null || exit 1; \
+	done
+	cp $(SIGNOFF_OUT)/parasitics/TT.spef $(HANDOFF)/ttsw_slice.spef
+	ls -l $(HANDOFF)
+
+# Picture of the routed layout, with the run and RTL beside it
+picture-routed: $(FINAL)/ttsw_slice.gds flow/picture.tcl
+	PICTURE_ROUTED=1 $(call picture_script,flow/picture.tcl,6_picture)
+	convert $(BUILD)/layout_routed_full.png -resize 480x -colors 64 doc/layout_routed.png
+	echo "Routed design of RTL $$(git log -1 --format=%h -- rtl)$$(git diff --quiet HEAD -- rtl || echo ' with uncommitted changes'), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/routed_run.txt
 
 # Continuous integration
 # Each step counts once. A step whose placed design is missing fails without running.
@@ -227,7 +256,7 @@ ci-early: early
 ci-floorplan-check: floorplan-check
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/keys $(BUILD)/equiv $(BUILD)/final $(BUILD)/*.png
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/keys $(BUILD)/equiv $(BUILD)/final $(BUILD)/handoff $(BUILD)/*.png
 
 include model.mk
 include scan.mk

@@ -32,7 +32,11 @@ set_clock_uncertainty -setup 120 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks hclk]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing views (handoff_view) are written without input drivers, which would
+# otherwise count into every arc of the block's model.
+if {![info exists handoff_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 set_load 10 [all_inputs]
 

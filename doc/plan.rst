@@ -326,7 +326,9 @@ Macros stand in one wall from west to east, butted where two edges without pins 
 with a 14 um channel wherever pins face each other. The banks stand in two rows of three
 columns. Column 0 and column 2 are mirrored (MY) so that their pins face east, and column 1
 (R0) faces column 0 across a shared channel. The wall ends 14 um short of the core's east
-edge, so the east strip is wide enough for tapped rows.
+edge, so the east strip is wide enough for tapped rows. Macros stacked one above the other
+in the east column stand 0.48 um apart. Their lowest pin (``rd_out[0]``) lies 48 nm above
+the bottom edge, and with the macros butted its wire broke M4 spacing to the macro below.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +365,7 @@ edge, so the east strip is wide enough for tapped rows.
    * - Descriptor
      - 164.05 to 180.77
      - MY
-     - Descriptor tables at y 2.16, 44.16, 218.40 and 260.40; page list 0 at y 176.40
+     - Descriptor tables at y 2.16, 44.64, 217.92 and 260.40; page list 0 at y 175.44
    * - Channel
      - 180.77 to 194.77
      -
@@ -371,7 +373,7 @@ edge, so the east strip is wide enough for tapped rows.
    * - Bucket
      - 194.77 to 203.13
      - R0
-     - Bucket tables beside their descriptors; page list 1 at x 186.41, y 176.40
+     - Bucket tables beside their descriptors; page list 1 at x 186.31, y 175.44
 
 .. list-table::
    :header-rows: 1
