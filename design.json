@@ -114,7 +114,9 @@
     "files": [
       "model/ttsw_model.sv",
       "tb/ttsw_tb.sv",
-      "tb/ICGx1_ASAP7_75t_L.v"
+      "tb/ICGx1_ASAP7_75t_L.v",
+      "tb/AND2x2_ASAP7_75t_R.v",
+      "tb/OR2x2_ASAP7_75t_R.v"
     ],
     "inc": [],
     "data": [],

@@ -14,6 +14,7 @@ CELL_GROUPS   = AO INVBUF OA SIMPLE SEQ
 CELL_LIBERTY  = $(foreach vt,LVT RVT SLVT,$(foreach group,$(CELL_GROUPS), \
                   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 MACRO_MODELS  = $(sort $(wildcard tb/models/*.v))
+CELL_MODELS   = $(sort $(wildcard tb/*_ASAP7_75t_*.v))
 
 $(RESULTS)/3_place.v: $(RESULTS)/3_place.def
 
@@ -41,7 +42,7 @@ XCHECK_DIR = $(BUILD)/xcheck
 
 xcheck: $(RTL_FILES) tests/cases/xcheck_tb.sv
 	@mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(abspath $(RTL_FILES)) "-v $(abspath tb/ICGx1_ASAP7_75t_L.v)" \
+	printf '%s\n' $(abspath $(RTL_FILES)) $(addprefix "-v ",$(abspath $(CELL_MODELS))) \
 	  $(addprefix "-v ",$(abspath $(MACRO_MODELS))) $(abspath tests/cases/xcheck_tb.sv) > $(XCHECK_DIR)/xcheck.f
 	$(call simulate,$(XCHECK_DIR)/xcheck.f,xcheck_tb) > $(XCHECK_DIR)/xcheck.log 2>&1; \
 	  status=$$?; grep -v '^ ' $(XCHECK_DIR)/xcheck.log | tail -20; exit $$status

@@ -25,6 +25,58 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
 
+# AHB-Lite transfer type: htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE,
+# BUSY), and the slave treats SEQ like NONSEQ.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[1] alone separates transfers from IDLE and BUSY, and SEQ is served like NONSEQ"
+
+# Clock-domain crossings
+# Handshake levels and FIFO reset requests, each through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_bus.request_level", "u_ahb_regs.u_core.acknowledge_q", "g_lane[*].u_rx_fifo.r_request", "g_lane[*].u_rx_fifo.u_w_sees_r.stage2", "g_lane[*].u_tx_fifo.w_request", "g_lane[*].u_tx_fifo.u_r_sees_w.stage2"]
+reason = "request and acknowledge levels of the register handshake, and each FIFO side's reset request to the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_rx_fifo.w_gray", "g_lane[*].u_rx_fifo.r_gray", "g_lane[*].u_tx_fifo.w_gray", "g_lane[*].u_tx_fifo.r_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_rx_fifo.storage", "g_lane[*].u_tx_fifo.storage"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_bus.request_addr", "u_ahb_regs.u_bus.request_write", "u_ahb_regs.u_bus.request_wdata"]
+reason = "register request, held by the bus side from the toggle of request_level until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_core.rdata_q", "u_ahb_regs.u_core.error_q"]
+reason = "read data and error, held by the core side from the toggle of acknowledge_q until the next request"
+
+# Resets: each raw reset into its own two-flop synchronizer, and each synchronized reset or
+# FIFO reset request into the synchronizers of the domains that it clears
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hclk_rst_n", "tx_rst_n", "lane*_rx_rst_n"]
+to = ["u_core_reset.stage*", "u_hclk_reset.stage*", "u_tx_reset.stage*", "g_lane[*].u_rx_reset.stage*"]
+reason = "asynchronous reset ports, released through the reset synchronizer of their domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_hclk_reset.stage2", "g_lane[*].u_rx_fifo.w_request", "g_lane[*].u_tx_fifo.r_request"]
+reason = "a domain's reset clears the synchronizers that the other side of its FIFO or handshake reads"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "slice position, tied at chip level and never changed while the core runs"
+
 # SRAM macros of the kit, with a typical view only, and our own behavioural models
 [[macro]]
 name = "fakeram_256x128"
