@@ -34,8 +34,10 @@ parameters=()
 if [ -n "${BANKS:-}" ]; then
   parameters=(-G "BANKS=$BANKS")
 fi
+# The RTL instantiates kit cells: the clock gate (SEQ) and the reset bypass gates (SIMPLE).
 gatesyn ref --top ttsw_slice "${parameters[@]}" \
   --lib "$inputs/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" \
+  --lib "$inputs/lib/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib" \
   --lib "$inputs/lib/fakeram_256x128.lib" --lib "$inputs/lib/fakeram_256x64.lib" \
   --lib "$inputs/lib/fakeram7_256x32.lib" \
   --remove-port scan_out --findings "$work_dir/findings.txt" \
