@@ -1,19 +1,20 @@
 # Bump sites of the supply mesh as sign-off's power sources, from the floorplan
 #
-# Each rail has bumps on a 40 um pitch over the block, VSS offset by half a pitch in both
-# directions from VDD. A bump stands on an M9 strap of its net (VDD on every second VDD
-# strap, VSS on every second VSS strap) and feeds the strap over the 16 um of its pad,
-# which is given as five points 4 um apart.
+# Each rail has bumps on a 40 um pitch over the block, VSS offset from VDD by 30 um in x
+# (the M9 straps allow no 20) and by 20 um in y. A bump stands on every second M9 strap of
+# its net, from the westernmost VDD strap and the second VSS strap, and feeds it over the
+# 16 um of its pad, which is given as three columns of five points, 4 um apart.
 
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pitch 40.0
-set pad_points {-8.0 -4.0 0.0 4.0 8.0}
+set pad_rows {-8.0 -4.0 0.0 4.0 8.0}
+set pad_columns {-4.0 0.0 4.0}
 
 set lines {}
-foreach net_name {VDD VSS} first_y {20.0 40.0} first_strap {0 1} {
+foreach net_name {VDD VSS} first_strap {0 1} first_y {12.3 32.3} {
   set net [$block findNet $net_name]
   set straps {}
   foreach swire [$net getSWires] {
@@ -24,7 +25,7 @@ foreach net_name {VDD VSS} first_y {20.0 40.0} first_strap {0 1} {
     }
   }
   set straps [lsort -real -index 0 -unique $straps]
-  if {[llength $straps] < 2} {
+  if {[llength $straps] < 5} {
     error "bump sources: $net_name has [llength $straps] M9 straps"
   }
 
@@ -33,13 +34,16 @@ foreach net_name {VDD VSS} first_y {20.0 40.0} first_strap {0 1} {
     if {$index % 2} continue
     lassign $strap x bottom top
     for {set y $first_y} {$y + 8.0 <= $top} {set y [expr {$y + $pitch}]} {
-      foreach offset $pad_points {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+      foreach column $pad_columns {
+        foreach row $pad_rows {
+          lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $column}] [expr {$y + $row}]]
+        }
       }
     }
   }
   lappend lines "sources.$net_name = \[[join $points {, }]\]"
-  puts "Bump sources: $net_name, [expr {[llength $points] / [llength $pad_points]}] bumps on [llength $straps] M9 straps"
+  set pad_size [expr {[llength $pad_rows] * [llength $pad_columns]}]
+  puts "Bump sources: $net_name, [expr {[llength $points] / $pad_size}] bumps on [llength $straps] M9 straps"
 }
 
 set channel [open $::env(REPORTS_DIR)/bump_sources.toml w]

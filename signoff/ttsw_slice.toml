@@ -96,9 +96,9 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
 model = ["tb/models/fakeram7_256x32.v"]
 
-# Supply bumps, each rail on a 40 um pitch with VSS offset by half a pitch, and five
-# points along the M9 strap under each 16 um pad. Generated from the floorplan by
+# Supply bumps, each rail on a 40 um pitch with VSS offset by 30 um in x and 20 um in y,
+# and fifteen points on the M9 strap under each 16 um pad. Generated from the floorplan by
 # scripts/bump_sources.tcl, and make bump-sources fails when the lists differ from it.
 [power]
-sources.VDD = [["M9", 9.360, 12.000], ["M9", 9.360, 16.000], ["M9", 9.360, 20.000], ["M9", 9.360, 24.000], ["M9", 9.360, 28.000], ["M9", 9.360, 52.000], ["M9", 9.360, 56.000], ["M9", 9.360, 60.000], ["M9", 9.360, 64.000], ["M9", 9.360, 68.000], ["M9", 9.360, 92.000], ["M9", 9.360, 96.000], ["M9", 9.360, 100.000], ["M9", 9.360, 104.000], ["M9", 9.360, 108.000], ["M9", 9.360, 132.000], ["M9", 9.360, 136.000], ["M9", 9.360, 140.000], ["M9", 9.360, 144.000], ["M9", 9.360, 148.000], ["M9", 9.360, 172.000], ["M9", 9.360, 176.000], ["M9", 9.360, 180.000], ["M9", 9.360, 184.000], ["M9", 9.360, 188.000], ["M9", 9.360, 212.000], ["M9", 9.360, 216.000], ["M9", 9.360, 220.000], ["M9", 9.360, 224.000], ["M9", 9.360, 228.000], ["M9", 9.360, 252.000], ["M9", 9.360, 256.000], ["M9", 9.360, 260.000], ["M9", 9.360, 264.000], ["M9", 9.360, 268.000], ["M9", 49.360, 12.000], ["M9", 49.360, 16.000], ["M9", 49.360, 20.000], ["M9", 49.360, 24.000], ["M9", 49.360, 28.000], ["M9", 49.360, 52.000], ["M9", 49.360, 56.000], ["M9", 49.360, 60.000], ["M9", 49.360, 64.000], ["M9", 49.360, 68.000], ["M9", 49.360, 92.000], ["M9", 49.360, 96.000], ["M9", 49.360, 100.000], ["M9", 49.360, 104.000], ["M9", 49.360, 108.000], ["M9", 49.360, 132.000], ["M9", 49.360, 136.000], ["M9", 49.360, 140.000], ["M9", 49.360, 144.000], ["M9", 49.360, 148.000], ["M9", 49.360, 172.000], ["M9", 49.360, 176.000], ["M9", 49.360, 180.000], ["M9", 49.360, 184.000], ["M9", 49.360, 188.000], ["M9", 49.360, 212.000], ["M9", 49.360, 216.000], ["M9", 49.360, 220.000], ["M9", 49.360, 224.000], ["M9", 49.360, 228.000], ["M9", 49.360, 252.000], ["M9", 49.360, 256.000], ["M9", 49.360, 260.000], ["M9", 49.360, 264.000], ["M9", 49.360, 268.000], ["M9", 89.360, 12.000], ["M9", 89.360, 16.000], ["M9", 89.360, 20.000], ["M9", 89.360, 24.000], ["M9", 89.360, 28.000], ["M9", 89.360, 52.000], ["M9", 89.360, 56.000], ["M9", 89.360, 60.000], ["M9", 89.360, 64.000], ["M9", 89.360, 68.000], ["M9", 89.360, 92.000], ["M9", 89.360, 96.000], ["M9", 89.360, 100.000], ["M9", 89.360, 104.000], ["M9", 89.360, 108.000], ["M9", 89.360, 132.000], ["M9", 89.360, 136.000], ["M9", 89.360, 140.000], ["M9", 89.360, 144.000], ["M9", 89.360, 148.000], ["M9", 89.360, 172.000], ["M9", 89.360, 176.000], ["M9", 89.360, 180.000], ["M9", 89.360, 184.000], ["M9", 89.360, 188.000], ["M9", 89.360, 212.000], ["M9", 89.360, 216.000], ["M9", 89.360, 220.000], ["M9", 89.360, 224.000], ["M9", 89.360, 228.000], ["M9", 89.360, 252.000], ["M9", 89.360, 256.000], ["M9", 89.360, 260.000], ["M9", 89.360, 264.000], ["M9", 89.360, 268.000], ["M9", 129.360, 12.000], ["M9", 129.360, 16.000], ["M9", 129.360, 20.000], ["M9", 129.360, 24.000], ["M9", 129.360, 28.000], ["M9", 129.360, 52.000], ["M9", 129.360, 56.000], ["M9", 129.360, 60.000], ["M9", 129.360, 64.000], ["M9", 129.360, 68.000], ["M9", 129.360, 92.000], ["M9", 129.360, 96.000], ["M9", 129.360, 100.000], ["M9", 129.360, 104.000], ["M9", 129.360, 108.000], ["M9", 129.360, 132.000], ["M9", 129.360, 136.000], ["M9", 129.360, 140.000], ["M9", 129.360, 144.000], ["M9", 129.360, 148.000], ["M9", 129.360, 172.000], ["M9", 129.360, 176.000], ["M9", 129.360, 180.000], ["M9", 129.360, 184.000], ["M9", 129.360, 188.000], ["M9", 129.360, 212.000], ["M9", 129.360, 216.000], ["M9", 129.360, 220.000], ["M9", 129.360, 224.000], ["M9", 129.360, 228.000], ["M9", 129.360, 252.000], ["M9", 129.360, 256.000], ["M9", 129.360, 260.000], ["M9", 129.360, 264.000], ["M9", 129.360, 268.000], ["M9", 169.360, 12.000], ["M9", 169.360, 16.000], ["M9", 169.360, 20.000], ["M9", 169.360, 24.000], ["M9", 169.360, 28.000], ["M9", 169.360, 52.000], ["M9", 169.360, 56.000], ["M9", 169.360, 60.000], ["M9", 169.360, 64.000], ["M9", 169.360, 68.000], ["M9", 169.360, 92.000], ["M9", 169.360, 96.000], ["M9", 169.360, 100.000], ["M9", 169.360, 104.000], ["M9", 169.360, 108.000], ["M9", 169.360, 132.000], ["M9", 169.360, 136.000], ["M9", 169.360, 140.000], ["M9", 169.360, 144.000], ["M9", 169.360, 148.000], ["M9", 169.360, 172.000], ["M9", 169.360, 176.000], ["M9", 169.360, 180.000], ["M9", 169.360, 184.000], ["M9", 169.360, 188.000], ["M9", 169.360, 212.000], ["M9", 169.360, 216.000], ["M9", 169.360, 220.000], ["M9", 169.360, 224.000], ["M9", 169.360, 228.000], ["M9", 169.360, 252.000], ["M9", 169.360, 256.000], ["M9", 169.360, 260.000], ["M9", 169.360, 264.000], ["M9", 169.360, 268.000], ["M9", 209.360, 12.000], ["M9", 209.360, 16.000], ["M9", 209.360, 20.000], ["M9", 209.360, 24.000], ["M9", 209.360, 28.000], ["M9", 209.360, 52.000], ["M9", 209.360, 56.000], ["M9", 209.360, 60.000], ["M9", 209.360, 64.000], ["M9", 209.360, 68.000], ["M9", 209.360, 92.000], ["M9", 209.360, 96.000], ["M9", 209.360, 100.000], ["M9", 209.360, 104.000], ["M9", 209.360, 108.000], ["M9", 209.360, 132.000], ["M9", 209.360, 136.000], ["M9", 209.360, 140.000], ["M9", 209.360, 144.000], ["M9", 209.360, 148.000], ["M9", 209.360, 172.000], ["M9", 209.360, 176.000], ["M9", 209.360, 180.000], ["M9", 209.360, 184.000], ["M9", 209.360, 188.000], ["M9", 209.360, 212.000], ["M9", 209.360, 216.000], ["M9", 209.360, 220.000], ["M9", 209.360, 224.000], ["M9", 209.360, 228.000], ["M9", 209.360, 252.000], ["M9", 209.360, 256.000], ["M9", 209.360, 260.000], ["M9", 209.360, 264.000], ["M9", 209.360, 268.000]]
-sources.VSS = [["M9", 26.160, 32.000], ["M9", 26.160, 36.000], ["M9", 26.160, 40.000], ["M9", 26.160, 44.000], ["M9", 26.160, 48.000], ["M9", 26.160, 72.000], ["M9", 26.160, 76.000], ["M9", 26.160, 80.000], ["M9", 26.160, 84.000], ["M9", 26.160, 88.000], ["M9", 26.160, 112.000], ["M9", 26.160, 116.000], ["M9", 26.160, 120.000], ["M9", 26.160, 124.000], ["M9", 26.160, 128.000], ["M9", 26.160, 152.000], ["M9", 26.160, 156.000], ["M9", 26.160, 160.000], ["M9", 26.160, 164.000], ["M9", 26.160, 168.000], ["M9", 26.160, 192.000], ["M9", 26.160, 196.000], ["M9", 26.160, 200.000], ["M9", 26.160, 204.000], ["M9", 26.160, 208.000], ["M9", 26.160, 232.000], ["M9", 26.160, 236.000], ["M9", 26.160, 240.000], ["M9", 26.160, 244.000], ["M9", 26.160, 248.000], ["M9", 26.160, 272.000], ["M9", 26.160, 276.000], ["M9", 26.160, 280.000], ["M9", 26.160, 284.000], ["M9", 26.160, 288.000], ["M9", 66.160, 32.000], ["M9", 66.160, 36.000], ["M9", 66.160, 40.000], ["M9", 66.160, 44.000], ["M9", 66.160, 48.000], ["M9", 66.160, 72.000], ["M9", 66.160, 76.000], ["M9", 66.160, 80.000], ["M9", 66.160, 84.000], ["M9", 66.160, 88.000], ["M9", 66.160, 112.000], ["M9", 66.160, 116.000], ["M9", 66.160, 120.000], ["M9", 66.160, 124.000], ["M9", 66.160, 128.000], ["M9", 66.160, 152.000], ["M9", 66.160, 156.000], ["M9", 66.160, 160.000], ["M9", 66.160, 164.000], ["M9", 66.160, 168.000], ["M9", 66.160, 192.000], ["M9", 66.160, 196.000], ["M9", 66.160, 200.000], ["M9", 66.160, 204.000], ["M9", 66.160, 208.000], ["M9", 66.160, 232.000], ["M9", 66.160, 236.000], ["M9", 66.160, 240.000], ["M9", 66.160, 244.000], ["M9", 66.160, 248.000], ["M9", 66.160, 272.000], ["M9", 66.160, 276.000], ["M9", 66.160, 280.000], ["M9", 66.160, 284.000], ["M9", 66.160, 288.000], ["M9", 106.160, 32.000], ["M9", 106.160, 36.000], ["M9", 106.160, 40.000], ["M9", 106.160, 44.000], ["M9", 106.160, 48.000], ["M9", 106.160, 72.000], ["M9", 106.160, 76.000], ["M9", 106.160, 80.000], ["M9", 106.160, 84.000], ["M9", 106.160, 88.000], ["M9", 106.160, 112.000], ["M9", 106.160, 116.000], ["M9", 106.160, 120.000], ["M9", 106.160, 124.000], ["M9", 106.160, 128.000], ["M9", 106.160, 152.000], ["M9", 106.160, 156.000], ["M9", 106.160, 160.000], ["M9", 106.160, 164.000], ["M9", 106.160, 168.000], ["M9", 106.160, 192.000], ["M9", 106.160, 196.000], ["M9", 106.160, 200.000], ["M9", 106.160, 204.000], ["M9", 106.160, 208.000], ["M9", 106.160, 232.000], ["M9", 106.160, 236.000], ["M9", 106.160, 240.000], ["M9", 106.160, 244.000], ["M9", 106.160, 248.000], ["M9", 106.160, 272.000], ["M9", 106.160, 276.000], ["M9", 106.160, 280.000], ["M9", 106.160, 284.000], ["M9", 106.160, 288.000], ["M9", 146.160, 32.000], ["M9", 146.160, 36.000], ["M9", 146.160, 40.000], ["M9", 146.160, 44.000], ["M9", 146.160, 48.000], ["M9", 146.160, 72.000], ["M9", 146.160, 76.000], ["M9", 146.160, 80.000], ["M9", 146.160, 84.000], ["M9", 146.160, 88.000], ["M9", 146.160, 112.000], ["M9", 146.160, 116.000], ["M9", 146.160, 120.000], ["M9", 146.160, 124.000], ["M9", 146.160, 128.000], ["M9", 146.160, 152.000], ["M9", 146.160, 156.000], ["M9", 146.160, 160.000], ["M9", 146.160, 164.000], ["M9", 146.160, 168.000], ["M9", 146.160, 192.000], ["M9", 146.160, 196.000], ["M9", 146.160, 200.000], ["M9", 146.160, 204.000], ["M9", 146.160, 208.000], ["M9", 146.160, 232.000], ["M9", 146.160, 236.000], ["M9", 146.160, 240.000], ["M9", 146.160, 244.000], ["M9", 146.160, 248.000], ["M9", 146.160, 272.000], ["M9", 146.160, 276.000], ["M9", 146.160, 280.000], ["M9", 146.160, 284.000], ["M9", 146.160, 288.000], ["M9", 186.160, 32.000], ["M9", 186.160, 36.000], ["M9", 186.160, 40.000], ["M9", 186.160, 44.000], ["M9", 186.160, 48.000], ["M9", 186.160, 72.000], ["M9", 186.160, 76.000], ["M9", 186.160, 80.000], ["M9", 186.160, 84.000], ["M9", 186.160, 88.000], ["M9", 186.160, 112.000], ["M9", 186.160, 116.000], ["M9", 186.160, 120.000], ["M9", 186.160, 124.000], ["M9", 186.160, 128.000], ["M9", 186.160, 152.000], ["M9", 186.160, 156.000], ["M9", 186.160, 160.000], ["M9", 186.160, 164.000], ["M9", 186.160, 168.000], ["M9", 186.160, 192.000], ["M9", 186.160, 196.000], ["M9", 186.160, 200.000], ["M9", 186.160, 204.000], ["M9", 186.160, 208.000], ["M9", 186.160, 232.000], ["M9", 186.160, 236.000], ["M9", 186.160, 240.000], ["M9", 186.160, 244.000], ["M9", 186.160, 248.000], ["M9", 186.160, 272.000], ["M9", 186.160, 276.000], ["M9", 186.160, 280.000], ["M9", 186.160, 284.000], ["M9", 186.160, 288.000]]
+sources.VDD = [["M9", 8.160, 4.300], ["M9", 8.160, 8.300], ["M9", 8.160, 12.300], ["M9", 8.160, 16.300], ["M9", 8.160, 20.300], ["M9", 12.160, 4.300], ["M9", 12.160, 8.300], ["M9", 12.160, 12.300], ["M9", 12.160, 16.300], ["M9", 12.160, 20.300], ["M9", 16.160, 4.300], ["M9", 16.160, 8.300], ["M9", 16.160, 12.300], ["M9", 16.160, 16.300], ["M9", 16.160, 20.300], ["M9", 8.160, 44.300], ["M9", 8.160, 48.300], ["M9", 8.160, 52.300], ["M9", 8.160, 56.300], ["M9", 8.160, 60.300], ["M9", 12.160, 44.300], ["M9", 12.160, 48.300], ["M9", 12.160, 52.300], ["M9", 12.160, 56.300], ["M9", 12.160, 60.300], ["M9", 16.160, 44.300], ["M9", 16.160, 48.300], ["M9", 16.160, 52.300], ["M9", 16.160, 56.300], ["M9", 16.160, 60.300], ["M9", 8.160, 84.300], ["M9", 8.160, 88.300], ["M9", 8.160, 92.300], ["M9", 8.160, 96.300], ["M9", 8.160, 100.300], ["M9", 12.160, 84.300], ["M9", 12.160, 88.300], ["M9", 12.160, 92.300], ["M9", 12.160, 96.300], ["M9", 12.160, 100.300], ["M9", 16.160, 84.300], ["M9", 16.160, 88.300], ["M9", 16.160, 92.300], ["M9", 16.160, 96.300], ["M9", 16.160, 100.300], ["M9", 8.160, 124.300], ["M9", 8.160, 128.300], ["M9", 8.160, 132.300], ["M9", 8.160, 136.300], ["M9", 8.160, 140.300], ["M9", 12.160, 124.300], ["M9", 12.160, 128.300], ["M9", 12.160, 132.300], ["M9", 12.160, 136.300], ["M9", 12.160, 140.300], ["M9", 16.160, 124.300], ["M9", 16.160, 128.300], ["M9", 16.160, 132.300], ["M9", 16.160, 136.300], ["M9", 16.160, 140.300], ["M9", 8.160, 164.300], ["M9", 8.160, 168.300], ["M9", 8.160, 172.300], ["M9", 8.160, 176.300], ["M9", 8.160, 180.300], ["M9", 12.160, 164.300], ["M9", 12.160, 168.300], ["M9", 12.160, 172.300], ["M9", 12.160, 176.300], ["M9", 12.160, 180.300], ["M9", 16.160, 164.300], ["M9", 16.160, 168.300], ["M9", 16.160, 172.300], ["M9", 16.160, 176.300], ["M9", 16.160, 180.300], ["M9", 8.160, 204.300], ["M9", 8.160, 208.300], ["M9", 8.160, 212.300], ["M9", 8.160, 216.300], ["M9", 8.160, 220.300], ["M9", 12.160, 204.300], ["M9", 12.160, 208.300], ["M9", 12.160, 212.300], ["M9", 12.160, 216.300], ["M9", 12.160, 220.300], ["M9", 16.160, 204.300], ["M9", 16.160, 208.300], ["M9", 16.160, 212.300], ["M9", 16.160, 216.300], ["M9", 16.160, 220.300], ["M9", 8.160, 244.300], ["M9", 8.160, 248.300], ["M9", 8.160, 252.300], ["M9", 8.160, 256.300], ["M9", 8.160, 260.300], ["M9", 12.160, 244.300], ["M9", 12.160, 248.300], ["M9", 12.160, 252.300], ["M9", 12.160, 256.300], ["M9", 12.160, 260.300], ["M9", 16.160, 244.300], ["M9", 16.160, 248.300], ["M9", 16.160, 252.300], ["M9", 16.160, 256.300], ["M9", 16.160, 260.300], ["M9", 8.160, 284.300], ["M9", 8.160, 288.300], ["M9", 8.160, 292.300], ["M9", 8.160, 296.300], ["M9", 8.160, 300.300], ["M9", 12.160, 284.300], ["M9", 12.160, 288.300], ["M9", 12.160, 292.300], ["M9", 12.160, 296.300], ["M9", 12.160, 300.300], ["M9", 16.160, 284.300], ["M9", 16.160, 288.300], ["M9", 16.160, 292.300], ["M9", 16.160, 296.300], ["M9", 16.160, 300.300], ["M9", 48.160, 4.300], ["M9", 48.160, 8.300], ["M9", 48.160, 12.300], ["M9", 48.160, 16.300], ["M9", 48.160, 20.300], ["M9", 52.160, 4.300], ["M9", 52.160, 8.300], ["M9", 52.160, 12.300], ["M9", 52.160, 16.300], ["M9", 52.160, 20.300], ["M9", 56.160, 4.300], ["M9", 56.160, 8.300], ["M9", 56.160, 12.300], ["M9", 56.160, 16.300], ["M9", 56.160, 20.300], ["M9", 48.160, 44.300], ["M9", 48.160, 48.300], ["M9", 48.160, 52.300], ["M9", 48.160, 56.300], ["M9", 48.160, 60.300], ["M9", 52.160, 44.300], ["M9", 52.160, 48.300], ["M9", 52.160, 52.300], ["M9", 52.160, 56.300], ["M9", 52.160, 60.300], ["M9", 56.160, 44.300], ["M9", 56.160, 48.300], ["M9", 56.160, 52.300], ["M9", 56.160, 56.300], ["M9", 56.160, 60.300], ["M9", 48.160, 84.300], ["M9", 48.160, 88.300], ["M9", 48.160, 92.300], ["M9", 48.160, 96.300], ["M9", 48.160, 100.300], ["M9", 52.160, 84.300], ["M9", 52.160, 88.300], ["M9", 52.160, 92.300], ["M9", 52.160, 96.300], ["M9", 52.160, 100.300], ["M9", 56.160, 84.300], ["M9", 56.160, 88.300], ["M9", 56.160, 92.300], ["M9", 56.160, 96.300], ["M9", 56.160, 100.300], ["M9", 48.160, 124.300], ["M9", 48.160, 128.300], ["M9", 48.160, 132.300], ["M9", 48.160, 136.300], ["M9", 48.160, 140.300], ["M9", 52.160, 124.300], ["M9", 52.160, 128.300], ["M9", 52.160, 132.300], ["M9", 52.160, 136.300], ["M9", 52.160, 140.300], ["M9", 56.160, 124.300], ["M9", 56.160, 128.300], ["M9", 56.160, 132.300], ["M9", 56.160, 136.300], ["M9", 56.160, 140.300], ["M9", 48.160, 164.300], ["M9", 48.160, 168.300], ["M9", 48.160, 172.300], ["M9", 48.160, 176.300], ["M9", 48.160, 180.300], ["M9", 52.160, 164.300], ["M9", 52.160, 168.300], ["M9", 52.160, 172.300], ["M9", 52.160, 176.300], ["M9", 52.160, 180.300], ["M9", 56.160, 164.300], ["M9", 56.160, 168.300], ["M9", 56.160, 172.300], ["M9", 56.160, 176.300], ["M9", 56.160, 180.300], ["M9", 48.160, 204.300], ["M9", 48.160, 208.300], ["M9", 48.160, 212.300], ["M9", 48.160, 216.300], ["M9", 48.160, 220.300], ["M9", 52.160, 204.300], ["M9", 52.160, 208.300], ["M9", 52.160, 212.300], ["M9", 52.160, 216.300], ["M9", 52.160, 220.300], ["M9", 56.160, 204.300], ["M9", 56.160, 208.300], ["M9", 56.160, 212.300], ["M9", 56.160, 216.300], ["M9", 56.160, 220.300], ["M9", 48.160, 244.300], ["M9", 48.160, 248.300], ["M9", 48.160, 252.300], ["M9", 48.160, 256.300], ["M9", 48.160, 260.300], ["M9", 52.160, 244.300], ["M9", 52.160, 248.300], ["M9", 52.160, 252.300], ["M9", 52.160, 256.300], ["M9", 52.160, 260.300], ["M9", 56.160, 244.300], ["M9", 56.160, 248.300], ["M9", 56.160, 252.300], ["M9", 56.160, 256.300], ["M9", 56.160, 260.300], ["M9", 48.160, 284.300], ["M9", 48.160, 288.300], ["M9", 48.160, 292.300], ["M9", 48.160, 296.300], ["M9", 48.160, 300.300], ["M9", 52.160, 284.300], ["M9", 52.160, 288.300], ["M9", 52.160, 292.300], ["M9", 52.160, 296.300], ["M9", 52.160, 300.300], ["M9", 56.160, 284.300], ["M9", 56.160, 288.300], ["M9", 56.160, 292.300], ["M9", 56.160, 296.300], ["M9", 56.160, 300.300], ["M9", 88.160, 4.300], ["M9", 88.160, 8.300], ["M9", 88.160, 12.300], ["M9", 88.160, 16.300], ["M9", 88.160, 20.300], ["M9", 92.160, 4.300], ["M9", 92.160, 8.300], ["M9", 92.160, 12.300], ["M9", 92.160, 16.300], ["M9", 92.160, 20.300], ["M9", 96.160, 4.300], ["M9", 96.160, 8.300], ["M9", 96.160, 12.300], ["M9", 96.160, 16.300], ["M9", 96.160, 20.300], ["M9", 88.160, 44.300], ["M9", 88.160, 48.300], ["M9", 88.160, 52.300], ["M9", 88.160, 56.300], ["M9", 88.160, 60.300], ["M9", 92.160, 44.300], ["M9", 92.160, 48.300], ["M9", 92.160, 52.300], ["M9", 92.160, 56.300], ["M9", 92.160, 60.300], ["M9", 96.160, 44.300], ["M9", 96.160, 48.300], ["M9", 96.160, 52.300], ["M9", 96.160, 56.300], ["M9", 96.160, 60.300], ["M9", 88.160, 84.300], ["M9", 88.160, 88.300], ["M9", 88.160, 92.300], ["M9", 88.160, 96.300], ["M9", 88.160, 100.300], ["M9", 92.160, 84.300], ["M9", 92.160, 88.300], ["M9", 92.160, 92.300], ["M9", 92.160, 96.300], ["M9", 92.160, 100.300], ["M9", 96.160, 84.300], ["M9", 96.160, 88.300], ["M9", 96.160, 92.300], ["M9", 96.160, 96.300], ["M9", 96.160, 100.300], ["M9", 88.160, 124.300], ["M9", 88.160, 128.300], ["M9", 88.160, 132.300], ["M9", 88.160, 136.300], ["M9", 88.160, 140.300], ["M9", 92.160, 124.300], ["M9", 92.160, 128.300], ["M9", 92.160, 132.300], ["M9", 92.160, 136.300], ["M9", 92.160, 140.300], ["M9", 96.160, 124.300], ["M9", 96.160, 128.300], ["M9", 96.160, 132.300], ["M9", 96.160, 136.300], ["M9", 96.160, 140.300], ["M9", 88.160, 164.300], ["M9", 88.160, 168.300], ["M9", 88.160, 172.300], ["M9", 88.160, 176.300], ["M9", 88.160, 180.300], ["M9", 92.160, 164.300], ["M9", 92.160, 168.300], ["M9", 92.160, 172.300], ["M9", 92.160, 176.300], ["M9", 92.160, 180.300], ["M9", 96.160, 164.300], ["M9", 96.160, 168.300], ["M9", 96.160, 172.300], ["M9", 96.160, 176.300], ["M9", 96.160, 180.300], ["M9", 88.160, 204.300], ["M9", 88.160, 208.300], ["M9", 88.160, 212.300], ["M9", 88.160, 216.300], ["M9", 88.160, 220.300], ["M9", 92.160, 204.300], ["M9", 92.160, 208.300], ["M9", 92.160, 212.300], ["M9", 92.160, 216.300], ["M9", 92.160, 220.300], ["M9", 96.160, 204.300], ["M9", 96.160, 208.300], ["M9", 96.160, 212.300], ["M9", 96.160, 216.300], ["M9", 96.160, 220.300], ["M9", 88.160, 244.300], ["M9", 88.160, 248.300], ["M9", 88.160, 252.300], ["M9", 88.160, 256.300], ["M9", 88.160, 260.300], ["M9", 92.160, 244.300], ["M9", 92.160, 248.300], ["M9", 92.160, 252.300], ["M9", 92.160, 256.300], ["M9", 92.160, 260.300], ["M9", 96.160, 244.300], ["M9", 96.160, 248.300], ["M9", 96.160, 252.300], ["M9", 96.160, 256.300], ["M9", 96.160, 260.300], ["M9", 88.160, 284.300], ["M9", 88.160, 288.300], ["M9", 88.160, 292.300], ["M9", 88.160, 296.300], ["M9", 88.160, 300.300], ["M9", 92.160, 284.300], ["M9", 92.160, 288.300], ["M9", 92.160, 292.300], ["M9", 92.160, 296.300], ["M9", 92.160, 300.300], ["M9", 96.160, 284.300], ["M9", 96.160, 288.300], ["M9", 96.160, 292.300], ["M9", 96.160, 296.300], ["M9", 96.160, 300.300], ["M9", 128.160, 4.300], ["M9", 128.160, 8.300], ["M9", 128.160, 12.300], ["M9", 128.160, 16.300], ["M9", 128.160, 20.300], ["M9", 132.160, 4.300], ["M9", 132.160, 8.300], ["M9", 132.160, 12.300], ["M9", 132.160, 16.300], ["M9", 132.160, 20.300], ["M9", 136.160, 4.300], ["M9", 136.160, 8.300], ["M9", 136.160, 12.300], ["M9", 136.160, 16.300], ["M9", 136.160, 20.300], ["M9", 128.160, 44.300], ["M9", 128.160, 48.300], ["M9", 128.160, 52.300], ["M9", 128.160, 56.300], ["M9", 128.160, 60.300], ["M9", 132.160, 44.300], ["M9", 132.160, 48.300], ["M9", 132.160, 52.300], ["M9", 132.160, 56.300], ["M9", 132.160, 60.300], ["M9", 136.160, 44.300], ["M9", 136.160, 48.300], ["M9", 136.160, 52.300], ["M9", 136.160, 56.300], ["M9", 136.160, 60.300], ["M9", 128.160, 84.300], ["M9", 128.160, 88.300], ["M9", 128.160, 92.300], ["M9", 128.160, 96.300], ["M9", 128.160, 100.300], ["M9", 132.160, 84.300], ["M9", 132.160, 88.300], ["M9", 132.160, 92.300], ["M9", 132.160, 96.300], ["M9", 132.160, 100.300], ["M9", 136.160, 84.300], ["M9", 136.160, 88.300], ["M9", 136.160, 92.300], ["M9", 136.160, 96.300], ["M9", 136.160, 100.300], ["M9", 128.160, 124.300], ["M9", 128.160, 128.300], ["M9", 128.160, 132.300], ["M9", 128.160, 136.300], ["M9", 128.160, 140.300], ["M9", 132.160, 124.300], ["M9", 132.160, 128.300], ["M9", 132.160, 132.300], ["M9", 132.160, 136.300], ["M9", 132.160, 140.300], ["M9", 136.160, 124.300], ["M9", 136.160, 128.300], ["M9", 136.160, 132.300], ["M9", 136.160, 136.300], ["M9", 136.160, 140.300], ["M9", 128.160, 164.300], ["M9", 128.160, 168.300], ["M9", 128.160, 172.300], ["M9", 128.160, 176.300], ["M9", 128.160, 180.300], ["M9", 132.160, 164.300], ["M9", 132.160, 168.300], ["M9", 132.160, 172.300], ["M9", 132.160, 176.300], ["M9", 132.160, 180.300], ["M9", 136.160, 164.300], ["M9", 136.160, 168.300], ["M9", 136.160, 172.300], ["M9", 136.160, 176.300], ["M9", 136.160, 180.300], ["M9", 128.160, 204.300], ["M9", 128.160, 208.300], ["M9", 128.160, 212.300], ["M9", 128.160, 216.300], ["M9", 128.160, 220.300], ["M9", 132.160, 204.300], ["M9", 132.160, 208.300], ["M9", 132.160, 212.300], ["M9", 132.160, 216.300], ["M9", 132.160, 220.300], ["M9", 136.160, 204.300], ["M9", 136.160, 208.300], ["M9", 136.160, 212.300], ["M9", 136.160, 216.300], ["M9", 136.160, 220.300], ["M9", 128.160, 244.300], ["M9", 128.160, 248.300], ["M9", 128.160, 252.300], ["M9", 128.160, 256.300], ["M9", 128.160, 260.300], ["M9", 132.160, 244.300], ["M9", 132.160, 248.300], ["M9", 132.160, 252.300], ["M9", 132.160, 256.300], ["M9", 132.160, 260.300], ["M9", 136.160, 244.300], ["M9", 136.160, 248.300], ["M9", 136.160, 252.300], ["M9", 136.160, 256.300], ["M9", 136.160, 260.300], ["M9", 128.160, 284.300], ["M9", 128.160, 288.300], ["M9", 128.160, 292.300], ["M9", 128.160, 296.300], ["M9", 128.160, 300.300], ["M9", 132.160, 284.300], ["M9", 132.160, 288.300], ["M9", 132.160, 292.300], ["M9", 132.160, 296.300], ["M9", 132.160, 300.300], ["M9", 136.160, 284.300], ["M9", 136.160, 288.300], ["M9", 136.160, 292.300], ["M9", 136.160, 296.300], ["M9", 136.160, 300.300], ["M9", 168.160, 4.300], ["M9", 168.160, 8.300], ["M9", 168.160, 12.300], ["M9", 168.160, 16.300], ["M9", 168.160, 20.300], ["M9", 172.160, 4.300], ["M9", 172.160, 8.300], ["M9", 172.160, 12.300], ["M9", 172.160, 16.300], ["M9", 172.160, 20.300], ["M9", 176.160, 4.300], ["M9", 176.160, 8.300], ["M9", 176.160, 12.300], ["M9", 176.160, 16.300], ["M9", 176.160, 20.300], ["M9", 168.160, 44.300], ["M9", 168.160, 48.300], ["M9", 168.160, 52.300], ["M9", 168.160, 56.300], ["M9", 168.160, 60.300], ["M9", 172.160, 44.300], ["M9", 172.160, 48.300], ["M9", 172.160, 52.300], ["M9", 172.160, 56.300], ["M9", 172.160, 60.300], ["M9", 176.160, 44.300], ["M9", 176.160, 48.300], ["M9", 176.160, 52.300], ["M9", 176.160, 56.300], ["M9", 176.160, 60.300], ["M9", 168.160, 84.300], ["M9", 168.160, 88.300], ["M9", 168.160, 92.300], ["M9", 168.160, 96.300], ["M9", 168.160, 100.300], ["M9", 172.160, 84.300], ["M9", 172.160, 88.300], ["M9", 172.160, 92.300], ["M9", 172.160, 96.300], ["M9", 172.160, 100.300], ["M9", 176.160, 84.300], ["M9", 176.160, 88.300], ["M9", 176.160, 92.300], ["M9", 176.160, 96.300], ["M9", 176.160, 100.300], ["M9", 168.160, 124.300], ["M9", 168.160, 128.300], ["M9", 168.160, 132.300], ["M9", 168.160, 136.300], ["M9", 168.160, 140.300], ["M9", 172.160, 124.300], ["M9", 172.160, 128.300], ["M9", 172.160, 132.300], ["M9", 172.160, 136.300], ["M9", 172.160, 140.300], ["M9", 176.160, 124.300], ["M9", 176.160, 128.300], ["M9", 176.160, 132.300], ["M9", 176.160, 136.300], ["M9", 176.160, 140.300], ["M9", 168.160, 164.300], ["M9", 168.160, 168.300], ["M9", 168.160, 172.300], ["M9", 168.160, 176.300], ["M9", 168.160, 180.300], ["M9", 172.160, 164.300], ["M9", 172.160, 168.300], ["M9", 172.160, 172.300], ["M9", 172.160, 176.300], ["M9", 172.160, 180.300], ["M9", 176.160, 164.300], ["M9", 176.160, 168.300], ["M9", 176.160, 172.300], ["M9", 176.160, 176.300], ["M9", 176.160, 180.300], ["M9", 168.160, 204.300], ["M9", 168.160, 208.300], ["M9", 168.160, 212.300], ["M9", 168.160, 216.300], ["M9", 168.160, 220.300], ["M9", 172.160, 204.300], ["M9", 172.160, 208.300], ["M9", 172.160, 212.300], ["M9", 172.160, 216.300], ["M9", 172.160, 220.300], ["M9", 176.160, 204.300], ["M9", 176.160, 208.300], ["M9", 176.160, 212.300], ["M9", 176.160, 216.300], ["M9", 176.160, 220.300], ["M9", 168.160, 244.300], ["M9", 168.160, 248.300], ["M9", 168.160, 252.300], ["M9", 168.160, 256.300], ["M9", 168.160, 260.300], ["M9", 172.160, 244.300], ["M9", 172.160, 248.300], ["M9", 172.160, 252.300], ["M9", 172.160, 256.300], ["M9", 172.160, 260.300], ["M9", 176.160, 244.300], ["M9", 176.160, 248.300], ["M9", 176.160, 252.300], ["M9", 176.160, 256.300], ["M9", 176.160, 260.300], ["M9", 168.160, 284.300], ["M9", 168.160, 288.300], ["M9", 168.160, 292.300], ["M9", 168.160, 296.300], ["M9", 168.160, 300.300], ["M9", 172.160, 284.300], ["M9", 172.160, 288.300], ["M9", 172.160, 292.300], ["M9", 172.160, 296.300], ["M9", 172.160, 300.300], ["M9", 176.160, 284.300], ["M9", 176.160, 288.300], ["M9", 176.160, 292.300], ["M9", 176.160, 296.300], ["M9", 176.160, 300.300], ["M9", 208.160, 4.300], ["M9", 208.160, 8.300], ["M9", 208.160, 12.300], ["M9", 208.160, 16.300], ["M9", 208.160, 20.300], ["M9", 212.160, 4.300], ["M9", 212.160, 8.300], ["M9", 212.160, 12.300], ["M9", 212.160, 16.300], ["M9", 212.160, 20.300], ["M9", 216.160, 4.300], ["M9", 216.160, 8.300], ["M9", 216.160, 12.300], ["M9", 216.160, 16.300], ["M9", 216.160, 20.300], ["M9", 208.160, 44.300], ["M9", 208.160, 48.300], ["M9", 208.160, 52.300], ["M9", 208.160, 56.300], ["M9", 208.160, 60.300], ["M9", 212.160, 44.300], ["M9", 212.160, 48.300], ["M9", 212.160, 52.300], ["M9", 212.160, 56.300], ["M9", 212.160, 60.300], ["M9", 216.160, 44.300], ["M9", 216.160, 48.300], ["M9", 216.160, 52.300], ["M9", 216.160, 56.300], ["M9", 216.160, 60.300], ["M9", 208.160, 84.300], ["M9", 208.160, 88.300], ["M9", 208.160, 92.300], ["M9", 208.160, 96.300], ["M9", 208.160, 100.300], ["M9", 212.160, 84.300], ["M9", 212.160, 88.300], ["M9", 212.160, 92.300], ["M9", 212.160, 96.300], ["M9", 212.160, 100.300], ["M9", 216.160, 84.300], ["M9", 216.160, 88.300], ["M9", 216.160, 92.300], ["M9", 216.160, 96.300], ["M9", 216.160, 100.300], ["M9", 208.160, 124.300], ["M9", 208.160, 128.300], ["M9", 208.160, 132.300], ["M9", 208.160, 136.300], ["M9", 208.160, 140.300], ["M9", 212.160, 124.300], ["M9", 212.160, 128.300], ["M9", 212.160, 132.300], ["M9", 212.160, 136.300], ["M9", 212.160, 140.300], ["M9", 216.160, 124.300], ["M9", 216.160, 128.300], ["M9", 216.160, 132.300], ["M9", 216.160, 136.300], ["M9", 216.160, 140.300], ["M9", 208.160, 164.300], ["M9", 208.160, 168.300], ["M9", 208.160, 172.300], ["M9", 208.160, 176.300], ["M9", 208.160, 180.300], ["M9", 212.160, 164.300], ["M9", 212.160, 168.300], ["M9", 212.160, 172.300], ["M9", 212.160, 176.300], ["M9", 212.160, 180.300], ["M9", 216.160, 164.300], ["M9", 216.160, 168.300], ["M9", 216.160, 172.300], ["M9", 216.160, 176.300], ["M9", 216.160, 180.300], ["M9", 208.160, 204.300], ["M9", 208.160, 208.300], ["M9", 208.160, 212.300], ["M9", 208.160, 216.300], ["M9", 208.160, 220.300], ["M9", 212.160, 204.300], ["M9", 212.160, 208.300], ["M9", 212.160, 212.300], ["M9", 212.160, 216.300], ["M9", 212.160, 220.300], ["M9", 216.160, 204.300], ["M9", 216.160, 208.300], ["M9", 216.160, 212.300], ["M9", 216.160, 216.300], ["M9", 216.160, 220.300], ["M9", 208.160, 244.300], ["M9", 208.160, 248.300], ["M9", 208.160, 252.300], ["M9", 208.160, 256.300], ["M9", 208.160, 260.300], ["M9", 212.160, 244.300], ["M9", 212.160, 248.300], ["M9", 212.160, 252.300], ["M9", 212.160, 256.300], ["M9", 212.160, 260.300], ["M9", 216.160, 244.300], ["M9", 216.160, 248.300], ["M9", 216.160, 252.300], ["M9", 216.160, 256.300], ["M9", 216.160, 260.300], ["M9", 208.160, 284.300], ["M9", 208.160, 288.300], ["M9", 208.160, 292.300], ["M9", 208.160, 296.300], ["M9", 208.160, 300.300], ["M9", 212.160, 284.300], ["M9", 212.160, 288.300], ["M9", 212.160, 292.300], ["M9", 212.160, 296.300], ["M9", 212.160, 300.300], ["M9", 216.160, 284.300], ["M9", 216.160, 288.300], ["M9", 216.160, 292.300], ["M9", 216.160, 296.300], ["M9", 216.160, 300.300]]
+sources.VSS = [["M9", 38.160, 24.300], ["M9", 38.160, 28.300], ["M9", 38.160, 32.300], ["M9", 38.160, 36.300], ["M9", 38.160, 40.300], ["M9", 42.160, 24.300], ["M9", 42.160, 28.300], ["M9", 42.160, 32.300], ["M9", 42.160, 36.300], ["M9", 42.160, 40.300], ["M9", 46.160, 24.300], ["M9", 46.160, 28.300], ["M9", 46.160, 32.300], ["M9", 46.160, 36.300], ["M9", 46.160, 40.300], ["M9", 38.160, 64.300], ["M9", 38.160, 68.300], ["M9", 38.160, 72.300], ["M9", 38.160, 76.300], ["M9", 38.160, 80.300], ["M9", 42.160, 64.300], ["M9", 42.160, 68.300], ["M9", 42.160, 72.300], ["M9", 42.160, 76.300], ["M9", 42.160, 80.300], ["M9", 46.160, 64.300], ["M9", 46.160, 68.300], ["M9", 46.160, 72.300], ["M9", 46.160, 76.300], ["M9", 46.160, 80.300], ["M9", 38.160, 104.300], ["M9", 38.160, 108.300], ["M9", 38.160, 112.300], ["M9", 38.160, 116.300], ["M9", 38.160, 120.300], ["M9", 42.160, 104.300], ["M9", 42.160, 108.300], ["M9", 42.160, 112.300], ["M9", 42.160, 116.300], ["M9", 42.160, 120.300], ["M9", 46.160, 104.300], ["M9", 46.160, 108.300], ["M9", 46.160, 112.300], ["M9", 46.160, 116.300], ["M9", 46.160, 120.300], ["M9", 38.160, 144.300], ["M9", 38.160, 148.300], ["M9", 38.160, 152.300], ["M9", 38.160, 156.300], ["M9", 38.160, 160.300], ["M9", 42.160, 144.300], ["M9", 42.160, 148.300], ["M9", 42.160, 152.300], ["M9", 42.160, 156.300], ["M9", 42.160, 160.300], ["M9", 46.160, 144.300], ["M9", 46.160, 148.300], ["M9", 46.160, 152.300], ["M9", 46.160, 156.300], ["M9", 46.160, 160.300], ["M9", 38.160, 184.300], ["M9", 38.160, 188.300], ["M9", 38.160, 192.300], ["M9", 38.160, 196.300], ["M9", 38.160, 200.300], ["M9", 42.160, 184.300], ["M9", 42.160, 188.300], ["M9", 42.160, 192.300], ["M9", 42.160, 196.300], ["M9", 42.160, 200.300], ["M9", 46.160, 184.300], ["M9", 46.160, 188.300], ["M9", 46.160, 192.300], ["M9", 46.160, 196.300], ["M9", 46.160, 200.300], ["M9", 38.160, 224.300], ["M9", 38.160, 228.300], ["M9", 38.160, 232.300], ["M9", 38.160, 236.300], ["M9", 38.160, 240.300], ["M9", 42.160, 224.300], ["M9", 42.160, 228.300], ["M9", 42.160, 232.300], ["M9", 42.160, 236.300], ["M9", 42.160, 240.300], ["M9", 46.160, 224.300], ["M9", 46.160, 228.300], ["M9", 46.160, 232.300], ["M9", 46.160, 236.300], ["M9", 46.160, 240.300], ["M9", 38.160, 264.300], ["M9", 38.160, 268.300], ["M9", 38.160, 272.300], ["M9", 38.160, 276.300], ["M9", 38.160, 280.300], ["M9", 42.160, 264.300], ["M9", 42.160, 268.300], ["M9", 42.160, 272.300], ["M9", 42.160, 276.300], ["M9", 42.160, 280.300], ["M9", 46.160, 264.300], ["M9", 46.160, 268.300], ["M9", 46.160, 272.300], ["M9", 46.160, 276.300], ["M9", 46.160, 280.300], ["M9", 78.160, 24.300], ["M9", 78.160, 28.300], ["M9", 78.160, 32.300], ["M9", 78.160, 36.300], ["M9", 78.160, 40.300], ["M9", 82.160, 24.300], ["M9", 82.160, 28.300], ["M9", 82.160, 32.300], ["M9", 82.160, 36.300], ["M9", 82.160, 40.300], ["M9", 86.160, 24.300], ["M9", 86.160, 28.300], ["M9", 86.160, 32.300], ["M9", 86.160, 36.300], ["M9", 86.160, 40.300], ["M9", 78.160, 64.300], ["M9", 78.160, 68.300], ["M9", 78.160, 72.300], ["M9", 78.160, 76.300], ["M9", 78.160, 80.300], ["M9", 82.160, 64.300], ["M9", 82.160, 68.300], ["M9", 82.160, 72.300], ["M9", 82.160, 76.300], ["M9", 82.160, 80.300], ["M9", 86.160, 64.300], ["M9", 86.160, 68.300], ["M9", 86.160, 72.300], ["M9", 86.160, 76.300], ["M9", 86.160, 80.300], ["M9", 78.160, 104.300], ["M9", 78.160, 108.300], ["M9", 78.160, 112.300], ["M9", 78.160, 116.300], ["M9", 78.160, 120.300], ["M9", 82.160, 104.300], ["M9", 82.160, 108.300], ["M9", 82.160, 112.300], ["M9", 82.160, 116.300], ["M9", 82.160, 120.300], ["M9", 86.160, 104.300], ["M9", 86.160, 108.300], ["M9", 86.160, 112.300], ["M9", 86.160, 116.300], ["M9", 86.160, 120.300], ["M9", 78.160, 144.300], ["M9", 78.160, 148.300], ["M9", 78.160, 152.300], ["M9", 78.160, 156.300], ["M9", 78.160, 160.300], ["M9", 82.160, 144.300], ["M9", 82.160, 148.300], ["M9", 82.160, 152.300], ["M9", 82.160, 156.300], ["M9", 82.160, 160.300], ["M9", 86.160, 144.300], ["M9", 86.160, 148.300], ["M9", 86.160, 152.300], ["M9", 86.160, 156.300], ["M9", 86.160, 160.300], ["M9", 78.160, 184.300], ["M9", 78.160, 188.300], ["M9", 78.160, 192.300], ["M9", 78.160, 196.300], ["M9", 78.160, 200.300], ["M9", 82.160, 184.300], ["M9", 82.160, 188.300], ["M9", 82.160, 192.300], ["M9", 82.160, 196.300], ["M9", 82.160, 200.300], ["M9", 86.160, 184.300], ["M9", 86.160, 188.300], ["M9", 86.160, 192.300], ["M9", 86.160, 196.300], ["M9", 86.160, 200.300], ["M9", 78.160, 224.300], ["M9", 78.160, 228.300], ["M9", 78.160, 232.300], ["M9", 78.160, 236.300], ["M9", 78.160, 240.300], ["M9", 82.160, 224.300], ["M9", 82.160, 228.300], ["M9", 82.160, 232.300], ["M9", 82.160, 236.300], ["M9", 82.160, 240.300], ["M9", 86.160, 224.300], ["M9", 86.160, 228.300], ["M9", 86.160, 232.300], ["M9", 86.160, 236.300], ["M9", 86.160, 240.300], ["M9", 78.160, 264.300], ["M9", 78.160, 268.300], ["M9", 78.160, 272.300], ["M9", 78.160, 276.300], ["M9", 78.160, 280.300], ["M9", 82.160, 264.300], ["M9", 82.160, 268.300], ["M9", 82.160, 272.300], ["M9", 82.160, 276.300], ["M9", 82.160, 280.300], ["M9", 86.160, 264.300], ["M9", 86.160, 268.300], ["M9", 86.160, 272.300], ["M9", 86.160, 276.300], ["M9", 86.160, 280.300], ["M9", 118.160, 24.300], ["M9", 118.160, 28.300], ["M9", 118.160, 32.300], ["M9", 118.160, 36.300], ["M9", 118.160, 40.300], ["M9", 122.160, 24.300], ["M9", 122.160, 28.300], ["M9", 122.160, 32.300], ["M9", 122.160, 36.300], ["M9", 122.160, 40.300], ["M9", 126.160, 24.300], ["M9", 126.160, 28.300], ["M9", 126.160, 32.300], ["M9", 126.160, 36.300], ["M9", 126.160, 40.300], ["M9", 118.160, 64.300], ["M9", 118.160, 68.300], ["M9", 118.160, 72.300], ["M9", 118.160, 76.300], ["M9", 118.160, 80.300], ["M9", 122.160, 64.300], ["M9", 122.160, 68.300], ["M9", 122.160, 72.300], ["M9", 122.160, 76.300], ["M9", 122.160, 80.300], ["M9", 126.160, 64.300], ["M9", 126.160, 68.300], ["M9", 126.160, 72.300], ["M9", 126.160, 76.300], ["M9", 126.160, 80.300], ["M9", 118.160, 104.300], ["M9", 118.160, 108.300], ["M9", 118.160, 112.300], ["M9", 118.160, 116.300], ["M9", 118.160, 120.300], ["M9", 122.160, 104.300], ["M9", 122.160, 108.300], ["M9", 122.160, 112.300], ["M9", 122.160, 116.300], ["M9", 122.160, 120.300], ["M9", 126.160, 104.300], ["M9", 126.160, 108.300], ["M9", 126.160, 112.300], ["M9", 126.160, 116.300], ["M9", 126.160, 120.300], ["M9", 118.160, 144.300], ["M9", 118.160, 148.300], ["M9", 118.160, 152.300], ["M9", 118.160, 156.300], ["M9", 118.160, 160.300], ["M9", 122.160, 144.300], ["M9", 122.160, 148.300], ["M9", 122.160, 152.300], ["M9", 122.160, 156.300], ["M9", 122.160, 160.300], ["M9", 126.160, 144.300], ["M9", 126.160, 148.300], ["M9", 126.160, 152.300], ["M9", 126.160, 156.300], ["M9", 126.160, 160.300], ["M9", 118.160, 184.300], ["M9", 118.160, 188.300], ["M9", 118.160, 192.300], ["M9", 118.160, 196.300], ["M9", 118.160, 200.300], ["M9", 122.160, 184.300], ["M9", 122.160, 188.300], ["M9", 122.160, 192.300], ["M9", 122.160, 196.300], ["M9", 122.160, 200.300], ["M9", 126.160, 184.300], ["M9", 126.160, 188.300], ["M9", 126.160, 192.300], ["M9", 126.160, 196.300], ["M9", 126.160, 200.300], ["M9", 118.160, 224.300], ["M9", 118.160, 228.300], ["M9", 118.160, 232.300], ["M9", 118.160, 236.300], ["M9", 118.160, 240.300], ["M9", 122.160, 224.300], ["M9", 122.160, 228.300], ["M9", 122.160, 232.300], ["M9", 122.160, 236.300], ["M9", 122.160, 240.300], ["M9", 126.160, 224.300], ["M9", 126.160, 228.300], ["M9", 126.160, 232.300], ["M9", 126.160, 236.300], ["M9", 126.160, 240.300], ["M9", 118.160, 264.300], ["M9", 118.160, 268.300], ["M9", 118.160, 272.300], ["M9", 118.160, 276.300], ["M9", 118.160, 280.300], ["M9", 122.160, 264.300], ["M9", 122.160, 268.300], ["M9", 122.160, 272.300], ["M9", 122.160, 276.300], ["M9", 122.160, 280.300], ["M9", 126.160, 264.300], ["M9", 126.160, 268.300], ["M9", 126.160, 272.300], ["M9", 126.160, 276.300], ["M9", 126.160, 280.300], ["M9", 158.160, 24.300], ["M9", 158.160, 28.300], ["M9", 158.160, 32.300], ["M9", 158.160, 36.300], ["M9", 158.160, 40.300], ["M9", 162.160, 24.300], ["M9", 162.160, 28.300], ["M9", 162.160, 32.300], ["M9", 162.160, 36.300], ["M9", 162.160, 40.300], ["M9", 166.160, 24.300], ["M9", 166.160, 28.300], ["M9", 166.160, 32.300], ["M9", 166.160, 36.300], ["M9", 166.160, 40.300], ["M9", 158.160, 64.300], ["M9", 158.160, 68.300], ["M9", 158.160, 72.300], ["M9", 158.160, 76.300], ["M9", 158.160, 80.300], ["M9", 162.160, 64.300], ["M9", 162.160, 68.300], ["M9", 162.160, 72.300], ["M9", 162.160, 76.300], ["M9", 162.160, 80.300], ["M9", 166.160, 64.300], ["M9", 166.160, 68.300], ["M9", 166.160, 72.300], ["M9", 166.160, 76.300], ["M9", 166.160, 80.300], ["M9", 158.160, 104.300], ["M9", 158.160, 108.300], ["M9", 158.160, 112.300], ["M9", 158.160, 116.300], ["M9", 158.160, 120.300], ["M9", 162.160, 104.300], ["M9", 162.160, 108.300], ["M9", 162.160, 112.300], ["M9", 162.160, 116.300], ["M9", 162.160, 120.300], ["M9", 166.160, 104.300], ["M9", 166.160, 108.300], ["M9", 166.160, 112.300], ["M9", 166.160, 116.300], ["M9", 166.160, 120.300], ["M9", 158.160, 144.300], ["M9", 158.160, 148.300], ["M9", 158.160, 152.300], ["M9", 158.160, 156.300], ["M9", 158.160, 160.300], ["M9", 162.160, 144.300], ["M9", 162.160, 148.300], ["M9", 162.160, 152.300], ["M9", 162.160, 156.300], ["M9", 162.160, 160.300], ["M9", 166.160, 144.300], ["M9", 166.160, 148.300], ["M9", 166.160, 152.300], ["M9", 166.160, 156.300], ["M9", 166.160, 160.300], ["M9", 158.160, 184.300], ["M9", 158.160, 188.300], ["M9", 158.160, 192.300], ["M9", 158.160, 196.300], ["M9", 158.160, 200.300], ["M9", 162.160, 184.300], ["M9", 162.160, 188.300], ["M9", 162.160, 192.300], ["M9", 162.160, 196.300], ["M9", 162.160, 200.300], ["M9", 166.160, 184.300], ["M9", 166.160, 188.300], ["M9", 166.160, 192.300], ["M9", 166.160, 196.300], ["M9", 166.160, 200.300], ["M9", 158.160, 224.300], ["M9", 158.160, 228.300], ["M9", 158.160, 232.300], ["M9", 158.160, 236.300], ["M9", 158.160, 240.300], ["M9", 162.160, 224.300], ["M9", 162.160, 228.300], ["M9", 162.160, 232.300], ["M9", 162.160, 236.300], ["M9", 162.160, 240.300], ["M9", 166.160, 224.300], ["M9", 166.160, 228.300], ["M9", 166.160, 232.300], ["M9", 166.160, 236.300], ["M9", 166.160, 240.300], ["M9", 158.160, 264.300], ["M9", 158.160, 268.300], ["M9", 158.160, 272.300], ["M9", 158.160, 276.300], ["M9", 158.160, 280.300], ["M9", 162.160, 264.300], ["M9", 162.160, 268.300], ["M9", 162.160, 272.300], ["M9", 162.160, 276.300], ["M9", 162.160, 280.300], ["M9", 166.160, 264.300], ["M9", 166.160, 268.300], ["M9", 166.160, 272.300], ["M9", 166.160, 276.300], ["M9", 166.160, 280.300], ["M9", 198.160, 24.300], ["M9", 198.160, 28.300], ["M9", 198.160, 32.300], ["M9", 198.160, 36.300], ["M9", 198.160, 40.300], ["M9", 202.160, 24.300], ["M9", 202.160, 28.300], ["M9", 202.160, 32.300], ["M9", 202.160, 36.300], ["M9", 202.160, 40.300], ["M9", 206.160, 24.300], ["M9", 206.160, 28.300], ["M9", 206.160, 32.300], ["M9", 206.160, 36.300], ["M9", 206.160, 40.300], ["M9", 198.160, 64.300], ["M9", 198.160, 68.300], ["M9", 198.160, 72.300], ["M9", 198.160, 76.300], ["M9", 198.160, 80.300], ["M9", 202.160, 64.300], ["M9", 202.160, 68.300], ["M9", 202.160, 72.300], ["M9", 202.160, 76.300], ["M9", 202.160, 80.300], ["M9", 206.160, 64.300], ["M9", 206.160, 68.300], ["M9", 206.160, 72.300], ["M9", 206.160, 76.300], ["M9", 206.160, 80.300], ["M9", 198.160, 104.300], ["M9", 198.160, 108.300], ["M9", 198.160, 112.300], ["M9", 198.160, 116.300], ["M9", 198.160, 120.300], ["M9", 202.160, 104.300], ["M9", 202.160, 108.300], ["M9", 202.160, 112.300], ["M9", 202.160, 116.300], ["M9", 202.160, 120.300], ["M9", 206.160, 104.300], ["M9", 206.160, 108.300], ["M9", 206.160, 112.300], ["M9", 206.160, 116.300], ["M9", 206.160, 120.300], ["M9", 198.160, 144.300], ["M9", 198.160, 148.300], ["M9", 198.160, 152.300], ["M9", 198.160, 156.300], ["M9", 198.160, 160.300], ["M9", 202.160, 144.300], ["M9", 202.160, 148.300], ["M9", 202.160, 152.300], ["M9", 202.160, 156.300], ["M9", 202.160, 160.300], ["M9", 206.160, 144.300], ["M9", 206.160, 148.300], ["M9", 206.160, 152.300], ["M9", 206.160, 156.300], ["M9", 206.160, 160.300], ["M9", 198.160, 184.300], ["M9", 198.160, 188.300], ["M9", 198.160, 192.300], ["M9", 198.160, 196.300], ["M9", 198.160, 200.300], ["M9", 202.160, 184.300], ["M9", 202.160, 188.300], ["M9", 202.160, 192.300], ["M9", 202.160, 196.300], ["M9", 202.160, 200.300], ["M9", 206.160, 184.300], ["M9", 206.160, 188.300], ["M9", 206.160, 192.300], ["M9", 206.160, 196.300], ["M9", 206.160, 200.300], ["M9", 198.160, 224.300], ["M9", 198.160, 228.300], ["M9", 198.160, 232.300], ["M9", 198.160, 236.300], ["M9", 198.160, 240.300], ["M9", 202.160, 224.300], ["M9", 202.160, 228.300], ["M9", 202.160, 232.300], ["M9", 202.160, 236.300], ["M9", 202.160, 240.300], ["M9", 206.160, 224.300], ["M9", 206.160, 228.300], ["M9", 206.160, 232.300], ["M9", 206.160, 236.300], ["M9", 206.160, 240.300], ["M9", 198.160, 264.300], ["M9", 198.160, 268.300], ["M9", 198.160, 272.300], ["M9", 198.160, 276.300], ["M9", 198.160, 280.300], ["M9", 202.160, 264.300], ["M9", 202.160, 268.300], ["M9", 202.160, 272.300], ["M9", 202.160, 276.300], ["M9", 202.160, 280.300], ["M9", 206.160, 264.300], ["M9", 206.160, 268.300], ["M9", 206.160, 272.300], ["M9", 206.160, 276.300], ["M9", 206.160, 280.300]]
