@@ -19,3 +19,12 @@ foreach chain [lsearch -all $scan_clocks *] {
   set_input_delay {*}$outside 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside 0 [get_ports "scan_out\[$chain\]"]
 }
+
+# Receive lane inputs
+# The tester's hold in shift mode, from the lane clock's mean arrival, is tighter than the
+# PHY's 1.2 ns, and missed by up to 12 ps at FF with the capture flops at their pins. The
+# layout also holds each input to it.
+foreach lane {0 1 2 3} {
+  set_input_delay {*}[at_mean_arrival lane${lane}_rx_clk] -min 0 -add_delay \
+    [get_ports "lane${lane}_rx_data* lane${lane}_rx_ctrl*"]
+}

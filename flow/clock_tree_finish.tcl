@@ -106,15 +106,22 @@ foreach lane {0 1 2 3} {
     $flop_net setDoNotTouch 1
   }
 
+  # Synthesis names a flop by its RTL name and its kind (fwd_rise$_SDFF_PP0_), so the
+  # forwarding flops are found by the RTL name alone.
   set unit "g_lane\\\[$lane\\\].u_lane_tx"
+  set forwarding {}
   foreach inst [$block getInsts] {
-    if {[string first $unit.launch_data [$inst getName]] == 0} {
+    set name [$inst getName]
+    if {[string first $unit.launch_data $name] == 0} {
       regexp {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] flavour
-      break
+    } elseif {[string first $unit.fwd_rise\$ $name] == 0 || [string first $unit.fwd_fall\$ $name] == 0} {
+      lappend forwarding $inst
     }
   }
-  foreach name {fwd_rise$_DFF_P_ fwd_fall$_DFF_N_} {
-    set flop [$block findInst $unit.$name]
+  if {[llength $forwarding] != 2} {
+    error "lane $lane has [llength $forwarding] forwarding flops, not 2"
+  }
+  foreach flop $forwarding {
     regsub {_ASAP7_75t_[A-Z]+$} [[$flop getMaster] getName] $flavour master_name
     $flop swapMaster [[ord::get_db] findMaster $master_name]
     $flop setDoNotTouch 1

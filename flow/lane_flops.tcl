@@ -163,3 +163,17 @@ foreach lane {0 1 2 3} {
   }
 }
 puts "Lane flops: $placed_flops flops placed at their pins"
+
+# Other port buffers
+# The flow's remove_buffers runs right after this hook and took out 183 of them (the AHB
+# inputs and ring_tx_data among them), and sign-off wants a buffer at every port. They are
+# kept from it and from later repair, as the lane buffers are.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set buffer [port_buffer $bterm]
+  if {$buffer ne "" && ![$buffer isDoNotTouch]} {
+    $buffer setDoNotTouch 1
+    incr kept
+  }
+}
+puts "Port buffers: $kept more kept"

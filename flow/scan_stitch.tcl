@@ -166,6 +166,7 @@ dict for {chain order} $chains {
   foreach iterm [$out_net getITerms] {
     set driver [$iterm getInst]
     if {[$iterm isOutputSignal]} {
+      $driver setDoNotTouch 0
       $iterm disconnect
       set driving 0
       foreach other [$driver getITerms] {
