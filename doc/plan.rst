@@ -426,10 +426,51 @@ pitch), and on M5 on the north edge (bus, resets, clocks and time base, 0.912 um
 the south edge (scan).
 
 Signal routing uses M1 to M7. The power grid is M1 rails, M5 and M6 straps (M5 also over
-the macros to reach their M4 rails), sparse M7 straps and an M8/M9 mesh that carries
-the supply. The static IR drop must stay within 2% per rail, counting 4.0 mW per 256x128
-macro, 2.5 mW per 256x64 and 1.5 mW per 256x32, with the supply fed at the bump sites,
-each rail's bumps on a 40 um pitch over the block.
+the macros to reach their M4 rails), M7 straps and an M8/M9 mesh that carries the supply.
+The static IR drop must stay within 2% per rail, counting 4.0 mW per 256x128 macro,
+2.5 mW per 256x64 and 1.5 mW per 256x32, with the supply fed at the bump sites, each
+rail's bumps on a 40 um pitch over the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Layer
+     - Strap width (um)
+     - Pitch of a pair (um)
+     - Note
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - Rails on every row
+   * - M5
+     - 0.12
+     - 5.4
+     - Also over the macros, down to their M4 rails
+   * - M6
+     - 0.288
+     - 10.8
+     - Twice the stock pitch, so the crossbar keeps its M6 tracks over the banks
+   * - M7
+     - 0.544
+     - 10.8
+     -
+   * - M8
+     - 2.0
+     - 10
+     - The widest strap that the rules allow
+   * - M9
+     - 2.0
+     - 6
+     - The widest strap that the rules allow, VDD centred at x 11.16 + 6k in the die
+
+M8 and M9 are 0.4 ohm a square, so their straps carry most of the drop, and the mesh is
+made as dense as the layers allow. The first routed layout had 1.6 um straps every 20 um
+there and dropped 3.7% on VDD and 4.9% on VSS. The bumps of VDD stand at x 12.3 + 40k and
+y 12.3 + 40j in the die, those of VSS 20 um further in both directions, and each feeds the
+two or three M9 straps of its rail under its 16 um pad, at five points along each. Sign-off
+takes these points from ``signoff/ttsw_slice.toml``, which ``scripts/bump_sources.tcl``
+writes from the floorplan.
 
 Clock trees and lane skew
 -------------------------

@@ -18,11 +18,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 
 # Supply mesh
 # M8 and M9 carry only the supply, and at 0.4 ohm a square their resistance sets most of
-# the drop. M8 takes the widest strap that the rules allow (2 um) every 5 um, and M9 7 um
-# straps every 10 um, VDD centred at x 12.16 + 20k in the die and VSS 10 um east of it.
-# Each rail's bumps stand on every second strap of the rail.
+# the drop. The rules allow straps of 2 um at most on both. M8 has one every 5 um, VDD and
+# VSS in turn, and M9 one every 3 um, so that a 16 um bump pad covers two or three straps
+# of its rail wherever it stands.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 7.0 -spacing 3.0 -pitch 20.0 -offset 0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
