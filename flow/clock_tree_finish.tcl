@@ -91,6 +91,32 @@ proc buffered_driver {net} {
   return $net
 }
 
+# A buffer beside a net's driver takes every load but one, so that a far scan input no
+# longer slows the driver. A load that an earlier step keeps from repair is freed while
+# the buffer goes in.
+proc isolate_loads {net kept_load name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set far {}
+  set frozen {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $kept_load} continue
+    lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[[$iterm getInst] isDoNotTouch]} {
+      lappend frozen [$iterm getInst]
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
+  if {[llength $far]} {
+    lassign [[net_driver $net] getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -load_pins $far \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name $name
+  }
+  foreach inst $frozen {
+    $inst setDoNotTouch 1
+  }
+}
+
 foreach lane {0 1 2 3} {
   set port_buffer [net_driver [[$block findBTerm lane${lane}_tx_fwd] getNet]]
   set gate [net_driver [[$port_buffer findITerm A] getNet]]
@@ -103,6 +129,10 @@ foreach lane {0 1 2 3} {
       $input disconnect
       $input connect $flop_net
     }
+
+    # The flop's output also feeds the next scan input, for a falling-edge flop in the
+    # next lane 75 um away. That wire made the flop 60 ps slower than a launch flop at SS.
+    isolate_loads $flop_net $gate fwd_scan_$lane
     $flop_net setDoNotTouch 1
   }
 
@@ -130,6 +160,33 @@ foreach lane {0 1 2 3} {
   $gate swapMaster [[ord::get_db] findMaster $master_name]
   $gate setDoNotTouch 1
 }
+
+# Transmit data
+# Hold repair at global route put eight buffers (240 ps at SS) between each transmit
+# launch flop and its pin, although sign-off reads more than 200 ps of hold there at every
+# corner. That moved the data 190 ps away from the forwarded clock, against a budget of 80.
+# Every net from each launch flop to its pin, through its inverter and port buffer, is
+# kept from later repairs, as the forwarded clock's are.
+# The launch flop's output also feeds the next scan input, up to 70 um away at a lane's
+# last bit, which made that bit 70 ps late at SS, so those loads get a buffer of their own.
+set kept 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^lane[0-3]_tx_(data|ctrl)\[} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set load ""
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+    $net setDoNotTouch 1
+    incr kept
+    set load $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  isolate_loads $net $load "launch_scan_[string map {[ _ ] {}} [$bterm getName]]"
+  $net setDoNotTouch 1
+  incr kept
+}
+puts "Clock tree: $kept transmit data nets kept from repair"
 
 # Port budgets from the built tree
 # The constraints place the ring, time base and AHB budgets at the mean register arrival

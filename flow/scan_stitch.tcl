@@ -143,13 +143,23 @@ dict for {chain order} $chains {
     continue
   }
 
-  # Scan input, through its port buffer where there is one.
+  # Scan input, through its port buffer. The RTL leaves scan_in unread, so port buffering
+  # gave most of them none, and one is added beside the first flop.
   set source [port_net $block "scan_in\[$chain\]"]
+  set buffered 0
   foreach iterm [$source getITerms] {
     if {[string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
       set output [[$iterm getInst] findITerm Y]
-      if {[$output getNet] ne "NULL"} { set source [$output getNet] }
+      if {[$output getNet] ne "NULL"} {
+        set source [$output getNet]
+        set buffered 1
+      }
     }
+  }
+  if {!$buffered} {
+    set buffered_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    new_buffer $block $leaf_master "scan_in_buffer_$chain" $source $buffered_net [centre [lindex $order 0]]
+    set source $buffered_net
   }
 
   foreach inst $order {

@@ -42,7 +42,8 @@ reason = "request and acknowledge levels of the register handshake, and each FIF
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_rx_fifo.w_gray", "g_lane[*].u_rx_fifo.r_gray", "g_lane[*].u_tx_fifo.w_gray", "g_lane[*].u_tx_fifo.r_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through its own two-flop synchronizer"
+gated_by = ["g_lane[*].u_rx_fifo.w_request", "g_lane[*].u_rx_fifo.r_request", "g_lane[*].u_rx_fifo.u_w_sees_r.stage2", "g_lane[*].u_rx_fifo.u_r_sees_w.stage2", "g_lane[*].u_tx_fifo.w_request", "g_lane[*].u_tx_fifo.r_request", "g_lane[*].u_tx_fifo.u_w_sees_r.stage2", "g_lane[*].u_tx_fifo.u_r_sees_w.stage2"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through its own two-flop synchronizer, which either side's reset request clears"
 
 [[crossing]]
 scheme = "qualified"
