@@ -3,8 +3,10 @@ Runs
 
 One row for each run that decided something. Timing is at SS with 5% OCV and the
 specified uncertainty. WNS and TNS are of ``core_clk``, the clock that binds; hold is
-before any clock tree up to r04, and at FF after the tree's repair from r05 on. Area is
-the standard-cell area with macros.
+before any clock tree up to r04, and at FF after the tree's repair from r05 on, the worst
+of both modes. From r07 on the figures are sign-off's, with extracted parasitics, and DRC
+counts the markers beyond the rules that stock blocks break, in the windows that sign-off
+draws. Area is the standard-cell area with macros.
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +76,24 @@ the standard-cell area with macros.
      - not routed
      - not run
      - not measured
+   * - r07
+     - First detailed route, GDS and whole sign-off run
+     - sign-off
+     - +27
+     - 0
+     - -12
+     - 0
+     - 0
+     - 37,730
+   * - r08
+     - Reset bypass, port buffers, supply mesh, transmit skew
+     - sign-off
+     - +68
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 37,935
+
+``signoff.csv`` holds the main figures of r08, written by ``signoff run --record``. Each
+later sign-off run compares its figures with it.
