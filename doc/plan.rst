@@ -526,7 +526,11 @@ at SS). The XOR inputs are therefore moved back onto the flop outputs. Repair al
 the forwarding flops RVT while the launch flops become LVT. So the forwarding flops take
 the launch flops' threshold, and the XOR gate is SLVT because it is 25 to 50 ps slower
 than the inverter that each data bit passes. These cells and nets are then kept from
-later repairs.
+later repairs. Each launch and forwarding flop that also drives a scan input gets a
+buffer beside it for that load, because the wire to the falling-edge flop of the next
+lane (75 um) slowed the forwarded clock by 60 ps. The nets from every launch flop to its
+pin are kept from repair as well, because hold repair at global route had put 240 ps of
+buffers there though the hold margin at the pins is over 200 ps.
 
 .. list-table:: Lane budgets
    :header-rows: 1
@@ -546,8 +550,10 @@ side before skew and uncertainty.
 
 ``make clock-report`` (``scripts/clock_report.tcl``) measures the trees, the skew groups
 and the lane budgets at SS, TT and FF, one session per corner, because a forwarded clock's
-latency mixes corners in a session that holds several. It fails on any miss. Times are
-arrivals at the clock pins with the 5% derates of the constraints:
+latency mixes corners in a session that holds several. It fails on any miss.
+``make skew-table`` runs it on the routed database with sign-off's extracted parasitics,
+which gives the skew table of the hand-off. Times are arrivals at the clock pins with the
+5% derates of the constraints:
 
 - Skew is the spread of the late arrivals over a domain's registers and SRAMs, and
   insertion delay is the latest of them. Clock gates are not counted as sinks. Clock slew

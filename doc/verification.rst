@@ -93,8 +93,11 @@ Two short checks of our own sit beside the bench. ``make xcheck`` runs the RTL i
 four-state simulator with every reset released alone and fails if a control output is
 unknown afterwards (``tests/cases/xcheck_tb.sv``). ``make scan-sim`` traces the 16 chains
 of the placed netlist and flushes five patterns through them in shift mode
-(``tests/cases/scan_shift_tb.sv``). Run r06 gives their results.
+(``tests/cases/scan_shift_tb.sv``), and ``make final-scan-sim`` does the same on the final
+netlist. Runs r06 and r08 give their results.
 
-Not covered by the bench: ring ingress disabled by ``CTRL[4]``, the end of an RC or BE
-frame against the next window other than through the TT start bound, and the netlists (gate-level simulation is part of the full sign-off run, which has not been
-made).
+The sign-off run also passes every bench run on the synthesized and on the final netlist,
+from three random starts and from all ones (run r08).
+
+Not covered by the bench: ring ingress disabled by ``CTRL[4]``, and the end of an RC or BE
+frame against the next window other than through the TT start bound.
