@@ -131,7 +131,9 @@ an AHB table access. The project's own checks on this layout: ``make skew-table`
 TT and FF (core skew 34.9 ps and insertion 286.3 ps at SS, receive spread at most 13.9 ps,
 transmit spread at most 56.7 ps), the scan shift of the final netlist passed all 16
 chains (30,492 flops), the floorplan check passed with 2.2% SLVT and a starting
-utilization of 56.0%, and the bump sites matched the configuration.
+utilization of 56.0%, and the bump sites matched the configuration. The bump-site check
+had been seen to fail once, while the configuration still held the lists of the
+previous grid.
 
 Not checked
 -----------
