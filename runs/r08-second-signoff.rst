@@ -135,6 +135,10 @@ utilization of 56.0%, and the bump sites matched the configuration. The bump-sit
 had been seen to fail once, while the configuration still held the lists of the
 previous grid.
 
+``make signoff`` on a clean checkout of commit c1dfb98 (the same layout and RTL, built
+there from synthesis) gave SIGNOFF PASS again, 29 checks with the record now compared
+with ``runs/signoff.csv``, and its own checks reported ``signoff: 0 failed``.
+
 Not checked
 -----------
 
