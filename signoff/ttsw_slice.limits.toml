@@ -103,3 +103,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 100
+
+# Outline at RTL freeze: cells and SRAMs at 56% starting utilization, 1.4:1, with the
+# core margin, about 66,840 um2
+[[goal]]
+figure = "die_area_um2"
+max = 67000
