@@ -30,6 +30,8 @@ export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7
 # and macros are placed by script, and flops are swapped for scan flops afterwards.
 export CORE_UTILIZATION_TARGET = 0.56
 export CORE_ASPECT_RATIO_TARGET = 1.4
+# Core of the RTL freeze (119,821 cells), 215.136 x 300.24 um, which later netlists keep
+export FROZEN_CORE = 215.136 300.24
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/core_size.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl

@@ -45,6 +45,14 @@ set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_wid
 set height_step [expr {8 * $row_height}]
 set core_height [expr {$height_step * round($core_width * $aspect / $height_step)}]
 
+# Frozen outline
+# Since RTL freeze the outline is a limit of its own, so later netlists keep the frozen core
+# and only the utilization moves.
+if {[info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne ""} {
+  lassign $::env(FROZEN_CORE) core_width core_height
+  set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+}
+
 # The margin leaves the pins room outside the rows and keeps the same grid.
 set margin $height_step
 set die_width [expr {$core_width + 2 * $margin}]
@@ -54,5 +62,5 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "Core sizing: cells %.1f um2 with scan flops, macros %.1f um2, core %.2f x %.2f um at %.0f%%" \
+puts [format "Core sizing: cells %.1f um2 with scan flops, macros %.1f um2, core %.2f x %.2f um at %.1f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
