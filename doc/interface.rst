@@ -254,6 +254,11 @@ free and not reserved by other frames, and reserves 24 pages until its end:
    * - Ring ingress, BE
      - 48, reserving its own ``ceil((16 + L)/64)`` pages
 
+Every frame is also refused while releases are backed up at an egress, that is while 6
+or more releases wait at a lane egress or 5 or more descriptors dropped at the ring
+egress wait for theirs. This happens only when frames are dropped at full egress queues
+faster than the buffer takes their pages back.
+
 A refused lane frame is dropped and counted in ``admission_drops``. A refused ring frame
 is dropped and counted in ``ring rx_admission_drops``. The first frame after a core reset
 is admitted and stored at once.

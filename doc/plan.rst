@@ -187,6 +187,38 @@ The free list is linked through the two 256x32 page-list macros, which also hold
 frame's chain of pages and the reference count of its first page. Page p sits in macro
 ``p[0]`` at address ``p[8:1]``, which gives the allocator two accesses per cycle.
 
+Releases
+--------
+
+Every reference that an egress gives up returns to the page allocator through a release
+queue. A lane egress has one of 16 entries for everything it gives up. The ring egress
+sends its own releases straight out and has a queue of 16 entries for dropped
+descriptors. A frame that was sent or aged out enters a lane egress queue only while
+fewer than 5 entries wait, and otherwise waits in the egress. A descriptor that finds its
+TT table or its queue full cannot wait, because the commit bus does not stop. Its release
+must be queued in the same cycle, so the depth of the queue has to be bounded by
+construction.
+
+Admission provides the bound. While a lane egress queue holds 6 entries or more, or the
+ring egress queue holds 5 or more, the allocator admits no frame from any source, and each
+refused frame is counted as an admission drop. Every dropped descriptor belongs to a frame
+that was admitted, so we only need to count the admitted frames that can still be dropped.
+A receive port asks for the admission of a frame only after its previous frame has been
+closed, and it closes a frame only after the one before has been committed. A receive port
+therefore holds at most two admitted frames whose descriptors have not yet reached the
+egresses, and ring ingress works in the same way. The five writers hold at most ten such frames.
+
+The flag of a lane egress is registered there and again in the allocator, so each
+admission sees the queue level of the cycle before. With that level at 5 at most, the
+queue holds at most 6 entries in the cycle of the admission, and the ten frames that can
+still drop bring it to 16. Sent and aged-out frames add nothing past that, because they
+enter only below 5, and they cannot raise the flag on their own. The ring flag is taken from the registered level and switches at 5,
+which again gives 16.
+
+Before this bound the queues had 8 entries and a drop into a full queue lost its release.
+The pages of that frame never returned, so a pile-up of queue-full drops while the page
+list was slow could take the buffer down in steps until it refused every frame.
+
 Policing
 --------
 

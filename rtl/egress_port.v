@@ -42,6 +42,7 @@ module egress_port #(
   output [36:0]  fifo_wr_data,
   input          fifo_full,
   input          fifo_peer_reset,
+  output         release_hold,
   output         ev_tx_frame,
   output         ev_tt_drop,
   output         ev_queue_drop
@@ -52,8 +53,11 @@ module egress_port #(
   // the 18 cycles of preamble and gap that lane_time leaves out.
   localparam [16:0] START_MARGIN = 17'd58;
 
-  // Room kept in the release queue for bus drops, which cannot wait.
-  localparam [3:0] RELEASE_LIMIT = 4'd6;
+  // Reader and age releases wait below RELEASE_LIMIT, so only bus drops reach RELEASE_HOLD.
+  // From there on the page allocator admits no frame, and the at most ten frames already
+  // admitted can still drop here, so the 16 entries never overflow.
+  localparam [4:0] RELEASE_LIMIT = 5'd5;
+  localparam [4:0] RELEASE_HOLD  = 5'd6;
 
   function [2:0] lowest;
     input [7:0] bits;
@@ -571,15 +575,22 @@ module egress_port #(
   end
 
   // release queue
-  reg  [13:0] release_store [0:7];
-  reg  [2:0]  release_write;
-  reg  [2:0]  release_read;
-  reg  [3:0]  release_count;
+  // A push is registered before it is written, to keep the push decision off the enables
+  // of the 16 entries. release_count includes the registered push, release_level does not.
+  reg  [13:0] release_store [0:15];
+  reg  [3:0]  release_write;
+  reg  [3:0]  release_read;
+  reg  [4:0]  release_count;
+  reg  [4:0]  release_level;
   reg         release_empty;
+  reg         release_hold_q;
+  reg         release_push_q;
+  reg  [13:0] release_data_q;
   wire        release_push;
   wire        release_pop;
   wire [13:0] release_data;
-  wire [3:0]  release_count_next;
+  wire [4:0]  release_count_next;
+  wire [4:0]  release_level_next;
 
   assign release_room  = (release_count < RELEASE_LIMIT);
   assign release_taken = ~bus_drop & release_valid & release_room;
@@ -587,41 +598,49 @@ module egress_port #(
                          ~age_cancel & age_expired;
   assign age_release   = age_ready & ~touch_mask[age_index];
 
-  // A bus drop into a full queue would lose its pages; RELEASE_LIMIT keeps room for a burst.
-  assign release_push  = (bus_drop & ~release_count[3]) | release_taken | age_release;
+  assign release_push  = bus_drop | release_taken | age_release;
   assign release_pop   = done_ack & ~release_empty;
   assign release_data  = bus_drop      ? {bus_first_q, bus_pages_q} :
                          release_taken ? {release_first, release_pages} :
                                          {age_first, age_pages};
-  assign release_count_next = release_count + {3'd0, release_push} - {3'd0, release_pop};
+  assign release_count_next = release_count + {4'd0, release_push} - {4'd0, release_pop};
+  assign release_level_next = release_level + {4'd0, release_push_q} - {4'd0, release_pop};
 
   always @(posedge clk) begin
-    if (release_push) begin
-      release_store[release_write] <= release_data;
+    release_data_q <= release_data;
+    if (release_push_q) begin
+      release_store[release_write] <= release_data_q;
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      release_write <= 3'd0;
-      release_read  <= 3'd0;
-      release_count <= 4'd0;
-      release_empty <= 1'b1;
+      release_write  <= 4'd0;
+      release_read   <= 4'd0;
+      release_count  <= 5'd0;
+      release_level  <= 5'd0;
+      release_empty  <= 1'b1;
+      release_hold_q <= 1'b0;
+      release_push_q <= 1'b0;
     end else begin
-      if (release_push) begin
-        release_write <= release_write + 3'd1;
+      release_push_q <= release_push;
+      if (release_push_q) begin
+        release_write <= release_write + 4'd1;
       end
       if (release_pop) begin
-        release_read <= release_read + 3'd1;
+        release_read <= release_read + 4'd1;
       end
-      release_count <= release_count_next;
-      release_empty <= (release_count_next == 4'd0);
+      release_count  <= release_count_next;
+      release_level  <= release_level_next;
+      release_empty  <= (release_level_next == 5'd0);
+      release_hold_q <= (release_count_next >= RELEASE_HOLD);
     end
   end
 
-  assign done_req   = ~release_empty;
-  assign done_first = release_store[release_read][13:5];
-  assign done_pages = release_store[release_read][4:0];
+  assign done_req     = ~release_empty;
+  assign release_hold = release_hold_q;
+  assign done_first   = release_store[release_read][13:5];
+  assign done_pages   = release_store[release_read][4:0];
 
   // event pulses
   reg ev_tt_drop_q;

@@ -36,6 +36,7 @@ module page_alloc #(
   input  [44:0]  done_first,
   input  [24:0]  done_pages,
   output [4:0]   done_ack,
+  input  [4:0]   release_hold,
   output [9:0]   free_count,
   output [9:0]   avail_count
 );
@@ -111,23 +112,28 @@ module page_alloc #(
   wire ring_flag_unused = adm_ring[4];
 
   // Admission decision
+  // No frame is admitted while a reader's release queue is backed up, because frames that
+  // find a full egress queue are released through it and cannot wait.
   reg        decide_valid;
   reg  [4:0] decide_source;
   reg  [4:0] decide_pages;
   reg  [6:0] decide_need;
+  reg        release_backlog;
 
   wire adm_fits = avail_pages >= {3'd0, decide_need};
-  wire adm_take = decide_valid & adm_fits;
+  wire adm_take = decide_valid & adm_fits & ~release_backlog;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       adm_busy <= 5'd0;
+      release_backlog <= 1'b0;
       decide_valid <= 1'b0;
       decide_source <= 5'd0;
       adm_ack_q <= 5'd0;
       adm_ok_q <= 5'd0;
     end else begin
       adm_busy <= (adm_busy & ~adm_ack_q) | adm_pick;
+      release_backlog <= |release_hold;
       decide_valid <= |adm_wanted;
       decide_source <= adm_pick;
       adm_ack_q <= decide_valid ? decide_source : 5'd0;

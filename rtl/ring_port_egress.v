@@ -24,6 +24,7 @@ module ring_port_egress (
   output [8:0]   done_first,
   output [4:0]   done_pages,
   input          done_ack,
+  output         release_hold,
   output [127:0] ring_tx_data,
   output         ring_tx_valid,
   output         ring_tx_first,
@@ -87,22 +88,35 @@ module ring_port_egress (
   endgenerate
 
   // releases of dropped descriptors
+  // From five entries on the page allocator admits no frame. The hold is taken from the
+  // registered level, and the at most ten frames already admitted can still drop here, so
+  // the 16 entries never overflow.
   wire        dropped_pop;
   wire [13:0] dropped_head;
+  wire [4:0]  dropped_count;
   wire        dropped_empty;
+  reg         release_hold_q;
 
-  ring_port_fifo #(.WIDTH(14), .ADDR_BITS(3)) u_dropped (
+  ring_port_fifo #(.WIDTH(14), .ADDR_BITS(4)) u_dropped (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (drop),
     .push_data ({drop_pages, bus_first_q}),
     .pop       (dropped_pop),
     .head      (dropped_head),
-    .count     (),
+    .count     (dropped_count),
     .empty     (dropped_empty),
     .full      ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_hold_q <= 1'b0;
+    end else begin
+      release_hold_q <= (dropped_count >= 5'd5);
+    end
+  end
 
   // next frame
   reg         pick_valid;
@@ -446,6 +460,7 @@ module ring_port_egress (
   assign done_req      = done_req_q;
   assign done_first    = done_first_q;
   assign done_pages    = done_pages_q;
+  assign release_hold  = release_hold_q;
   assign ring_tx_data  = prefetch_head[127:0];
   assign ring_tx_valid = tx_valid;
   assign ring_tx_first = tx_valid & prefetch_head[128];

@@ -165,6 +165,7 @@ module ttsw_slice #(
   wire [44:0]  done_first;
   wire [24:0]  done_pages;
   wire [4:0]   done_ack;
+  wire [4:0]   release_hold;
   wire [9:0]   free_count;
   wire [9:0]   avail_count;
 
@@ -400,6 +401,7 @@ module ttsw_slice #(
         .done_first      (done_first[9*lane +: 9]),
         .done_pages      (done_pages[5*lane +: 5]),
         .done_ack        (done_ack[lane]),
+        .release_hold    (release_hold[lane]),
         .fifo_wr_en      (tx_fifo_wr_en),
         .fifo_wr_data    (tx_fifo_wr_data),
         .fifo_full       (tx_fifo_full),
@@ -497,6 +499,7 @@ module ttsw_slice #(
     .done_first         (done_first),
     .done_pages         (done_pages),
     .done_ack           (done_ack),
+    .release_hold       (release_hold),
     .free_count         (free_count),
     .avail_count        (avail_count)
   );
@@ -599,6 +602,7 @@ module ttsw_slice #(
     .done_first           (done_first[44:36]),
     .done_pages           (done_pages[24:20]),
     .done_ack             (done_ack[4]),
+    .release_hold         (release_hold[4]),
     .ev_rx_frame          (ev_ring[0]),
     .ev_rx_drop           (ev_ring[1]),
     .ev_rx_admission_drop (ev_ring[2]),
