@@ -543,13 +543,11 @@ Where requests meet
    * - Resource
      - Outcome
    * - A buffer bank
-     - Lane writes and reads are arbitrated one cycle ahead in a fixed order (receive
-       lanes 0 to 3, then transmit lanes 0 to 3), and a ring request goes ahead of them on
-       its bank for one cycle. The two ring requesters take turns. With each lane asking
-       at most once in 12 cycles, a lane access waits at most 2 cycles for receive lane 0
-       and 55 for transmit lane 3. The order is not visible at the pins as long as no
-       transmit FIFO runs empty inside a frame, which the line-rate run shows for its
-       traffic but which has not been proved for the worst case.
+     - Lane writes and reads are arbitrated one cycle ahead, the lane served longest ago
+       first, and a ring request goes ahead of them on its bank for one cycle. The two ring
+       requesters take turns. A lane access waits at most 9 cycles for its ready, whatever
+       the other requesters do, so no transmit FIFO runs empty inside a frame and the order
+       is not visible at the pins.
    * - A VL engine's macros
      - Header lookups come first, then policing, then AHB accesses, then the background
        refresh. An AHB write to a descriptor or bucket waits until no policing update is

@@ -146,15 +146,59 @@ Every lane needs one buffer write and one buffer read of a 128-bit word per 12 c
 cycles. A 60-byte frame is 84 bytes on the wire with preamble and gap, so it arrives every
 63 core cycles and takes five buffer words (header and four data words), which is still
 less than one word per 12 cycles. Even if all eight lane streams hit one bank, that bank
-is busy 8 cycles in 12. The ring takes the remaining slots: its requesters come after the
-lanes at every bank and stall with valid/ready. Pages are handed out bank-interleaved
-after reset and returned in whole frames, so a stream rarely stays on one bank.
+is busy 8 cycles in 12. The ring takes the remaining slots and stalls with valid/ready.
+Pages are handed out bank-interleaved after reset and returned in whole frames, so a
+stream rarely stays on one bank.
 
 The lane receive FIFO holds 16 entries of 32 bits, which is 48 core cycles. ``rx_port``
 needs about 25 cycles at a header (lookup, admission, first page) before it can write,
 and the plan's 8-entry FIFO gave only 24, so the FIFO was doubled. The transmit FIFO
 also holds 16 entries, so the egress can fetch the next frame's first page while the
 lane sends the end of the current one.
+
+Crossbar waits
+--------------
+
+The eight lane requesters are served at each bank in the order in which they were last
+served, the longest waiting first. One flop per pair of lanes records which of the two
+goes first, and a lane that is served moves behind every lane that is not. A ring access
+goes ahead of the lanes on its bank for one cycle. The ring's ready then stays low until
+every lane that it pushed aside has been served.
+
+This bounds the wait of every lane requester whatever the others ask for. Say lane i
+asks for bank b in cycle 0. In every cycle until i is served, either the ring takes bank
+b, or the first waiting lane of bank b in the order is granted, and that lane stands ahead
+of i. Once granted, a lane stands behind i, so each of the other seven lanes passes i at
+most once. The ring takes bank b at most once, because i is then among the lanes it
+pushes aside. Lane i is therefore granted by cycle 8 and sees its ready by cycle 9, and
+this holds for receive and transmit lanes alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Requester
+     - Longest wait for ready
+     - Needed
+   * - Receive lane write
+     - 9 cycles
+     - One word per 12 cycles, plus the header word of each frame
+   * - Transmit lane read
+     - 9 cycles
+     - One word per 12 cycles
+
+The order used before, receive lanes 0 to 3 and then transmit lanes 0 to 3, bounded the
+wait of transmit lane 3 only at 55 cycles, with the ring streaming into one bank and all
+eight lane streams on that bank with short frames. Its FIFO covers 48.
+
+The transmit reader has one read outstanding and issues the next one two cycles after
+the ready, so with a wait of 9 cycles it issues a read at least every 11 cycles, which is
+faster than the lane sends words. This matters most at the start of a frame, when the
+transmit FIFO may be empty. The lane sends two words of preamble and then four entries a
+word, so it needs word k of the frame ``6 + 12(k - 1)`` cycles after word 1, and the reader
+delivers it within ``11(k - 1)``. Later in the frame the reader runs ahead of the lane
+until its three read tokens are spent, and the FIFO and the reader's two word slots are
+then spare.
 
 Page admission
 --------------

@@ -1,10 +1,11 @@
 // Crossbar between the ten buffer requesters and the buffer banks. Lane requests are
-// arbitrated one cycle ahead from their held address and win a registered grant, which is
-// their ready and selects them into the bank register in the cycle they are taken. The two
-// ring requesters take turns on a registered ready, are captured into a ring register and go
-// to their bank the next cycle ahead of the lanes, backing off while a lane they pushed aside
-// still waits. Lane reads leave through a read register, ring reads leave straight from the
-// bank's read register, so every reader sees its data four cycles after the handshake.
+// arbitrated one cycle ahead from their held address, least recently served lane first, and
+// win a registered grant, which is their ready and selects them into the bank register in
+// the cycle they are taken. The two ring requesters take turns on a registered ready, are
+// captured into a ring register and go to their bank the next cycle ahead of the lanes,
+// backing off while a lane they pushed aside still waits. Lane reads leave through a read
+// register, ring reads leave straight from the bank's read register, so every reader sees
+// its data four cycles after the handshake.
 module buffer_xbar #(
   parameter BANKS = 8
 ) (
@@ -29,6 +30,44 @@ module buffer_xbar #(
   reg  [7:0] pushed_aside;
   reg        prefer_egress;
 
+  // Lane service order
+  // One flop per pair of lanes says whether the lower index goes first. A lane that was
+  // served goes behind every lane that was not, so a waiting lane is passed by each other
+  // lane at most once. The order follows ready_q, a cycle after the grant, which is early
+  // enough because a served lane sits out the cycle of its ready. Pair (i, j) with j < i
+  // sits at bit i * (i - 1) / 2 + j, and bit 8 * i + j of ahead is set when lane j goes
+  // before lane i.
+  reg  [27:0] lower_first;
+  reg  [63:0] ahead;
+  integer     row;
+  integer     column;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      lower_first <= {28{1'b1}};
+    end else begin
+      for (row = 1; row < 8; row = row + 1) begin
+        for (column = 0; column < row; column = column + 1) begin
+          if (ready_q[column] & ~ready_q[row]) begin
+            lower_first[row * (row - 1) / 2 + column] <= 1'b0;
+          end else if (ready_q[row] & ~ready_q[column]) begin
+            lower_first[row * (row - 1) / 2 + column] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always @* begin
+    ahead = 64'd0;
+    for (i = 1; i < 8; i = i + 1) begin
+      for (j = 0; j < i; j = j + 1) begin
+        ahead[8*i+j] = lower_first[i * (i - 1) / 2 + j];
+        ahead[8*j+i] = ~lower_first[i * (i - 1) / 2 + j];
+      end
+    end
+  end
+
   // Lane arbitration, one cycle ahead
   wire [7:0] eligible = req_valid[7:0] & ~ready_q[7:0];
   wire       ingress_taken = req_valid[8] & ready_q[8];
@@ -43,7 +82,7 @@ module buffer_xbar #(
     for (i = 0; i < 8; i = i + 1) begin
       blocked[i] = 1'b0;
       for (j = 0; j < 8; j = j + 1) begin
-        if (j < i && eligible[j] && req_addr[11*j+8 +: 3] == req_addr[11*i+8 +: 3]) begin
+        if (ahead[8*i+j] && eligible[j] && req_addr[11*j+8 +: 3] == req_addr[11*i+8 +: 3]) begin
           blocked[i] = 1'b1;
         end
       end
