@@ -200,6 +200,69 @@ delivers it within ``11(k - 1)``. Later in the frame the reader runs ahead of th
 until its three read tokens are spent, and the FIFO and the reader's two word slots are
 then spare.
 
+Receive handshakes
+------------------
+
+A receive port works through a frame in one sequence: the header entries, the VL lookup,
+admission, the first page, the data writes, and the handoff to its finishing stage. The
+finishing stage writes the header word, closes the frame and commits it while the intake
+starts on the next frame. The lane FIFO and the assembly register hold 20 entries, which
+is 60 core cycles of the lane, and back-to-back 60-byte frames arrive every 63 cycles, so
+the intake must also finish its serial work on a frame within that time. Each handshake
+waits at most as follows at the top level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Handshake
+     - Arbitration
+     - Longest wait (cycles)
+   * - VL lookup
+     - Lookups first at the VL engine, round-robin over the four lanes
+     - 6
+   * - Close of the previous frame
+     - One close at a time, round-robin over the five writers, a committed frame also
+       waits for its page-list port
+     - 29
+   * - Admission
+     - Round-robin over the five writers, decided two cycles after the pick
+     - 6
+   * - Page
+     - One allocation at a time, round-robin over the five writers, a page linked to the
+       one before also waits for its page-list port
+     - 25, while pages are ready
+   * - Buffer write
+     - The crossbar, as derived above
+     - 9
+   * - Commit
+     - Round-robin over the five writers on the commit bus
+     - 5
+
+The admission of a frame waits for the close of the frame before. That close starts at
+the handoff, before the first entry of the new frame arrives, so only the part of its wait
+that outlasts the new frame's lookup delays it.
+
+The receive port itself used to stretch these waits. Its assembly register was also the
+write data, so the intake stopped reading the FIFO for the whole of a write wait, and a
+word then took the wait plus five cycles, more than 12 for any wait over 7. The intake
+also held the handoff until the last data write had been taken. A data word now moves into
+a write register of its own when it is offered, and a frame that will be committed
+without policing hands off with its last write still waiting. Its header write, which the
+commit needs, goes after that write. A frame to be policed or discarded still waits,
+because its close may free the pages.
+
+With these changes a receive port on its own takes back-to-back 60-byte frames without
+an overflow when lookups and admissions answer within 6 cycles, writes within 9 and
+commits within 5, as long as pages come within 10 cycles and closes within 12. Long frames
+need pages within about 10 cycles as well, because a page is asked for 12 cycles before
+its first word and the writes win back only one cycle a word. The allocator's worst cases
+of 25 and 29 cycles are above those figures, so a lane can still overflow its FIFO while
+all five writers keep asking the allocator at once. The overflow cuts the frame, which is
+then counted in ``rx_errors``. The close of a discarded frame also waits while its
+writer's previous discard is still parked for the chain walk, and that wait depends on the
+walks ahead of it rather than on the arbitration.
+
 Page admission
 --------------
 
