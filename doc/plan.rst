@@ -146,15 +146,122 @@ Every lane needs one buffer write and one buffer read of a 128-bit word per 12 c
 cycles. A 60-byte frame is 84 bytes on the wire with preamble and gap, so it arrives every
 63 core cycles and takes five buffer words (header and four data words), which is still
 less than one word per 12 cycles. Even if all eight lane streams hit one bank, that bank
-is busy 8 cycles in 12. The ring takes the remaining slots: its requesters come after the
-lanes at every bank and stall with valid/ready. Pages are handed out bank-interleaved
-after reset and returned in whole frames, so a stream rarely stays on one bank.
+is busy 8 cycles in 12. The ring takes the remaining slots and stalls with valid/ready.
+Pages are handed out bank-interleaved after reset and returned in whole frames, so a
+stream rarely stays on one bank.
 
 The lane receive FIFO holds 16 entries of 32 bits, which is 48 core cycles. ``rx_port``
 needs about 25 cycles at a header (lookup, admission, first page) before it can write,
 and the plan's 8-entry FIFO gave only 24, so the FIFO was doubled. The transmit FIFO
 also holds 16 entries, so the egress can fetch the next frame's first page while the
 lane sends the end of the current one.
+
+Crossbar waits
+--------------
+
+The eight lane requesters are served at each bank in the order in which they were last
+served, the longest waiting first. One flop per pair of lanes records which of the two
+goes first, and a lane that is served moves behind every lane that is not. A ring access
+goes ahead of the lanes on its bank for one cycle. The ring's ready then stays low until
+every lane that it pushed aside has been served.
+
+This bounds the wait of every lane requester whatever the others ask for. Say lane i
+asks for bank b in cycle 0. In every cycle until i is served, either the ring takes bank
+b, or the first waiting lane of bank b in the order is granted, and that lane stands ahead
+of i. Once granted, a lane stands behind i, so each of the other seven lanes passes i at
+most once. The ring takes bank b at most once, because i is then among the lanes it
+pushes aside. Lane i is therefore granted by cycle 8 and sees its ready by cycle 9, and
+this holds for receive and transmit lanes alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Requester
+     - Longest wait for ready
+     - Needed
+   * - Receive lane write
+     - 9 cycles
+     - One word per 12 cycles, plus the header word of each frame
+   * - Transmit lane read
+     - 9 cycles
+     - One word per 12 cycles
+
+The order used before, receive lanes 0 to 3 and then transmit lanes 0 to 3, bounded the
+wait of transmit lane 3 only at 55 cycles, with the ring streaming into one bank and all
+eight lane streams on that bank with short frames. Its FIFO covers 48.
+
+The transmit reader has one read outstanding and issues the next one two cycles after
+the ready, so with a wait of 9 cycles it issues a read at least every 11 cycles, which is
+faster than the lane sends words. This matters most at the start of a frame, when the
+transmit FIFO may be empty. The lane sends two words of preamble and then four entries a
+word, so it needs word k of the frame ``6 + 12(k - 1)`` cycles after word 1, and the reader
+delivers it within ``11(k - 1)``. Later in the frame the reader runs ahead of the lane
+until its three read tokens are spent, and the FIFO and the reader's two word slots are
+then spare.
+
+Receive handshakes
+------------------
+
+A receive port works through a frame in one sequence: the header entries, the VL lookup,
+admission, the first page, the data writes, and the handoff to its finishing stage. The
+finishing stage writes the header word, closes the frame and commits it while the intake
+starts on the next frame. The lane FIFO and the assembly register hold 20 entries, which
+is 60 core cycles of the lane, and back-to-back 60-byte frames arrive every 63 cycles, so
+the intake must also finish its serial work on a frame within that time. Each handshake
+waits at most as follows at the top level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Handshake
+     - Arbitration
+     - Longest wait (cycles)
+   * - VL lookup
+     - Lookups first at the VL engine, round-robin over the four lanes
+     - 6
+   * - Close of the previous frame
+     - One close at a time, round-robin over the five writers, a committed frame also
+       waits for its page-list port
+     - 29
+   * - Admission
+     - Round-robin over the five writers, decided two cycles after the pick
+     - 6
+   * - Page
+     - One allocation at a time, round-robin over the five writers, a page linked to the
+       one before also waits for its page-list port
+     - 25, while pages are ready
+   * - Buffer write
+     - The crossbar, as derived above
+     - 9
+   * - Commit
+     - Round-robin over the five writers on the commit bus
+     - 5
+
+The admission of a frame waits for the close of the frame before. That close starts at
+the handoff, before the first entry of the new frame arrives, so only the part of its wait
+that outlasts the new frame's lookup delays it.
+
+The receive port itself used to stretch these waits. Its assembly register was also the
+write data, so the intake stopped reading the FIFO for the whole of a write wait, and a
+word then took the wait plus five cycles, more than 12 for any wait over 7. The intake
+also held the handoff until the last data write had been taken. A data word now moves into
+a write register of its own when it is offered, and a frame that will be committed
+without policing hands off with its last write still waiting. Its header write, which the
+commit needs, goes after that write. A frame to be policed or discarded still waits,
+because its close may free the pages.
+
+With these changes a receive port on its own takes back-to-back 60-byte frames without
+an overflow when lookups and admissions answer within 6 cycles, writes within 9 and
+commits within 5, as long as pages come within 10 cycles and closes within 12. Long frames
+need pages within about 10 cycles as well, because a page is asked for 12 cycles before
+its first word and the writes win back only one cycle a word. The allocator's worst cases
+of 25 and 29 cycles are above those figures, so a lane can still overflow its FIFO while
+all five writers keep asking the allocator at once. The overflow cuts the frame, which is
+then counted in ``rx_errors``. The close of a discarded frame also waits while its
+writer's previous discard is still parked for the chain walk, and that wait depends on the
+walks ahead of it rather than on the arbitration.
 
 Page admission
 --------------
@@ -186,6 +293,38 @@ Freed pages join the linked free list.
 The free list is linked through the two 256x32 page-list macros, which also hold each
 frame's chain of pages and the reference count of its first page. Page p sits in macro
 ``p[0]`` at address ``p[8:1]``, which gives the allocator two accesses per cycle.
+
+Releases
+--------
+
+Every reference that an egress gives up returns to the page allocator through a release
+queue. A lane egress has one of 16 entries for everything it gives up. The ring egress
+sends its own releases straight out and has a queue of 16 entries for dropped
+descriptors. A frame that was sent or aged out enters a lane egress queue only while
+fewer than 5 entries wait, and otherwise waits in the egress. A descriptor that finds its
+TT table or its queue full cannot wait, because the commit bus does not stop. Its release
+must be queued in the same cycle, so the depth of the queue has to be bounded by
+construction.
+
+Admission provides the bound. While a lane egress queue holds 6 entries or more, or the
+ring egress queue holds 5 or more, the allocator admits no frame from any source, and each
+refused frame is counted as an admission drop. Every dropped descriptor belongs to a frame
+that was admitted, so we only need to count the admitted frames that can still be dropped.
+A receive port asks for the admission of a frame only after its previous frame has been
+closed, and it closes a frame only after the one before has been committed. A receive port
+therefore holds at most two admitted frames whose descriptors have not yet reached the
+egresses, and ring ingress works in the same way. The five writers hold at most ten such frames.
+
+The flag of a lane egress is registered there and again in the allocator, so each
+admission sees the queue level of the cycle before. With that level at 5 at most, the
+queue holds at most 6 entries in the cycle of the admission, and the ten frames that can
+still drop bring it to 16. Sent and aged-out frames add nothing past that, because they
+enter only below 5, and they cannot raise the flag on their own. The ring flag is taken from the registered level and switches at 5,
+which again gives 16.
+
+Before this bound the queues had 8 entries and a drop into a full queue lost its release.
+The pages of that frame never returned, so a pile-up of queue-full drops while the page
+list was slow could take the buffer down in steps until it refused every frame.
 
 Policing
 --------
