@@ -125,8 +125,8 @@ contains an Error character, when a Start appears inside it, or when it is short
 64 bytes or longer than 1518 bytes including the FCS. A dropped frame is counted once,
 under the first reason found: ``unknown_vl_drops`` or ``admission_drops`` at its header,
 otherwise ``rx_errors`` or ``police_drops`` at its end. A frame with no destination at all,
-such as a BE frame on a lane whose ``BE_MASKi`` is 0, is dropped at its header and not
-counted, even if it is also bad.
+such as a BE frame on a lane whose ``BE_MASKi`` is 0, is refused at its header and counted
+in ``admission_drops``, even if it is also bad.
 
 Frame classes
 -------------

@@ -283,7 +283,9 @@ module rx_port #(
   wire         handoff   = (state == S_END) & fin_idle & ~alloc_req_q &
                            (~front_busy | early_end) & (~assembly_full | discard);
 
-  wire         drop_frame = (is_ct & ~desc_valid) | (local_ports == 4'd0 & ~ring_port);
+  wire         unknown_vl     = is_ct & ~desc_valid;
+  wire         no_destination = (local_ports == 4'd0) & ~ring_port;
+  wire         drop_frame     = unknown_vl | no_destination;
 
   // intake next state
   always @* begin
@@ -706,8 +708,9 @@ module rx_port #(
       ev_rx_frame_q       <= 1'b0;
       ev_rx_error_q       <= 1'b0;
       ev_police_drop_q    <= 1'b0;
-      ev_admission_drop_q <= adm_hit & ~adm_ok & ~aborted;
-      ev_unknown_vl_q     <= (state == S_DECIDE) & ~aborted & is_ct & ~desc_valid;
+      ev_admission_drop_q <= (adm_hit & ~adm_ok & ~aborted) |
+                             ((state == S_DECIDE) & ~aborted & no_destination & ~unknown_vl);
+      ev_unknown_vl_q     <= (state == S_DECIDE) & ~aborted & unknown_vl;
 
       if (close_hit) begin
         close_req_q    <= 1'b0;
