@@ -16,7 +16,7 @@ RESULTS = $(BUILD)/flow/results/asap7/ttsw_slice/base
 REPORTS = $(BUILD)/flow/reports/asap7/ttsw_slice/base
 NETLIST = $(BUILD)/synth/ttsw_slice.v
 
-.PHONY: all synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route final bump-sources signoff skew-table final-floorplan-check final-scan-sim early picture picture-routed handoff clean FORCE
+.PHONY: all synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route final bump-sources signoff skew-table final-floorplan-check final-scan-sim early picture picture-routed clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -184,33 +184,13 @@ early: $(RESULTS)/3_place.def
 	signoff run signoff/ttsw_slice.toml --early $(RESULTS)/3_place.def
 
 # Pictures of the placed layout and its congestion, with the run beside them
-RUN_NAME ?= $(notdir $(abspath $(BUILD)))
+RUN_NAME ?= $(notdir $(or $(realpath $(BUILD)),$(abspath $(BUILD))))
 
 picture: $(RESULTS)/3_place.def flow/picture.tcl
 	$(call picture_script,flow/picture.tcl,3_picture)
 	convert $(BUILD)/layout_placed_full.png -resize 480x -colors 64 doc/layout_placed.png
 	convert $(BUILD)/congestion_placed_full.png -resize 480x -colors 64 doc/congestion_placed.png
 	echo "Placed design of RTL $$(git log -1 --format=%h -- rtl)$$(git diff --quiet HEAD -- rtl || echo ' with uncommitted changes'), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/placed_run.txt
-
-# Hand-off views
-# GDS, DEF, netlist, abstract LEF, SPEF, Liberty at SS, TT and FF, and the constraints of
-# both modes. Liberty and SPEF come from sign-off's extraction, so sign-off runs first. The
-# kit's extraction rules have one corner, so one SPEF serves all three.
-# Each corner's model is written in a session of its own, because with several corners
-# loaded a fast model can take the slow corner's clock-to-output.
-HANDOFF = $(BUILD)/handoff
-
-handoff: $(FINAL)/ttsw_slice.gds
-	@mkdir -p $(HANDOFF)
-	cp $(FINAL)/ttsw_slice.gds $(FINAL)/ttsw_slice.def $(FINAL)/ttsw_slice.v $(HANDOFF)/
-	cp $(SDC_FILES) $(HANDOFF)/
-	for corner in slow typical fast; do \
-	  $(call flow_script,flow/handoff_views.tcl,6_handoff_$$corner) CORNERS=$$corner \
-	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics \
-	    HANDOFF_SDC=$(abspath $(SDC_FUNC)) > /dev/null || exit 1; \
-	done
-	cp $(SIGNOFF_OUT)/parasitics/TT.spef $(HANDOFF)/ttsw_slice.spef
-	ls -l $(HANDOFF)
 
 # Picture of the routed layout, with the run and RTL beside it
 picture-routed: $(FINAL)/ttsw_slice.gds flow/picture.tcl
@@ -256,7 +236,8 @@ ci-early: early
 ci-floorplan-check: floorplan-check
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/keys $(BUILD)/equiv $(BUILD)/final $(BUILD)/handoff $(BUILD)/*.png
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/keys $(BUILD)/equiv $(BUILD)/final $(BUILD)/*.png
 
 include model.mk
 include scan.mk
+include handoff.mk
