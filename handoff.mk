@@ -175,14 +175,16 @@ $(WORST_PATHS)/%.rst: $(HANDOFF_INPUTS) scripts/worst_paths.tcl scripts/read_tim
 	@mv $@.new $@
 
 # Tables of the integration notes
-# They need a sign-off run, make skew-table and make handoff-check on the same layout. The
-# chains are traced from the final netlist here.
-INTEGRATION = $(BUILD)/integration
+# They need a sign-off run, make skew-table and make handoff-check on the same layout. Power
+# and drop come from POWER_REPORT, a whole sign-off run where SIGNOFF_OUT holds a timing-only
+# one. The chains are traced from the final netlist here.
+INTEGRATION   = $(BUILD)/integration
+POWER_REPORT ?= $(SIGNOFF_REPORT)
 
 integration-tables: $(FINAL)/ttsw_slice.gds scripts/integration_tables.tcl scripts/scan_chains.tcl
 	@mkdir -p $(INTEGRATION)
 	tclsh scripts/scan_chains.tcl $(FINAL)/ttsw_slice.v $(INTEGRATION)/chains.hex > $(INTEGRATION)/chains.txt
-	tclsh scripts/integration_tables.tcl $(SIGNOFF_REPORT) $(REPORTS) $(INTEGRATION)/chains.txt \
+	tclsh scripts/integration_tables.tcl $(SIGNOFF_REPORT) $(POWER_REPORT) $(REPORTS) $(INTEGRATION)/chains.txt \
 	  $(HANDOFF_LOGS) "$(RUN_NAME)" > $(INTEGRATION)/tables.rst
 	@cat $(INTEGRATION)/tables.rst
 

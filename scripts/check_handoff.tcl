@@ -54,10 +54,9 @@ proc read_by_nothing {pin} {
 }
 
 # Endpoints
-# A mode can leave endpoints untimed that the other mode times: the scan inputs while
-# scan_en is 0, or the FIFO reset requests while test_mode bypasses the synchronizers.
-# They are written out here, and make handoff-check fails on an endpoint that both modes
-# leave untimed at the same corner.
+# A mode can leave endpoints untimed that the other mode times, such as the scan inputs
+# of the chains' first flops while scan_en is 0. They are written out here, and make
+# handoff-check fails on an endpoint that both modes leave untimed at the same corner.
 set untimed [open $::env(CHECK_UNTIMED) w]
 foreach endpoint [listed -unconstrained_endpoints] {
   puts $untimed $endpoint
