@@ -3,17 +3,26 @@ Integration notes
 
 Four slices make the sixteen-port switch. They sit side by side on the ring, each with
 its own quad PHY to the west, and share the core clock, the AHB fabric and the chip time
-base. This page lists what the chip around a slice must provide.
+base. This page lists what the chip around a slice must provide, and what it gets from
+the hand-off.
+
+The figures come from the base layout, which is the routed layout of run r08. Timing,
+clock and lane figures come from a timing-only sign-off run on it, with sign-off's
+extracted parasitics, and power, drop and DRC from the whole sign-off run of r08. Every
+table names its run. ``make integration-tables RUN_NAME=r08`` prints the clock, lane,
+scan, power, drop and read-back tables from the sign-off output, ``make skew-table`` and
+``make handoff-check`` on the same layout, so they can be pasted again when the run
+changes. Where the sign-off output holds a timing-only run, ``POWER_REPORT`` names the
+``report.json`` of a whole run for power and drop.
 
 Ring
 ----
 
 Connect ``ring_tx_*`` of slice s to ``ring_rx_*`` of slice s+1 (mod 4), including
-``first`` and ``last``, and ``ring_rx_ready`` back to ``ring_tx_ready``. The ports are timed
-to ``core_clk`` with 430 ps of input and 480 ps of output delay from the mean clock
-arrival, so the wires between two slices, with their flops at the pins, must fit
-in what remains of the 1.0667 ns cycle. The core clock tree of the chip must give the
-slices the same mean arrival within the uncertainty of 30 ps.
+``first`` and ``last``, and ``ring_rx_ready`` back to ``ring_tx_ready``. The port timing
+below leaves the wires between two slices, with their flops at the pins, what remains of
+the 1.0667 ns cycle after 430 ps of input and 480 ps of output delay. The chip's core
+clock tree must give the slices the same mean arrival within the uncertainty of 30 ps.
 
 Tie ``slice_id[1:0]`` of slice s to s. It decides which four bits of a destination mask
 the slice owns, and it must never change while the slice runs.
@@ -24,7 +33,7 @@ Time base
 ``sync_time`` must be the same in every slice, count core cycles and wrap at the schedule
 cycle, the value written to ``CYCLE_LEN`` in every slice. A slice takes the schedule phase
 from ``sync_time`` alone, so a slice that was reset finds its windows again without
-software. ``sync_corr`` is the compression master's correction in signed core cycles; the
+software. ``sync_corr`` is the compression master's correction in signed core cycles. The
 chip's clock synchronization applies it to ``sync_time``.
 
 Clocks and resets
@@ -45,10 +54,203 @@ Clocks and resets
    * - ``hclk``
      - The AHB fabric clock, 250 MHz
    * - Resets
-     - One per domain, active low, any length; each may be asserted alone at any time
+     - One per domain, active low, any length. Each may be asserted alone at any time.
 
 All clocks are asynchronous to each other. Every reset is synchronized inside the slice,
 and ``test_mode`` bypasses those synchronizers.
+
+The slice's own trees are built and routed. The table gives the insertion delay from each
+clock pin to the clock pins of its registers and SRAMs, with the 5% derates of the
+constraints. Latest is the last late arrival, and skew is the spread of the late
+arrivals. The mean is sign-off's, midway between early and late arrival at the registers
+without the SRAMs, and it is the point that the ring, time base and AHB budgets count
+from. The chip's tree must allow for this insertion when it balances the slices against
+each other and against its own flops.
+
+.. list-table:: Clock insertion delay from the clock pin, run r08
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - ``core_clk``
+     - SS
+     - 241.5
+     - 286.3
+     - 34.9
+   * - ``core_clk``
+     - TT
+     - 184.8
+     - 218.8
+     - 28.0
+   * - ``core_clk``
+     - FF
+     - 154.8
+     - 183.1
+     - 27.7
+   * - ``lane0_rx_clk``
+     - SS
+     - 188.6
+     - 202.9
+     - 4.3
+   * - ``lane0_rx_clk``
+     - TT
+     - 143.2
+     - 154.3
+     - 3.9
+   * - ``lane0_rx_clk``
+     - FF
+     - 119.0
+     - 129.2
+     - 5.1
+   * - ``lane1_rx_clk``
+     - SS
+     - 185.8
+     - 200.2
+     - 6.2
+   * - ``lane1_rx_clk``
+     - TT
+     - 143.0
+     - 156.7
+     - 5.9
+   * - ``lane1_rx_clk``
+     - FF
+     - 119.9
+     - 133.7
+     - 8.9
+   * - ``lane2_rx_clk``
+     - SS
+     - 153.3
+     - 165.7
+     - 5.3
+   * - ``lane2_rx_clk``
+     - TT
+     - 113.9
+     - 123.5
+     - 5.8
+   * - ``lane2_rx_clk``
+     - FF
+     - 92.7
+     - 101.0
+     - 6.5
+   * - ``lane3_rx_clk``
+     - SS
+     - 190.9
+     - 205.8
+     - 7.3
+   * - ``lane3_rx_clk``
+     - TT
+     - 144.4
+     - 156.2
+     - 4.7
+   * - ``lane3_rx_clk``
+     - FF
+     - 119.5
+     - 129.5
+     - 4.3
+   * - ``tx_clk``
+     - SS
+     - 140.6
+     - 154.4
+     - 14.1
+   * - ``tx_clk``
+     - TT
+     - 106.4
+     - 116.5
+     - 10.5
+   * - ``tx_clk``
+     - FF
+     - 88.1
+     - 96.0
+     - 8.7
+   * - ``hclk``
+     - SS
+     - 79.1
+     - 85.8
+     - 1.3
+   * - ``hclk``
+     - TT
+     - 58.4
+     - 63.4
+     - 1.6
+   * - ``hclk``
+     - FF
+     - 47.0
+     - 51.3
+     - 1.9
+
+Port timing
+-----------
+
+The hand-off constraints state the port budgets below in both modes. Input delays are the
+time after the clock edge at which the chip's data arrives at the pin, and output delays
+are the time before the next edge that the chip needs the data. Where a budget counts from
+the mean arrival, the hand-off SDC names the register nearest that mean at all three
+corners as ``-reference_pin``, so the timer adds the slice's own insertion delay. For
+example, the mean arrival of ``core_clk`` at SS is 241.5 ps, so a ring input must reach
+its pin within about 671.5 ps of the clock edge at the ``core_clk`` pin.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 22 26 14 13 13 12
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input min, max (ps)
+     - Output min, max (ps)
+     - Counted from
+   * - Receive lanes
+     - ``laneI_rx_data``, ``laneI_rx_ctrl``
+     - ``laneI_rx_clk``
+     - 1,200, 1,700
+     -
+     - clock pin
+   * - Transmit lanes
+     - ``laneI_tx_data``, ``laneI_tx_ctrl``
+     - ``laneI_tx_fwd``
+     -
+     - -1,200, 1,200
+     - clock pin
+   * - Forwarded clocks
+     - ``laneI_tx_fwd``
+     - ``tx_clk``
+     -
+     - 0, 0
+     - clock pin
+   * - Ring
+     - ``ring_rx_*``, ``ring_tx_ready``, ``ring_tx_*``, ``ring_rx_ready``
+     - ``core_clk``
+     - 0, 430
+     - 0, 480
+     - mean arrival
+   * - Time base
+     - ``sync_time``, ``sync_corr``
+     - ``core_clk``
+     - 0, 430
+     - 0, 480
+     - mean arrival
+   * - AHB-Lite
+     - ``ahb_*``
+     - ``hclk``
+     - 0, 1,800
+     - 0, 1,600
+     - mean arrival
+
+The resets, ``slice_id`` and the scan ports have no clock in this mode. Each is bounded
+by a maximum delay of its domain's period (``core_clk`` for ``slice_id`` and scan) with
+the hold check removed, and ``scan_en`` and ``test_mode`` are held at 0. In shift mode
+every clock runs at 10 ns, and every port, scan ports included, has 0 to 3,000 ps of input
+and output delay against the mean arrival of its domain's clock. That is the tester's
+budget.
+
+Each input is driven as by a ``BUFx4_ASAP7_75t_L``, and every port is loaded with 10 fF,
+the lane pins with 5 fF. The uncertainty is 30 ps for setup and 10 ps for hold on
+``core_clk``, 90 and 10 ps on the lane clocks and ``tx_clk``, and 120 and 10 ps on
+``hclk``.
 
 PHY
 ---
@@ -56,25 +258,226 @@ PHY
 The lane pins are on the west edge in the PHY's order, lane 0 at the north. For each lane
 from north to south: ``rx_ctrl[3:0]``, ``rx_data[31:16]``, ``rx_clk``, ``rx_data[15:0]``,
 ``tx_data[31:16]``, ``tx_fwd``, ``tx_data[15:0]``, ``tx_ctrl[3:0]``. ``tx_clk`` sits between
-lanes 1 and 2. The PHY must capture transmit data on the rising edge of ``laneI_tx_fwd``,
-which lies in the middle of the data eye.
+lanes 1 and 2.
 
-Power and test
---------------
+On receive, the PHY may change data and control only between 1.2 ns and 1.7 ns after the
+rising edge of ``laneI_rx_clk`` at the pin, so they are valid for the other 2.7 ns of the
+3.2 ns period. On transmit, ``laneI_tx_fwd`` is ``tx_clk`` inverted and rises 1.6 ns after
+the launch edge, in the middle of the data eye. The PHY must capture on that rising edge,
+and the data is valid from 1.2 ns before it to 1.2 ns after it.
 
-The slice has one supply pair, VDD and VSS, fed from the chip's M9 bumps on a 40 um pitch.
-The slice's M9 straps are 2 um wide and stand every 3 um, VDD and VSS in turn, so a bump
+Inside the slice each lane's bits are held together so that the windows above reach the
+PHY. The table gives the spread of each lane against its budget. Receive is the spread of
+data-minus-clock delay from the pins to the capture flops across a lane's 36 bits, and
+transmit is the spread among a lane's 36 bits and its forwarded clock at the pins.
+
+.. list-table:: Lane skew, run r08
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Lane
+     - Direction
+     - Budget (ps)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - 0
+     - Receive
+     - 60
+     - 3.8
+     - 2.9
+     - 2.5
+   * - 0
+     - Transmit
+     - 80
+     - 55.3
+     - 38.2
+     - 30.1
+   * - 1
+     - Receive
+     - 60
+     - 13.9
+     - 8.3
+     - 5.5
+   * - 1
+     - Transmit
+     - 80
+     - 56.7
+     - 38.1
+     - 29.6
+   * - 2
+     - Receive
+     - 60
+     - 4.2
+     - 3.1
+     - 2.6
+   * - 2
+     - Transmit
+     - 80
+     - 47.4
+     - 34.6
+     - 28.9
+   * - 3
+     - Receive
+     - 60
+     - 2.4
+     - 1.6
+     - 1.5
+   * - 3
+     - Transmit
+     - 80
+     - 54.4
+     - 37.8
+     - 30.1
+
+Scan
+----
+
+In shift mode, drive ``scan_en`` and ``test_mode`` high before the clocks start, and clock
+every domain at 100 MHz, with the tester's port budgets given under port timing. Each
+chain stays in one clock domain and runs from ``scan_in[N]`` to ``scan_out[N]``. The scan
+flops have only an inverted output, so the data of a chain comes out true or inverted as
+the table says. The reset synchronizer flops are not on chains.
+
+.. list-table:: Scan chains, run r08
+   :header-rows: 1
+   :widths: 10 22 34 14 20
+
+   * - Chain
+     - Domain
+     - Ports
+     - Flops
+     - At scan_out
+   * - 0
+     - ``lane0_rx_clk``
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 805
+     - Inverted
+   * - 1
+     - ``lane1_rx_clk``
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 805
+     - Inverted
+   * - 2
+     - ``lane2_rx_clk``
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 805
+     - Inverted
+   * - 3
+     - ``lane3_rx_clk``
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 805
+     - Inverted
+   * - 4
+     - ``tx_clk``
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 556
+     - True
+   * - 5
+     - ``hclk``
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 91
+     - Inverted
+   * - 6
+     - ``core_clk``
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 2662
+     - True
+   * - 7
+     - ``core_clk``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 2663
+     - Inverted
+   * - 8
+     - ``core_clk``
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 2662
+     - True
+   * - 9
+     - ``core_clk``
+     - ``scan_in[9]``, ``scan_out[9]``
+     - 2663
+     - Inverted
+   * - 10
+     - ``core_clk``
+     - ``scan_in[10]``, ``scan_out[10]``
+     - 2662
+     - True
+   * - 11
+     - ``core_clk``
+     - ``scan_in[11]``, ``scan_out[11]``
+     - 2663
+     - Inverted
+   * - 12
+     - ``core_clk``
+     - ``scan_in[12]``, ``scan_out[12]``
+     - 2662
+     - True
+   * - 13
+     - ``core_clk``
+     - ``scan_in[13]``, ``scan_out[13]``
+     - 2663
+     - Inverted
+   * - 14
+     - ``core_clk``
+     - ``scan_in[14]``, ``scan_out[14]``
+     - 2662
+     - True
+   * - 15
+     - ``core_clk``
+     - ``scan_in[15]``, ``scan_out[15]``
+     - 2663
+     - Inverted
+
+Power and supply
+----------------
+
+The slice has one supply pair, VDD and VSS, fed from the chip's M9 bumps on a 40 um
+pitch. Its M9 straps are 2 um wide and stand every 3 um, VDD and VSS in turn, so a bump
 pad of 16 um lands on two or three straps of its rail wherever the chip's bump grid falls.
-The drop inside the slice is held within 2% of the supply, counted from bumps at VDD
-x 12.3 + 40k, y 12.3 + 40j and VSS 20 um further in both directions, so the chip's own
-share of the drop must be budgeted on top of it. In scan shift, drive
-``scan_en`` and ``test_mode`` high and clock every domain at 100 MHz. The 16 chains are
-listed in the implementation notes with their domains and lengths.
+Sign-off counts the drop from bumps of VDD at x 12.3 + 40k and y 12.3 + 40j in the die,
+and of VSS 20 um further in both directions. The drop inside the slice is held within 2%
+of the supply, and the chip must budget its own share on top of it.
+
+.. list-table:: Power on the workload at TT, run r08
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Power (mW)
+   * - SRAMs, from their Liberty and the specified power
+     - 106.2
+   * - Registers
+     - 30.0
+   * - Clock network
+     - 14.0
+   * - Combinational logic
+     - 3.8
+   * - Total
+     - 154.0
+   * - Leakage, within the parts above
+     - 2.7
+
+.. list-table:: Static drop inside the slice, run r08
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Rail
+     - Drop (%)
+     - Drop (mV)
+   * - VDD
+     - 1.49
+     - 10.4
+   * - VSS
+     - 1.56
+     - 10.9
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/`` after a sign-off run.
+``make handoff`` writes the views into ``build/handoff/`` after a sign-off run, and then
+reads them back. ``MANIFEST.rst`` there lists every file with the command that made it,
+the run and commit it came from, and its MD5 sum.
 
 .. list-table::
    :header-rows: 1
@@ -82,66 +485,106 @@ Hand-off views
 
    * - File
      - Contents
-   * - ``ttsw_slice.gds``, ``ttsw_slice.def``
+   * - ``ttsw_slice.odb``
+     - The routed database, in the router's own format
+   * - ``ttsw_slice.def``, ``ttsw_slice.gds``
      - The routed layout, with the SRAMs as the kit's abstract cells
    * - ``ttsw_slice.v``
      - The final netlist, without filler and tap cells
    * - ``ttsw_slice.lef``
      - The abstract, pins on M4 and M5 at the edges and the supply on M9
    * - ``ttsw_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - Timing models at SS, TT and FF, written one corner a session from the extracted
-       parasitics and the functional constraints, without input drivers
+     - Timing models of the functional mode at SS, TT and FF, written one corner a
+       session from the extracted parasitics, without input drivers
    * - ``ttsw_slice.spef``
      - The extracted parasitics (the kit's extraction rules have one corner)
-   * - ``ttsw_slice_*.sdc``
-     - The constraints of both modes and of the layout
+   * - ``ttsw_slice_func.sdc``, ``ttsw_slice_shift.sdc``
+     - The constraints of both modes, resolved on the routed trees
+   * - ``MANIFEST.rst``
+     - The list above with commands, run, commit and MD5 sums
 
-The SRAMs have typical views only, so paths through them in the models are estimates.
+The project's constraints take their reference registers from sign-off's SDC helper,
+which chip integration does not have. The hand-off SDC is therefore written by the timer
+after it has read the project's constraints with the helper at SS, TT and FF together.
+It holds plain SDC commands and names the registers by their netlist names, so it reads
+with the netlist's libraries alone.
 
-Lane skew
----------
+The kit's SEQ views put a condition on the clock arc of the ICG cells, and with it OpenSTA
+passes no clock edge through a gate whose enable or test enable is held at 1. In shift
+mode, where ``test_mode`` opens every gate, the registers behind the gates are then
+untimed. Read the SEQ views with that condition removed from the ICG cells' clock arc, as
+sign-off and our read-back do. ``make handoff`` writes such copies into ``build/liberty/``.
 
-Measured by ``make skew-table`` on the routed database of run r08, with sign-off's
-extracted parasitics. Receive is the spread of data-minus-clock delay from pin to capture
-flop across a lane's 36 bits (budget 60 ps). Transmit is the spread among a lane's 36 bits
-and its forwarded clock at the pins (budget 80 ps).
+``make handoff-check`` reads the hand-off netlist, SPEF and SDC with the kit's Liberty of
+one corner and the SRAMs' views, in a fresh OpenSTA session for each mode and corner. It
+fails on a command that does not read, an object that matches nothing, an untimed port, an
+endpoint that neither mode times, a negative slack, or a worst slack more than 2 ps from
+sign-off's. The read-back came within 0.8 ps of sign-off at every mode and corner.
+``make handoff-cases`` reads the broken constraints in ``tests/cases/`` and must fail on
+each.
 
-.. list-table::
+.. list-table:: Worst slack of the hand-off read back and of sign-off, run r08
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 12 12 19 19 19 19
 
-   * - Lane
-     - Receive SS (ps)
-     - Receive TT (ps)
-     - Receive FF (ps)
-     - Transmit SS (ps)
-     - Transmit TT (ps)
-     - Transmit FF (ps)
-   * - 0
-     - 3.8
-     - 2.9
-     - 2.5
-     - 55.3
-     - 38.2
-     - 30.1
-   * - 1
-     - 13.9
-     - 8.3
-     - 5.5
-     - 56.7
-     - 38.1
-     - 29.6
-   * - 2
-     - 4.2
-     - 3.1
-     - 2.6
-     - 47.4
-     - 34.6
-     - 28.9
-   * - 3
-     - 2.4
-     - 1.6
-     - 1.5
-     - 54.4
-     - 37.8
-     - 30.1
+   * - Mode
+     - Corner
+     - Setup, read (ps)
+     - Setup, sign-off (ps)
+     - Hold, read (ps)
+     - Hold, sign-off (ps)
+   * - func
+     - SS
+     - 67.9
+     - 67.9
+     - 22.6
+     - 22.4
+   * - func
+     - TT
+     - 263.7
+     - 263.7
+     - 12.8
+     - 13.0
+   * - func
+     - FF
+     - 299.7
+     - 299.7
+     - 5.2
+     - 5.2
+   * - shift
+     - SS
+     - 1792.7
+     - 1792.9
+     - 22.6
+     - 22.4
+   * - shift
+     - TT
+     - 1828.7
+     - 1828.8
+     - 12.8
+     - 13.0
+   * - shift
+     - FF
+     - 1850.0
+     - 1849.6
+     - 4.3
+     - 3.5
+
+Estimates and unchecked items
+-----------------------------
+
+The SRAMs have typical views only. They are timed at every corner with twice the derate
+of the cells, so paths through them, in the constraints and in the timing models, are
+estimates. Their power is what their Liberty states together with the specification's
+power per macro (4.0 mW for a 256x128, 2.5 mW for a 256x64 and 1.5 mW for a 256x32), and
+they take more than two thirds of the total, so the power and the drop above rest on it.
+The drop is static, on the workload's average power, and the activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+The timing models hold the functional mode only. Shift mode is given by its SDC, for
+timing with the netlist.
+
+ASAP7 has no LVS deck, so sign-off's lvs check traced metal and vias to the pins without
+extracting devices, and the SRAMs were taken as their LEF pins. The DRC deck ran on 137 of
+the 682 windows of 10 um that sign-off draws, and the rest of the die was not checked by
+it.
