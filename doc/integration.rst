@@ -503,9 +503,10 @@ the run and commit it came from, and its MD5 sum.
    * - ``MANIFEST.rst``
      - The list above with commands, run, commit and MD5 sums
 
-The project's constraints take their reference registers from sign-off's SDC helper,
-which chip integration does not have. The hand-off SDC is therefore written by the timer
-after it has read the project's constraints with the helper at SS, TT and FF together.
+The project's constraints take their reference registers from ``at_mean_arrival``, a
+procedure of the sign-off command (``/opt/signoff/sdc.tcl``), which chip integration does
+not have. The hand-off SDC is therefore written by the timer after it has read the
+project's constraints with that procedure at SS, TT and FF together.
 It holds plain SDC commands and names the registers by their netlist names, so it reads
 with the netlist's libraries alone.
 

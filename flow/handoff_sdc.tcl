@@ -7,8 +7,8 @@ foreach lef $::env(HANDOFF_LEFS) {
 }
 
 # The port budgets count from the register nearest the mean clock arrival. With all three
-# corners loaded, the helper picks the register that is nearest at every corner, so one
-# file serves the whole corner set.
+# corners loaded, at_mean_arrival picks the register that is nearest at every corner, so
+# one file serves the whole corner set.
 set corners {SS TT FF}
 define_corners {*}$corners
 foreach corner $corners {
