@@ -21,6 +21,7 @@ package ttsw_model_pkg;
     FATE_UNKNOWN_VL,
     FATE_POLICED,
     FATE_DISABLED,
+    FATE_NO_DEST,
     FATE_RING_DROP
   } fate_t;
 
@@ -353,22 +354,25 @@ package ttsw_model_pkg;
     endfunction
 
     // Lane ingress. Policing is left to the caller, which knows the frame's timing.
+    // A drop counts once, under its first reason: the VL and the destinations are
+    // settled at the header, errors at the end. A frame with nowhere to go is dropped
+    // at its header without a count, even when it is also bad.
     function void classify_lane(frame_rec f, int lane, bit bad);
       int length;
       bit [31:0] marker;
       int vl;
       bit [63:0] d;
+      bit [15:0] mask;
       length = f.data.size();
       f.source = lane;
       if (!ctrl[lane]) begin
         f.fate = FATE_DISABLED;
         return;
       end
-      if (bad || length < 60 || length > 1514) begin
-        f.fate = FATE_RX_ERROR;
-        return;
-      end
+
+      // header
       marker = {f.data[0], f.data[1], f.data[2], f.data[3]};
+      d = '0;
       if (marker == ct_marker) begin
         vl = ((int'(f.data[4]) << 8) | int'(f.data[5])) & 10'h3FF;
         f.vl = vl;
@@ -377,18 +381,27 @@ package ttsw_model_pkg;
           return;
         end
         d = desc[vl];
-        if (length > int'(d[29:19])) begin
-          f.fate = FATE_RX_ERROR;
-          return;
-        end
         f.cls = int'(d[17:16]);
-        set_destinations(f, d[15:0]);
-        if (f.cls == CLASS_SYNC) parse_sync(f);
+        mask = d[15:0];
       end else begin
         f.cls = CLASS_BE;
         f.vl = 0;
-        set_destinations(f, be_mask[lane]);
+        mask = be_mask[lane];
       end
+      set_destinations(f, mask);
+      if (f.lanes == 0 && f.ring_mask == 0) begin
+        f.fate = FATE_NO_DEST;
+        return;
+      end
+
+      // end of frame
+      if (bad || length < 60 || length > 1514 || (marker == ct_marker && length > int'(d[29:19]))) begin
+        f.lanes = 0;
+        f.ring_mask = 0;
+        f.fate = FATE_RX_ERROR;
+        return;
+      end
+      if (f.cls == CLASS_SYNC) parse_sync(f);
       f.fate = FATE_FORWARD;
       number_stream(f);
     endfunction
