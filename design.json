@@ -133,7 +133,8 @@
       "+test=reset_domains",
       "+test=frames",
       "+test=registers",
-      "+test=tables"
+      "+test=tables",
+      "+test=worst_case"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2346,6 +2346,96 @@ module ttsw_tb;
     check_counters();
   endtask
 
+  // Frame A of VL 220 on lane 0 can never pass, because its cost exceeds the cap of its
+  // bucket. Lanes 1 to 3 end RC frames of VLs on the same engine just before A, so A's
+  // policing waits behind their bucket updates. A one-byte runt follows A after a single
+  // Idle word and ends while A still waits, so its length must not stand in for A's.
+  task automatic police_request_race();
+    frame_rec f;
+    configure_time(50000);
+    set_be_mask(0, port_bit(1));
+    write_desc(220, port_bit(1), CLASS_RC, 1, 20);
+    model.bucket_written(220, 0, core_cycle, core_cycle);
+    for (int l = 1; l < 4; l++) write_desc(220 + 4 * l, port_bit((l + 1) % 4), CLASS_RC, 0, 0);
+    for (int k = 0; k < 30; k++) begin
+      lane_item item;
+      byte unsigned runt[$];
+      wait_lanes_idle();
+      f = new_lane_frame(0, 201, 1, 220);
+      item = queue_lane(f, 0);
+      repeat (2) void'(item.words.pop_back());
+      runt = '{8'h02};
+      f = model.new_frame(0, runt);
+      f.fate = FATE_RX_ERROR;
+      f.epoch = epoch;
+      lane_in[0].items.push_back(build_lane_item(f, wire_bytes_of(f, 0), -1, 1'b1, 0));
+      for (int l = 1; l < 4; l++) f = send_lane(l, 201 - 2 * (k % 10) - 4 * (l - 1), 1, 220 + 4 * l);
+    end
+    wait_lanes_idle();
+  endtask
+
+  // Eight windows a cycle at each port, one per VL, and TT frames that reach the table
+  // about TT_MAX_AGE before their window opens, spread over 60 cycles. A frame whose
+  // age check starts in the cycle its window takes it must be either sent or dropped,
+  // so every frame is seen on its lane or counted in tt_drops, never both.
+  task automatic age_check_race();
+    frame_rec tt[$];
+    int port_of[$];
+    longint base;
+    bit [31:0] drops_before[4];
+    bit [31:0] drops_now;
+    int unseen[4];
+    configure_time(2400);
+    reg_write(16'h0034, 32'd400);
+    reg_write(16'h0030, 32'd0);
+    for (int l = 0; l < 4; l++) begin
+      int port;
+      port = (l + 1) % 4;
+      for (int w = 0; w < 8; w++) begin
+        write_desc(160 + 8 * l + w, port_bit(port), CLASS_TT);
+        write_sched(port, w, 150 + 300 * w, 150, 160 + 8 * l + w);
+      end
+      set_sched_len(port, 8);
+      reg_read(16'(32'h118 + 32'h20 * port), drops_before[port]);
+      unseen[port] = 0;
+    end
+    base = (sync_now_abs / 2400 + 2) * 2400;
+    fork
+      for (int l = 0; l < 4; l++) begin
+        automatic int lane_index = l;
+        fork
+          for (int n = 0; n < 3; n++) begin
+            for (int w = 0; w < 8; w++) begin
+              frame_rec f;
+              int spread;
+              spread = ((n * 8 + w + 7 * lane_index) % 21) * 3 - 30;
+              wait_sync(base + 2400 * n + 150 + 300 * w - 400 - 100 - spread);
+              f = send_lane(lane_index, 60, 1, 160 + 8 * lane_index + w);
+              f.set_may_drop_all();
+              tt.push_back(f);
+              port_of.push_back((lane_index + 1) % 4);
+            end
+          end
+        join_none
+      end
+    join
+    wait_sync(base + 2400 * 3 + 2400);
+    wait_lanes_idle();
+    wait_core(600);
+    foreach (tt[i]) if (!tt[i].lane_seen[port_of[i]]) begin
+      unseen[port_of[i]]++;
+      tt[i].lanes = 4'h0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      reg_read(16'(32'h118 + 32'h20 * p), drops_now);
+      if (drops_now - drops_before[p] != 32'(unseen[p]))
+        fail($sformatf("age race: lane %0d tt_drops rose by %0d, but %0d of its TT frames never left", p, drops_now - drops_before[p], unseen[p]));
+      expect_tt_drops[p] += unseen[p];
+      set_sched_len(p, 0);
+    end
+    $display("age race: %0d %0d %0d %0d of 24 TT frames a port aged out", unseen[0], unseen[1], unseen[2], unseen[3]);
+  endtask
+
   // R7 and R8: idle past the tick wrap, back-to-back frames, bucket writes during traffic
   task automatic run_policing();
     frame_rec f;
@@ -2357,13 +2447,14 @@ module ttsw_tb;
     write_desc(80, port_bit(2), CLASS_RC, 4, 130);
     write_desc(84, port_bit(2), CLASS_RC, 1, 300);
     write_desc(88, port_bit(2), CLASS_RC, 8, 2047);
-    // Slow VL at 100 ticks a byte. A refresh pass adds less than one byte, and 60 bytes
-    // take 192,000 cycles to build up.
+    // Slow VL at 100 ticks a byte. A refresh pass adds less than one byte. The bucket
+    // starts 2,000 ticks short of a 60-byte frame, about 43 passes, and the races below
+    // run in the meantime.
     write_desc(92, port_bit(0), CLASS_RC, 100, 100);
     wait_core(2000);
     write_bucket(80, 520);
     write_bucket(84, 0);
-    write_bucket(92, 0);
+    write_bucket(92, 4000);
     slow_written = core_cycle;
     wait_core(2000);
 
@@ -2407,8 +2498,13 @@ module ttsw_tb;
       if (passed != 10) fail($sformatf("bucket write round %0d: %0d frames passed, expected 10", round, passed));
     end
 
-    // slow VL frame after 6,010 ticks, then one 625 ticks later
-    while (core_cycle < slow_written + 1700 + 32 * 6010) wait_core(64);
+    // two races while the slow VL's credit builds up
+    police_request_race();
+    age_check_race();
+
+    // slow VL frame after 2,010 ticks, then one 625 ticks later
+    if (core_cycle > slow_written + 1700 + 32 * 2010) fail("bench: the races ran past the slow VL's frame");
+    while (core_cycle < slow_written + 1700 + 32 * 2010) wait_core(64);
     slow[0] = send_lane(2, 60, 1, 92);
     wait_core(20000);
     slow[1] = send_lane(2, 60, 1, 92);
@@ -2798,14 +2894,7 @@ module ttsw_tb;
     f = send_lane(2, 100, 1, 114);
 
     // bad FCS, Error character, runt, too long, Start inside a frame, longer than max_length
-    f = new_lane_frame(2, 200, 0, 0);
-    void'(queue_lane(f, 2, 0, 1));
-    f = new_lane_frame(2, 200, 0, 0);
-    void'(queue_lane(f, 2, 0, 0, 100));
-    f = new_lane_frame(2, 40, 0, 0);
-    void'(queue_lane(f, 2));
-    f = new_lane_frame(2, 1600, 0, 0);
-    void'(queue_lane(f, 2));
+    send_bad_frames(2, 0, 0, 200);
     f = new_lane_frame(2, 600, 1, 113);
     void'(queue_lane(f, 2));
     f = send_lane(2, 200, 1, 113);
@@ -2863,6 +2952,72 @@ module ttsw_tb;
     drain(800, 20000);
     check_all_delivered();
     check_counters();
+    drop_reasons();
+    check_counters();
+  endtask
+
+  // A bad FCS, an Error character in the middle, a runt and an oversize frame
+  function automatic void send_bad_frames(int lane, bit ct, int vl, int length);
+    frame_rec f;
+    f = new_lane_frame(lane, length, ct, vl);
+    void'(queue_lane(f, lane, 0, 1));
+    f = new_lane_frame(lane, length, ct, vl);
+    void'(queue_lane(f, lane, 0, 0, length / 2));
+    f = new_lane_frame(lane, 40, ct, vl);
+    void'(queue_lane(f, lane));
+    f = new_lane_frame(lane, 1600, ct, vl);
+    void'(queue_lane(f, lane));
+  endfunction
+
+  // Each dropped frame counts once, under its first reason. Lane 1 has BE_MASK1 at 0,
+  // and VL 116 leads only back to lane 3, so their frames have nowhere to go and count
+  // nowhere, bad or not. A bad frame of an invalid VL counts as unknown_vl_drops, and a
+  // bad RC frame counts in rx_errors, not police_drops.
+  task automatic drop_reasons();
+    bit [31:0] count_before[4][8];
+    bit [31:0] count_now;
+    int expected[4][8];
+    frame_rec f;
+    lane_item item;
+    write_desc(116, port_bit(3), CLASS_RC, 0, 0);
+    // the cap of 4,000 ticks stays far below one frame's cost
+    write_desc(117, port_bit(0), CLASS_RC, 4000, 1);
+    model.bucket_written(117, 0, core_cycle, core_cycle);
+    set_be_mask(1, 16'h0);
+    wait_lanes_idle();
+    drain(200, 5000);
+    for (int l = 0; l < 4; l++) for (int k = 0; k < 8; k++) begin
+      reg_read(16'(32'h100 + 32'h20 * l + 4 * k), count_before[l][k]);
+      expected[l][k] = 0;
+    end
+
+    // nowhere to go
+    f = send_lane(1, 100, 0, 0);
+    send_bad_frames(1, 0, 0, 150);
+    f = send_lane(3, 120, 1, 116);
+    send_bad_frames(3, 1, 116, 120);
+
+    // invalid VL, bad as well
+    send_bad_frames(3, 1, 1023, 130);
+    expected[3][4] = 4;
+
+    // bad RC frames of a VL without credit
+    f = new_lane_frame(2, 300, 1, 117);
+    void'(queue_lane(f, 2, 0, 1));
+    f = new_lane_frame(2, 300, 1, 117);
+    void'(queue_lane(f, 2, 0, 0, 100));
+    expected[2][1] = 2;
+    f = send_lane(2, 100, 1, 117);
+    expected[2][2] = 1;
+    wait_lanes_idle();
+    drain(300, 5000);
+    for (int l = 0; l < 4; l++) for (int k = 0; k < 5; k++) begin
+      string name[5];
+      name = '{"rx_frames", "rx_errors", "police_drops", "admission_drops", "unknown_vl_drops"};
+      reg_read(16'(32'h100 + 32'h20 * l + 4 * k), count_now);
+      if (count_now - count_before[l][k] != 32'(expected[l][k]))
+        fail($sformatf("drop reasons: lane %0d %s rose by %0d, expected %0d", l, name[k], count_now - count_before[l][k], expected[l][k]));
+    end
   endtask
 
   // AHB: every register kind, ERROR cases, table writes during traffic
@@ -3139,6 +3294,251 @@ module ttsw_tb;
     check_counters();
   endtask
 
+  // Page count at the pins
+
+  // With the lanes idle, every page must be free. Sixteen ring frames of 24 pages for
+  // another slice wait at the blocked ring egress and fill the buffer exactly, because a
+  // ring TT or RC frame needs no floor. A two-page frame after them must then be refused,
+  // so one page lost or one page freed twice shows as one frame too few or too many.
+  task automatic check_pages_home(string when);
+    frame_rec full[$];
+    frame_rec probe;
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    bit [15:0] away;
+    int missing;
+    int saved_interval;
+    away = 16'h1 << (4 * ((slice_number + 1) % 4));
+    wait_lanes_idle();
+    drain(200, 20000);
+    reg_read(16'h0188, drops_before);
+    saved_interval = ring_src_interval;
+    ring_src_interval = 1;
+    ring_sink_block = 1;
+    for (int k = 0; k < 17; k++) begin
+      frame_rec f;
+      f = new_ring_frame(k < 16 ? 1514 : 60, away, k < 8 ? CLASS_TT : CLASS_RC, k < 8 ? 3 : 9, 5);
+      f.set_may_drop_all();
+      queue_ring(f);
+      if (k < 16) full.push_back(f);
+      else probe = f;
+      while (ring_src_q.size() > 0 || ring_src_busy) @(posedge core_clk);
+      wait_core(20);
+    end
+    wait_core(100);
+    reg_read(16'h0188, drops_after);
+    ring_sink_interval = 1;
+    ring_sink_block = 0;
+    ring_src_interval = saved_interval;
+    for (int t = 0; t < 4000; t += 50) begin
+      missing = 0;
+      foreach (full[i]) if (!full[i].ring_seen) missing++;
+      if (missing == 0) break;
+      wait_core(50);
+    end
+    wait_core(100);
+    missing = 0;
+    foreach (full[i]) if (!full[i].ring_seen) missing++;
+    if (missing > 0)
+      fail($sformatf("pages %s: %0d of 16 frames of 24 pages found no room, so %0d to %0d of the 384 pages never came back",
+                     when, missing, 361 - 24 * (16 - missing), (probe.ring_seen ? 382 : 384) - 24 * (16 - missing)));
+    else if (probe.ring_seen)
+      fail($sformatf("pages %s: a frame found room after 384 pages were taken, so a page was freed twice", when));
+    if (drops_after - drops_before != 32'(missing + (probe.ring_seen ? 0 : 1)))
+      fail($sformatf("pages %s: ring rx_admission_drops rose by %0d for %0d refused frames", when, drops_after - drops_before,
+                     missing + (probe.ring_seen ? 0 : 1)));
+    if (probe.ring_seen) $display("pages %s: %0d of 16 full frames stored, and the two-page frame after them", when, 16 - missing);
+    else $display("pages %s: %0d of 16 full frames stored, the two-page frame after them refused", when, 16 - missing);
+  endtask
+
+  // Worst case of the shared resources
+
+  // Ring frames back to back, for the ring egress or for the lanes
+  task automatic ring_stream(int frames, int length, bit [15:0] mask, int cls, bit may_drop);
+    for (int k = 0; k < frames; k++) begin
+      frame_rec f;
+      while (ring_src_q.size() > 200) @(posedge core_clk);
+      f = send_ring(length, mask, cls, cls == CLASS_BE ? 0 : 9, 13);
+      if (may_drop) f.set_may_drop_all();
+    end
+  endtask
+
+  // Lane frames of 60 bytes with one Idle word between them, the shortest gap allowed
+  function automatic frame_rec send_tight(int lane, bit ct, int vl);
+    frame_rec f;
+    lane_item item;
+    f = new_lane_frame(lane, 60, ct, vl);
+    item = queue_lane(f, lane);
+    repeat (2) void'(item.words.pop_back());
+    return f;
+  endfunction
+
+  // Right after reset, pages come from a counter that steps through the banks, so the
+  // 60-byte ring frames take pages two by two, and every third frame has its first page
+  // in bank 0 and its second in bank 1. Freed chains go on top of the free list.
+  // Those frames wait at the blocked ring egress while the others leave first from the
+  // lanes, held there until a long window ends, so the top of the list ends up holding
+  // 26 chains of a bank 0 page and a bank 1 page.
+  task automatic steer_to_one_bank();
+    bit [15:0] away;
+    longint base;
+    frame_rec held[$];
+    frame_rec first[$];
+    away = 16'h1 << (4 * ((slice_number + 1) % 4));
+    base = sync_now_abs + 1500;
+    for (int p = 0; p < 4; p++) begin
+      write_sched(p, 0, wrap(base), 3000, 250);
+      set_sched_len(p, 1);
+    end
+    ring_src_interval = 1;
+    ring_sink_block = 1;
+    wait_sync(base + 50);
+
+    // The ring egress reads its first frame ahead into its own FIFO and frees its pages
+    // at once. That frame's two pages then serve the first held frame.
+    held.push_back(send_ring(60, away, CLASS_BE, 9, 13));
+    while (ring_src_q.size() > 0 || ring_src_busy) @(posedge core_clk);
+    wait_core(60);
+    for (int k = 0; k < 78; k++) begin
+      frame_rec f;
+      if (k % 3 == 0) begin
+        f = send_ring(60, away, (k / 3) % 3 == 0 ? CLASS_TT : (k / 3) % 3 == 1 ? CLASS_RC : CLASS_BE, 9, 13);
+        held.push_back(f);
+      end else begin
+        f = send_ring(60, port_bit(k % 4), CLASS_RC, 9, 13);
+        first.push_back(f);
+      end
+      while (ring_src_q.size() > 0 || ring_src_busy) @(posedge core_clk);
+      wait_core(4);
+    end
+    if (sync_now_abs > base + 2900) fail("bench: the steering frames took longer than the window that holds them");
+    wait_sync(base + 3000);
+    foreach (first[i]) while (!first[i].lane_seen) wait_core(20);
+    for (int p = 0; p < 4; p++) set_sched_len(p, 0);
+    ring_sink_block = 0;
+    foreach (held[i]) while (!held[i].ring_seen) wait_core(20);
+    wait_core(50);
+  endtask
+
+  // Eight lane streams of 60-byte frames on bank 0 and the ring at full rate both ways
+  // on it too. Each frame has four of its five words there. A transmit FIFO that runs
+  // empty inside a frame shows as Error or a gap at the lane pins, which the lane sink
+  // fails on.
+  task automatic one_bank_streams();
+    bit [15:0] away;
+    away = 16'h1 << (4 * ((slice_number + 1) % 4));
+    steer_to_one_bank();
+    for (int l = 0; l < 4; l++) set_be_mask(l, port_bit((l + 1) % 4));
+    ring_src_interval = 1;
+    ring_sink_interval = 1;
+    fork
+      for (int l = 0; l < 4; l++) begin
+        automatic int lane_index = l;
+        fork
+          repeat (120) begin
+            frame_rec f;
+            while (lane_backlog(lane_index) > 4) wait_core(20);
+            f = send_lane(lane_index, 60, 0, 0);
+          end
+        join_none
+      end
+      ring_stream(1400, 60, away, CLASS_RC, 0);
+    join
+    wait_lanes_idle();
+    drain(300, 20000);
+    check_all_delivered();
+    check_counters();
+  endtask
+
+  // Every lane starts a 60-byte frame in the same cycle, with one Idle word between
+  // frames, and all four VLs sit on engine 0 with policing. The ring takes pages and
+  // bank slots at the same time and AHB reads engine 0. A receive FIFO that overflows
+  // cuts a frame, which then never arrives and counts in rx_errors.
+  bit handshake_reads_on;
+
+  task automatic longest_handshakes();
+    bit [15:0] away;
+    away = 16'h1 << (4 * ((slice_number + 1) % 4));
+    for (int l = 0; l < 4; l++) write_desc(200 + 4 * l, port_bit((l + 1) % 4) | (l == 0 ? away : 16'h0), CLASS_RC, 0, 0);
+    ring_src_interval = 3;
+    ring_sink_interval = 1;
+    handshake_reads_on = 1;
+    wait_lanes_idle();
+    fork
+      begin
+        for (int k = 0; k < 80; k++) begin
+          for (int l = 0; l < 4; l++) begin
+            frame_rec f;
+            f = send_tight(l, 1, 200 + 4 * l);
+          end
+          while (lane_backlog(0) > 4) wait_core(10);
+        end
+        wait_lanes_idle();
+        handshake_reads_on = 0;
+      end
+      ring_stream(50, 1514, away, CLASS_RC, 0);
+      while (handshake_reads_on) begin
+        bit [31:0] data;
+        reg_read(16'(32'h4000 + 8 * 208), data);
+      end
+    join
+    drain(300, 20000);
+    check_all_delivered();
+    check_counters();
+  endtask
+
+  // Ring frames of 60 bytes for all four lanes and the ring egress, which is blocked, so
+  // each one is dropped at up to five full queues at once. Lanes 0, 2 and 3 send frames
+  // with a bad FCS meanwhile, which are discarded at their end. Every drop and discard
+  // walks the page list, so the release queues of the egresses fill up.
+  task automatic release_pileup();
+    bit [31:0] count_before[5];
+    bit [31:0] count_now;
+    bit [15:0] away;
+    away = 16'h1 << (4 * ((slice_number + 1) % 4));
+    for (int l = 0; l < 4; l++) set_be_mask(l, port_bit((l + 1) % 4));
+    for (int l = 0; l < 4; l++) reg_read(16'(32'h11C + 32'h20 * l), count_before[l]);
+    reg_read(16'h0190, count_before[4]);
+    ring_src_interval = 1;
+    ring_sink_block = 1;
+    fork
+      ring_stream(300, 60, port_bit(0) | port_bit(1) | port_bit(2) | port_bit(3) | away, CLASS_BE, 1);
+      for (int l = 0; l < 4; l++) begin
+        automatic int lane_index = l;
+        if (l != 1) fork
+          repeat (4) begin
+            frame_rec f;
+            while (lane_backlog(lane_index) > 1) wait_core(20);
+            f = new_lane_frame(lane_index, 1514, 0, 0);
+            void'(queue_lane(f, lane_index, 0, 1));
+            // refused at its header when the ring has taken the pages, so either counter
+            f.uncertain = 1;
+          end
+        join_none
+      end
+    join
+    wait_lanes_idle();
+    for (int q = 0; q < 5; q++) begin
+      reg_read(q < 4 ? 16'(32'h11C + 32'h20 * q) : 16'h0190, count_now);
+      if (count_now == count_before[q]) fail($sformatf("release pile-up: %s dropped no frame at a full queue", dest_name(q)));
+    end
+    ring_sink_block = 0;
+    drain(300, 20000);
+    check_all_delivered();
+    check_counters();
+  endtask
+
+  task automatic run_worst_case();
+    configure_time(100000);
+    wait_core(100);
+    one_bank_streams();
+    check_pages_home("after the one-bank streams");
+    longest_handshakes();
+    check_pages_home("after the longest receive handshakes");
+    release_pileup();
+    check_pages_home("after the release pile-up");
+  endtask
+
   // Main
 
   // Each run has its own process, which keeps the simulator's code for each one small
@@ -3232,6 +3632,14 @@ module ttsw_tb;
 
   initial begin
     wait (run_go);
+    if (test_name == "worst_case") begin
+      run_worst_case();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
     if (test_name == "registers") begin
       run_registers();
       run_done = 1;
@@ -3283,12 +3691,13 @@ module ttsw_tb;
     #20;
     release_all_resets();
     if (!(test_name inside {"workload", "congestion", "schedule", "compression", "ring", "policing",
-                            "reset_core", "reset_domains", "frames", "registers", "tables"})) begin
+                            "reset_core", "reset_domains", "frames", "registers", "tables", "worst_case"})) begin
       fail($sformatf("unknown run %s", test_name));
       run_done = 1;
     end
     run_go = 1;
     wait (run_done);
+    if (test_name != "worst_case") check_pages_home("at the end of the run");
     if (errors == 0) $display("BENCH PASS");
     else begin
       $display("%0d errors", errors);
