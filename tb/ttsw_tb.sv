@@ -263,6 +263,8 @@ module ttsw_tb;
   localparam int TT_START_BOUND = 150;
   localparam int RX_TIME_BOUND = 80;
   localparam int LINE_RATE_ALLOW = 300;
+  localparam int TABLE_ENTRY_BOUND = 60;
+  localparam int AGE_CHECK_BOUND = 20;
 
   // Run control
   int     slice_number;
@@ -2347,17 +2349,22 @@ module ttsw_tb;
   endtask
 
   // Frame A of VL 220 on lane 0 can never pass, because its cost exceeds the cap of its
-  // bucket. Lanes 1 to 3 end RC frames of VLs on the same engine just before A, so A's
-  // policing waits behind their bucket updates. A one-byte runt follows A after a single
-  // Idle word and ends while A still waits, so its length must not stand in for A's.
+  // bucket. Lanes 1 to 3 end RC frames of VLs on the same engine just before A and start
+  // a sync frame of that engine right away, so A's policing waits behind their bucket
+  // updates and lookups. The sync frames are not policed, so A's own update was the last
+  // one granted and the round robin serves A last. A one-byte runt follows A after a
+  // single Idle word and ends while A still waits, so its length must not stand in for A's.
   task automatic police_request_race();
     frame_rec f;
     configure_time(50000);
     set_be_mask(0, port_bit(1));
     write_desc(220, port_bit(1), CLASS_RC, 1, 20);
     model.bucket_written(220, 0, core_cycle, core_cycle);
-    for (int l = 1; l < 4; l++) write_desc(220 + 4 * l, port_bit((l + 1) % 4), CLASS_RC, 0, 0);
-    for (int k = 0; k < 30; k++) begin
+    for (int l = 1; l < 4; l++) begin
+      write_desc(220 + 4 * l, port_bit((l + 1) % 4), CLASS_RC, 0, 0);
+      write_desc(232 + 4 * l, port_bit((l + 1) % 4), CLASS_SYNC);
+    end
+    for (int k = 0; k < 45; k++) begin
       lane_item item;
       byte unsigned runt[$];
       wait_lanes_idle();
@@ -2369,18 +2376,25 @@ module ttsw_tb;
       f.fate = FATE_RX_ERROR;
       f.epoch = epoch;
       lane_in[0].items.push_back(build_lane_item(f, wire_bytes_of(f, 0), -1, 1'b1, 0));
-      for (int l = 1; l < 4; l++) f = send_lane(l, 201 - 2 * (k % 10) - 4 * (l - 1), 1, 220 + 4 * l);
+      for (int l = 1; l < 4; l++) begin
+        f = new_lane_frame(l, 201 - (k % 9) - (l - 1), 1, 220 + 4 * l);
+        item = queue_lane(f, l);
+        repeat (2) void'(item.words.pop_back());
+        f = send_tight(l, 1, 232 + 4 * l);
+      end
     end
     wait_lanes_idle();
   endtask
 
   // Eight windows a cycle at each port, one per VL, and TT frames that reach the table
-  // about TT_MAX_AGE before their window opens, spread over 60 cycles. A frame whose
+  // about TT_MAX_AGE before their window opens, spread over 150 cycles. A frame whose
   // age check starts in the cycle its window takes it must be either sent or dropped,
-  // so every frame is seen on its lane or counted in tt_drops, never both.
+  // so every frame is seen on its lane or counted in tt_drops, never both. A frame must
+  // leave while young and be dropped when old, within the entry and age-check bounds.
   task automatic age_check_race();
     frame_rec tt[$];
     int port_of[$];
+    longint open_of[$];
     longint base;
     bit [31:0] drops_before[4];
     bit [31:0] drops_now;
@@ -2408,12 +2422,13 @@ module ttsw_tb;
             for (int w = 0; w < 8; w++) begin
               frame_rec f;
               int spread;
-              spread = ((n * 8 + w + 7 * lane_index) % 21) * 3 - 30;
+              spread = ((n * 8 + w + 7 * lane_index) % 31) * 5 - 60;
               wait_sync(base + 2400 * n + 150 + 300 * w - 400 - 100 - spread);
               f = send_lane(lane_index, 60, 1, 160 + 8 * lane_index + w);
               f.set_may_drop_all();
               tt.push_back(f);
               port_of.push_back((lane_index + 1) % 4);
+              open_of.push_back(base + 2400 * n + 150 + 300 * w);
             end
           end
         join_none
@@ -2422,9 +2437,20 @@ module ttsw_tb;
     wait_sync(base + 2400 * 3 + 2400);
     wait_lanes_idle();
     wait_core(600);
-    foreach (tt[i]) if (!tt[i].lane_seen[port_of[i]]) begin
-      unseen[port_of[i]]++;
-      tt[i].lanes = 4'h0;
+    foreach (tt[i]) begin
+      longint waited;
+      waited = open_of[i] - tt[i].end_sync_abs;
+      if (tt[i].lane_seen[port_of[i]]) begin
+        if (waited - TABLE_ENTRY_BOUND > 400 + AGE_CHECK_BOUND)
+          fail($sformatf("age race: TT frame %0d left lane %0d %0d cycles after its end at the pins, past TT_MAX_AGE of 400",
+                         tt[i].id, port_of[i], waited));
+      end else begin
+        if (waited < 400)
+          fail($sformatf("age race: TT frame %0d was dropped for its age %0d cycles after its end at the pins, before TT_MAX_AGE of 400",
+                         tt[i].id, waited));
+        unseen[port_of[i]]++;
+        tt[i].lanes = 4'h0;
+      end
     end
     for (int p = 0; p < 4; p++) begin
       reg_read(16'(32'h118 + 32'h20 * p), drops_now);
@@ -2448,13 +2474,13 @@ module ttsw_tb;
     write_desc(84, port_bit(2), CLASS_RC, 1, 300);
     write_desc(88, port_bit(2), CLASS_RC, 8, 2047);
     // Slow VL at 100 ticks a byte. A refresh pass adds less than one byte. The bucket
-    // starts 2,000 ticks short of a 60-byte frame, about 43 passes, and the races below
+    // starts 2,200 ticks short of a 60-byte frame, about 47 passes, and the races below
     // run in the meantime.
     write_desc(92, port_bit(0), CLASS_RC, 100, 100);
     wait_core(2000);
     write_bucket(80, 520);
     write_bucket(84, 0);
-    write_bucket(92, 4000);
+    write_bucket(92, 3800);
     slow_written = core_cycle;
     wait_core(2000);
 
@@ -2502,9 +2528,9 @@ module ttsw_tb;
     police_request_race();
     age_check_race();
 
-    // slow VL frame after 2,010 ticks, then one 625 ticks later
-    if (core_cycle > slow_written + 1700 + 32 * 2010) fail("bench: the races ran past the slow VL's frame");
-    while (core_cycle < slow_written + 1700 + 32 * 2010) wait_core(64);
+    // slow VL frame after 2,210 ticks, then one 625 ticks later
+    if (core_cycle > slow_written + 1700 + 32 * 2210) fail("bench: the races ran past the slow VL's frame");
+    while (core_cycle < slow_written + 1700 + 32 * 2210) wait_core(64);
     slow[0] = send_lane(2, 60, 1, 92);
     wait_core(20000);
     slow[1] = send_lane(2, 60, 1, 92);
