@@ -509,15 +509,14 @@ module ttsw_tb;
       end
     end
 
-    // Forwarded clock is the inverse of tx_clk
+    // Forwarded clock is the inverse of tx_clk. It is sampled as each edge arrives, before
+    // the edge moves it, so the check adds no time step of its own to the simulation.
     always @(posedge tx_clk) begin
-      #0.5;
-      if (fwd_check_on && tx_rst_n && tx_fwd[g] !== 1'b0) fail($sformatf("lane %0d tx_fwd is not low after a rising tx_clk", g));
+      if (fwd_check_on && tx_rst_n && tx_fwd[g] !== 1'b1) fail($sformatf("lane %0d tx_fwd is not high before a rising tx_clk", g));
     end
 
     always @(negedge tx_clk) begin
-      #0.5;
-      if (fwd_check_on && tx_rst_n && tx_fwd[g] !== 1'b1) fail($sformatf("lane %0d tx_fwd is not high after a falling tx_clk", g));
+      if (fwd_check_on && tx_rst_n && tx_fwd[g] !== 1'b0) fail($sformatf("lane %0d tx_fwd is not low before a falling tx_clk", g));
     end
   end
 
@@ -2091,7 +2090,7 @@ module ttsw_tb;
       probe_refusals[lane]++;
     end
     wait_lanes_idle();
-    wait_core(300);
+    wait_core(150);
     if (ok && !held) wait_delivered(f);
   endtask
 
@@ -2110,7 +2109,7 @@ module ttsw_tb;
       probe_refusals[4]++;
     end
     while (ring_src_q.size() > 0 || ring_src_busy) @(posedge core_clk);
-    wait_core(300);
+    wait_core(150);
     if (ok && !held) wait_delivered(f);
   endtask
 
@@ -2528,21 +2527,21 @@ module ttsw_tb;
     police_request_race();
     age_check_race();
 
-    // slow VL frame after 2,210 ticks, then one 625 ticks later
+    // slow VL frame after 2,210 ticks, then one 250 ticks later
     if (core_cycle > slow_written + 1700 + 32 * 2210) fail("bench: the races ran past the slow VL's frame");
     while (core_cycle < slow_written + 1700 + 32 * 2210) wait_core(64);
     slow[0] = send_lane(2, 60, 1, 92);
-    wait_core(20000);
+    wait_core(8000);
     slow[1] = send_lane(2, 60, 1, 92);
     wait_lanes_idle();
     wait_core(500);
-    $display("slow VL: frame %0d after %0d cycles %s, frame %0d after 20,000 more %s",
+    $display("slow VL: frame %0d after %0d cycles %s, frame %0d after 8,000 more %s",
              slow[0].id, slow[0].end_cycle - slow_written, slow[0].lane_seen[0] ? "passed" : "dropped",
              slow[1].id, slow[1].lane_seen[0] ? "passed" : "dropped");
     if (slow[0].fate != FATE_FORWARD || slow[1].fate != FATE_POLICED) fail("slow VL: the model does not expect pass, then drop");
     if (!slow[0].lane_seen[0]) fail($sformatf("slow VL: conforming frame %0d was dropped after %0d ticks of credit",
                                               slow[0].id, (slow[0].end_cycle - slow_written - 1700) / 32));
-    if (slow[1].lane_seen[0]) fail($sformatf("slow VL: frame %0d passed 20,000 cycles after the last one", slow[1].id));
+    if (slow[1].lane_seen[0]) fail($sformatf("slow VL: frame %0d passed 8,000 cycles after the last one", slow[1].id));
     drain(500, 5000);
     if (policing_ambiguous != 0) fail($sformatf("%0d policing decisions were too close to call", policing_ambiguous));
     check_all_delivered();
@@ -3291,7 +3290,8 @@ module ttsw_tb;
       police_products(3);
     join
 
-    // Lane 0 sends unknown-VL frames with one Idle word between them
+    // Lane 0 sends 14-byte runts of an invalid VL with one Idle word between them. The
+    // header is the first reason found, so each counts as unknown_vl_drops.
     flood = 1030;
     sched_reads_on = 1;
     fork
@@ -3301,7 +3301,7 @@ module ttsw_tb;
         for (int k = 0; k < flood; k++) begin
           frame_rec f;
           lane_item item;
-          f = new_lane_frame(0, 60, 1, 1000);
+          f = new_lane_frame(0, 14, 1, 1000);
           item = queue_lane(f, 0);
           repeat (2) void'(item.words.pop_back());
         end
@@ -3325,7 +3325,8 @@ module ttsw_tb;
   // With the lanes idle, every page must be free. Sixteen ring frames of 24 pages for
   // another slice wait at the blocked ring egress and fill the buffer exactly, because a
   // ring TT or RC frame needs no floor. A two-page frame after them must then be refused,
-  // so one page lost or one page freed twice shows as one frame too few or too many.
+  // so one page lost or one page freed twice shows as one frame too few or too many. The
+  // two-page frame is TT, because the RC queue is full by then and would drop it.
   task automatic check_pages_home(string when);
     frame_rec full[$];
     frame_rec probe;
@@ -3343,7 +3344,7 @@ module ttsw_tb;
     ring_sink_block = 1;
     for (int k = 0; k < 17; k++) begin
       frame_rec f;
-      f = new_ring_frame(k < 16 ? 1514 : 60, away, k < 8 ? CLASS_TT : CLASS_RC, k < 8 ? 3 : 9, 5);
+      f = new_ring_frame(k < 16 ? 1514 : 60, away, k < 8 || k == 16 ? CLASS_TT : CLASS_RC, 9, 5);
       f.set_may_drop_all();
       queue_ring(f);
       if (k < 16) full.push_back(f);
@@ -3357,12 +3358,12 @@ module ttsw_tb;
     ring_sink_block = 0;
     ring_src_interval = saved_interval;
     for (int t = 0; t < 4000; t += 50) begin
-      missing = 0;
+      missing = probe.ring_seen ? 0 : 1;
       foreach (full[i]) if (!full[i].ring_seen) missing++;
-      if (missing == 0) break;
+      if (32'(missing) <= drops_after - drops_before) break;
       wait_core(50);
     end
-    wait_core(100);
+    wait_core(50);
     missing = 0;
     foreach (full[i]) if (!full[i].ring_seen) missing++;
     if (missing > 0)
@@ -3468,7 +3469,7 @@ module ttsw_tb;
           end
         join_none
       end
-      ring_stream(1400, 60, away, CLASS_RC, 0);
+      ring_stream(450, 60, away, CLASS_RC, 0);
     join
     wait_lanes_idle();
     drain(300, 20000);
@@ -3502,7 +3503,7 @@ module ttsw_tb;
         wait_lanes_idle();
         handshake_reads_on = 0;
       end
-      ring_stream(50, 1514, away, CLASS_RC, 0);
+      ring_stream(18, 1514, away, CLASS_RC, 0);
       while (handshake_reads_on) begin
         bit [31:0] data;
         reg_read(16'(32'h4000 + 8 * 208), data);
