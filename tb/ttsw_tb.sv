@@ -2451,14 +2451,24 @@ module ttsw_tb;
         tt[i].lanes = 4'h0;
       end
     end
+    // A check that was cancelled must not leave the next ones cancelled too, so one more
+    // TT frame a port, whose window is gone, must still age out.
+    for (int p = 0; p < 4; p++) set_sched_len(p, 0);
+    for (int l = 0; l < 4; l++) begin
+      frame_rec f;
+      f = send_lane(l, 60, 1, 160 + 8 * l);
+      f.lanes = 4'h0;
+      unseen[(l + 1) % 4]++;
+    end
+    wait_lanes_idle();
+    wait_core(400 + TABLE_ENTRY_BOUND + AGE_CHECK_BOUND + 100);
     for (int p = 0; p < 4; p++) begin
       reg_read(16'(32'h118 + 32'h20 * p), drops_now);
       if (drops_now - drops_before[p] != 32'(unseen[p]))
         fail($sformatf("age race: lane %0d tt_drops rose by %0d, but %0d of its TT frames never left", p, drops_now - drops_before[p], unseen[p]));
       expect_tt_drops[p] += unseen[p];
-      set_sched_len(p, 0);
     end
-    $display("age race: %0d %0d %0d %0d of 24 TT frames a port aged out", unseen[0], unseen[1], unseen[2], unseen[3]);
+    $display("age race: %0d %0d %0d %0d of 25 TT frames a port aged out", unseen[0], unseen[1], unseen[2], unseen[3]);
   endtask
 
   // R7 and R8: idle past the tick wrap, back-to-back frames, bucket writes during traffic
@@ -3478,7 +3488,8 @@ module ttsw_tb;
   endtask
 
   // Every lane starts a 60-byte frame in the same cycle, with one Idle word between
-  // frames, and all four VLs sit on engine 0 with policing. The ring takes pages and
+  // frames, and all four VLs are RC VLs of engine 0, so every frame also asks for a
+  // bucket update. The ring takes pages and
   // bank slots at the same time and AHB reads engine 0. A receive FIFO that overflows
   // cuts a frame, which then never arrives and counts in rx_errors.
   bit handshake_reads_on;
