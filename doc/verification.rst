@@ -10,6 +10,15 @@ clocks with their own phases and up to 100 ppm off, a ring source and a ring sin
 stall, an AHB-Lite master and a ``sync_time`` counter that wraps at ``CYCLE_LEN``. Every
 run has a watchdog and ends with ``BENCH PASS`` or fails.
 
+Every run ends with a count of the buffer's pages. The sign-off command does not let the
+bench read inside the design, so the count is taken at the pins. Once the traffic has
+drained, the bench blocks the ring sink and sends sixteen ring frames of 1,514 bytes for
+another slice, followed by one of 60 bytes. A ring TT or RC frame needs no floor, so the
+sixteen frames of 24 pages must all be stored and the last one must be refused and
+counted in ``ring rx_admission_drops``. A lost page leaves one of the large frames without
+room, and a page freed twice lets the small one in. The check also shows any page whose
+reference count never reached zero, because such a page never returns to the free list.
+
 Runs
 ----
 
@@ -43,7 +52,12 @@ Runs
    * - ``policing``
      - R7, R8, S1: back-to-back frames of one VL see fresh credit, a VL idle past the
        tick wrap gets exactly its cap, AHB bucket writes at eight phases of an update, and
-       a slow VL whose credit grows by less than one byte a refresh pass.
+       a slow VL whose credit grows by less than one byte a refresh pass. While that
+       credit builds up, two races run. In the first, a frame that can never pass waits
+       behind three bucket updates of its engine while a one-byte runt ends behind it,
+       and must still be dropped. In the second, TT frames reach their table about
+       ``TT_MAX_AGE`` before their window opens, spread over 150 cycles, and each must
+       either leave or be counted in ``tt_drops``, according to its age.
    * - ``reset_core``
      - R9, S6: a core reset in mid-traffic at ``slice_id`` 2, then a lane frame, a ring
        frame and an AHB access in the first cycle after it ends, and frames for the slice's
@@ -54,6 +68,9 @@ Runs
    * - ``frames``
      - Multicast over lanes and slices, bad FCS, Error character, runt, oversize, Start
        inside a frame, over ``max_length``, invalid VL, a disabled lane, ring pass-through.
+       Then every drop counter of every lane, exactly, for bad frames that also have an
+       invalid VL (``unknown_vl_drops``), have nowhere to go (no count), or belong to an
+       RC VL without credit (``rx_errors``, not ``police_drops``).
    * - ``registers``
      - Reset values, every read-write register, read-only and unmapped writes, byte and
        halfword accesses, counter clear, table staging and fetch, table writes during
@@ -61,33 +78,140 @@ Runs
    * - ``tables``
      - The policer's cost times length on every engine at both sides of the credit, a
        schedule walk past ``SCHED_LENi`` while AHB reads the table, and a counter past
-       1,023 events.
+       1,023 events (14-byte runts of an invalid VL, one Idle word apart).
+   * - ``worst_case``
+     - Three loads at the limits of the shared resources, each followed by the page count.
+       First, the free list is steered after reset so that eight lane streams of 60-byte
+       frames and ring traffic offered at one word a cycle in both directions start out
+       with four of every five words on bank 0. A transmit FIFO that runs empty shows as
+       Error or a gap inside a frame. Second, every
+       lane starts a 60-byte frame in the same cycle, one Idle word apart, with all VLs on
+       one engine and policed, while the ring takes pages and AHB reads that engine. A
+       receive FIFO that overflows loses a frame. Third, 60-byte ring frames for all four
+       lanes and the blocked ring egress are dropped at five full queues at once, while
+       lanes 0, 2 and 3 send frames with a bad FCS.
 
 Every check was seen to fail on a bad input in a scratch copy of the bench (a corrupted
 expected byte, a wrong floor in the model, a changed ``slice_id``, an AHB access one edge
 early, and others). The tolerances that the specification leaves open were set as
 follows: a TT frame starts at most 150 core cycles after its window opens, a receive
-timestamp lies within 80 cycles of its Start at the pins, and a frame counts as waiting
-for the line-rate figure 300 cycles after its end at the receive pins.
+timestamp lies within 80 cycles of its Start at the pins, a frame counts as waiting for
+the line-rate figure 300 cycles after its end at the receive pins, and a TT frame
+reaches its table within 60 cycles of its end at the pins and is dropped within 20
+cycles of passing ``TT_MAX_AGE``. The page count, the drop counts and the two races were
+also seen to fail, on a page count one frame short of a full buffer, a wrong expected
+drop count, and the RTL with the age check's cancel or the police length mutated.
 
 Results
 -------
 
-All eleven runs pass in Verilator, as the sign-off command runs them, in about 34 s of
-Verilator time together, close to the 40 s that the sign-off command allows. The ten
-runs before the ``tables`` run also pass in the four-state simulator. The mutants check
-catches 26 of 30 mutants of its main draw (bar 26) and 18 of 20 in control logic (bar 14).
+Eleven of the twelve runs pass in Verilator, as the sign-off command runs them. The
+``worst_case`` run fails in its third part, because the RTL loses pages when queue-full
+drops pile up at the egresses faster than the page lists take the releases:
 
-The runs together cover 96.6% of the RTL's lines and 94.9% of its branches, against the
-90% that the sign-off command asks for.
+.. code-block:: text
 
-Six mutants survive, and we found no specified behaviour at the pins that they break:
-two change only the round-robin order of VL lookups and page-list users, which the
-interface leaves free; one makes AHB descriptor reads wait for a bucket update, whose
-latency is not specified; one changes the transmit lane's drain of a frame without an
-end entry, which no input was found to produce; one needs a table insert in the cycle the
-age check picks that entry; and one needs the next frame's header between a policing
-request and its grant. The last two were not proved unreachable.
+   ERROR at core cycle 46689: pages after the release pile-up: 12 of 16 frames of 24
+   pages found no room, so 265 to 286 of the 384 pages never came back
+
+Its first two parts pass. In the one-bank part no transmit lane ran empty inside a frame,
+and in the handshake part no frame was lost and ``rx_errors`` stayed at zero. The drop
+counts of the ``frames`` run match the interface document on the current RTL, and so do
+both races.
+
+The runs take 10.8 s of Verilator time together, as the sign-off command measured them
+with four runs at a time, against 17.2 s for the eleven runs before this work, measured
+right before on the same machine. The machine is shared, so both figures move with its
+load (14.1 s against 19.3 s in an earlier pair). Most of the gain comes from the
+forwarded-clock check, which no longer adds time steps of its own, from the ``policing``
+run, whose slow VL now starts 2,200 ticks short of a frame and shares its wait with the
+two races, and from the runts of the ``tables`` run. Times are given below in simulated
+microseconds and in seconds of Verilator time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Run
+     - Before (us)
+     - Before (s)
+     - After (us)
+     - After (s)
+   * - ``workload``
+     - 33
+     - 0.71
+     - 38
+     - 0.59
+   * - ``congestion``
+     - 41
+     - 0.81
+     - 46
+     - 1.04
+   * - ``schedule``
+     - 63
+     - 1.96
+     - 68
+     - 1.49
+   * - ``compression``
+     - 17
+     - 0.43
+     - 22
+     - 0.39
+   * - ``ring``
+     - 74
+     - 1.78
+     - 75
+     - 1.01
+   * - ``policing``
+     - 234
+     - 6.27
+     - 97
+     - 1.96
+   * - ``reset_core``
+     - 33
+     - 0.61
+     - 38
+     - 0.66
+   * - ``reset_domains``
+     - 28
+     - 0.92
+     - 33
+     - 0.48
+   * - ``frames``
+     - 13
+     - 0.41
+     - 26
+     - 0.65
+   * - ``registers``
+     - 23
+     - 0.57
+     - 28
+     - 0.38
+   * - ``tables``
+     - 90
+     - 2.75
+     - 55
+     - 0.84
+   * - ``worst_case``
+     -
+     -
+     - 50
+     - 1.38
+
+The mutants check, run without ``worst_case`` because the check needs every run to pass
+on the unmutated RTL, catches 27 of 30 mutants of its main draw (bar 26) and 19 of 20 in
+control logic (bar 14). The ``policing`` races catch the age-check mutant and the police
+length mutant that survived before, and the mutant of ``fin_open`` in ``rx_port`` was
+proved to change no output. Four mutants survive, and we found no specified behaviour at
+the pins that they break. Two change only the round-robin order of VL lookups and
+page-list users, which the interface leaves free, and the bound we check instead (below)
+holds with them. One makes AHB descriptor reads wait for a bucket update, whose latency
+is not specified. One changes the transmit lane's drain of a frame without an end entry,
+which no input was found to produce.
+
+The coverage figures come from the last full sign-off run, before the ``worst_case`` run
+and the page count were added: 96.6% of the RTL's lines and 94.9% of its branches,
+against the 90% that the sign-off command asks for.
 
 Two short checks of our own sit beside the bench. ``make xcheck`` runs the RTL in the
 four-state simulator with every reset released alone and fails if a control output is
@@ -96,8 +220,19 @@ of the placed netlist and flushes five patterns through them in shift mode
 (``tests/cases/scan_shift_tb.sv``), and ``make final-scan-sim`` does the same on the final
 netlist. Runs r06 and r08 give their results.
 
-The sign-off run also passes every bench run on the synthesized and on the final netlist,
-from three random starts and from all ones (run r08).
+The last full sign-off run also passed every bench run of that time on the synthesized
+and on the final netlist, from three random starts and from all ones (run r08).
 
-Not covered by the bench: ring ingress disabled by ``CTRL[4]``, and the end of an RC or BE
-frame against the next window other than through the TT start bound.
+Not covered by the bench:
+
+- Ring ingress disabled by ``CTRL[4]``, and the end of an RC or BE frame against the next
+  window other than through the TT start bound.
+- The bank bound of the interface document (55 cycles for transmit lane 3). The
+  ``worst_case`` run loads bank 0 as far as the pins allow, but that does not prove the
+  bound.
+- The order of the round-robin arbiters of the VL engines and the page lists, which the
+  interface leaves free. The bound we check instead is the receive FIFO's 48 core cycles
+  (16 entries of 3 cycles, Switch slice plan, section Line rate) for a lane's header handshake, seen at the
+  pins as no frame lost at the minimum gap in the ``worst_case`` run.
+- The latency of an AHB descriptor read during a bucket update, which is not specified.
+- A frame in a transmit FIFO without its end entry, which no input was found to produce.
