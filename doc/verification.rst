@@ -80,7 +80,7 @@ Runs
        schedule walk past ``SCHED_LENi`` while AHB reads the table, and a counter past
        1,023 events (14-byte runts of an invalid VL, one Idle word apart).
    * - ``worst_case``
-     - Three loads at the limits of the shared resources, each followed by the page count.
+     - Three loads at the limits of the common resources, each followed by the page count.
        First, the free list is steered after reset so that eight lane streams of 60-byte
        frames and ring traffic offered at one word a cycle in both directions start out
        with four of every five words on bank 0. A transmit FIFO that runs empty shows as
@@ -121,7 +121,7 @@ both races.
 
 The runs take 10.8 s of Verilator time together, as the sign-off command measured them
 with four runs at a time, against 17.2 s for the eleven runs before this work, measured
-right before on the same machine. The machine is shared, so both figures move with its
+right before on the same machine. Other users load that machine, so both figures move with its
 load (14.1 s against 19.3 s in an earlier pair). Most of the gain comes from the
 forwarded-clock check, which no longer adds time steps of its own, from the ``policing``
 run, whose slow VL now starts 2,200 ticks short of a frame and shares its wait with the

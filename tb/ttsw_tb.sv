@@ -3388,7 +3388,7 @@ module ttsw_tb;
     else $display("pages %s: %0d of 16 full frames stored, the two-page frame after them refused", when, 16 - missing);
   endtask
 
-  // Worst case of the shared resources
+  // Worst case of the common resources
 
   // Ring frames back to back, for the ring egress or for the lanes
   task automatic ring_stream(int frames, int length, bit [15:0] mask, int cls, bit may_drop);
