@@ -243,25 +243,23 @@ The admission of a frame waits for the close of the frame before. That close sta
 the handoff, before the first entry of the new frame arrives, so only the part of its wait
 that outlasts the new frame's lookup delays it.
 
-The receive port itself used to stretch these waits. Its assembly register was also the
-write data, so the intake stopped reading the FIFO for the whole of a write wait, and a
-word then took the wait plus five cycles, more than 12 for any wait over 7. The intake
-also held the handoff until the last data write had been taken. A data word now moves into
-a write register of its own when it is offered, and a frame that will be committed
-without policing hands off with its last write still waiting. Its header write, which the
-commit needs, goes after that write. A frame to be policed or discarded still waits,
-because its close may free the pages.
+The receive port stretches these waits. Its assembly register is also the write data, so
+the intake stops reading the FIFO for the whole of a write wait, and a word takes the wait
+plus five cycles. That is more than the 12 cycles a lane word takes for any write wait over
+7, and the crossbar allows 9. The allocator's worst cases of 25 and 29 cycles are also above
+what the FIFO covers when all five writers keep asking it at once. A lane can therefore
+overflow its FIFO in principle. The overflow cuts the frame, which is then counted in
+``rx_errors``. The close of a discarded frame also waits while its writer's previous discard
+is still parked for the chain walk, and that wait depends on the walks ahead of it rather
+than on the arbitration.
 
-With these changes a receive port on its own takes back-to-back 60-byte frames without
-an overflow when lookups and admissions answer within 6 cycles, writes within 9 and
-commits within 5, as long as pages come within 10 cycles and closes within 12. Long frames
-need pages within about 10 cycles as well, because a page is asked for 12 cycles before
-its first word and the writes win back only one cycle a word. The allocator's worst cases
-of 25 and 29 cycles are above those figures, so a lane can still overflow its FIFO while
-all five writers keep asking the allocator at once. The overflow cuts the frame, which is
-then counted in ``rx_errors``. The close of a discarded frame also waits while its
-writer's previous discard is still parked for the chain walk, and that wait depends on the
-walks ahead of it rather than on the arbitration.
+No overflow has been reached at the pins. The ``worst_case`` run starts all four lanes on
+back-to-back 60-byte frames in the same cycle, with every RC VL on one engine, the ring
+taking pages and AHB reading that engine, and passes. A probe of that run with the earlier
+crossbar order read a longest FIFO stall of 24 cycles of the 48 that the FIFO covers. A
+write register between the assembly and the crossbar, which lets the intake read on during
+a write wait, was tried. It lost RC frames without a count in the same run, so it was taken
+out again, and its cause was not found.
 
 Page admission
 --------------

@@ -69,7 +69,7 @@ Runs
      - Multicast over lanes and slices, bad FCS, Error character, runt, oversize, Start
        inside a frame, over ``max_length``, invalid VL, a disabled lane, ring pass-through.
        Then every drop counter of every lane, exactly, for bad frames that also have an
-       invalid VL (``unknown_vl_drops``), have nowhere to go (no count), or belong to an
+       invalid VL (``unknown_vl_drops``), have nowhere to go (``admission_drops``), or belong to an
        RC VL without credit (``rx_errors``, not ``police_drops``).
    * - ``registers``
      - Reset values, every read-write register, read-only and unmapped writes, byte and

@@ -355,8 +355,8 @@ package ttsw_model_pkg;
 
     // Lane ingress. Policing is left to the caller, which knows the frame's timing.
     // A drop counts once, under its first reason: the VL and the destinations are
-    // settled at the header, errors at the end. A frame with nowhere to go is dropped
-    // at its header without a count, even when it is also bad.
+    // settled at the header, errors at the end. A frame with nowhere to go is refused
+    // at its header and counted with the admission drops, even when it is also bad.
     function void classify_lane(frame_rec f, int lane, bit bad);
       int length;
       bit [31:0] marker;

@@ -145,9 +145,6 @@ module rx_port #(
   // buffer write port
   reg          write_pending;
   reg          write_header;
-  reg  [127:0] write_word;
-  reg  [10:0]  write_addr;
-  wire         data_issue;
 
   // finishing stage
   reg  [2:0]   fin_state;
@@ -275,13 +272,8 @@ module rx_port #(
   wire         discard   = aborted | frame_error | overrun | ~reserved;
   wire         front_busy = write_pending & ~write_header;
   wire         fin_idle  = (fin_state == F_IDLE);
-
-  // A frame that will be committed without policing may hand off with its last data write
-  // still waiting, because the header write that must come before its commit goes after it.
-  // A policed or discarded frame waits, because the close may free its pages.
-  wire         early_end = reserved & ~discard & ~length_bad & (frame_class != CLASS_RC);
-  wire         handoff   = (state == S_END) & fin_idle & ~alloc_req_q &
-                           (~front_busy | early_end) & (~assembly_full | discard);
+  wire         handoff   = (state == S_END) & fin_idle & ~alloc_req_q & ~front_busy &
+                           (~assembly_full | discard);
 
   wire         unknown_vl     = is_ct & ~desc_valid;
   wire         no_destination = (local_ports == 4'd0) & ~ring_port;
@@ -493,7 +485,7 @@ module rx_port #(
       // word assembly
       if (word_done) begin
         assembly_full <= 1'b1;
-      end else if (data_issue) begin
+      end else if (write_pending & ~write_header & buf_req_ready) begin
         assembly_full <= 1'b0;
       end
 
@@ -567,7 +559,7 @@ module rx_port #(
 
     if (start) begin
       word <= 2'd1;
-    end else if (data_issue) begin
+    end else if (write_pending & ~write_header & buf_req_ready) begin
       word <= word + 2'd1;
     end
 
@@ -807,14 +799,11 @@ module rx_port #(
   end
 
   // buffer writes
-  // The header has priority, and a write once offered is held unchanged until taken. A
-  // data word moves out of the assembly into its own register when it is offered, so the
-  // intake keeps reading the FIFO while the write waits at the crossbar.
+  // The header has priority, and a write once offered is held unchanged until taken.
   wire         header_ready = (fin_state == F_COMMIT) & ~fin_header_sent;
-  wire         word_ready   = page_valid & assembly_full &
-                              ((state == S_STREAM) | ((state == S_END) & ~discard));
-
-  assign data_issue = ~write_pending & ~header_ready & word_ready;
+  wire         word_ready   = page_valid &
+                              (((state == S_STREAM) & (assembly_full | (word_done & ~page_start))) |
+                               ((state == S_END) & assembly_full & ~discard));
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -833,13 +822,6 @@ module rx_port #(
     end
   end
 
-  always @(posedge clk) begin
-    if (data_issue) begin
-      write_word <= assembly;
-      write_addr <= {page, word};
-    end
-  end
-
   wire         fin_sync = (fin_class == CLASS_SYNC);
 
   wire [127:0] header_word = {17'd0,
@@ -855,8 +837,8 @@ module rx_port #(
                               fin_dest};
 
   assign buf_req_valid = write_pending;
-  assign buf_req_addr  = write_header ? {fin_first, 2'b00} : write_addr;
-  assign buf_req_wdata = write_header ? header_word : write_word;
+  assign buf_req_addr  = write_header ? {fin_first, 2'b00} : {page, word};
+  assign buf_req_wdata = write_header ? header_word : assembly;
 
   // handshakes
   assign lk_req           = lk_req_q;

@@ -1412,6 +1412,7 @@ module ttsw_tb;
     longint undelivered;
     longint drop_total;
     longint widest_missing;
+    longint no_destination;
     read_counters();
     foreach (rx_error[l]) begin
       rx_error[l] = 0;
@@ -1422,6 +1423,7 @@ module ttsw_tb;
     end
     ring_forward = 0;
     ring_slack = 0;
+    no_destination = 0;
     undelivered = 0;
     widest_missing = 1;
     foreach (model.frames[id]) begin
@@ -1439,6 +1441,11 @@ module ttsw_tb;
         FATE_UNKNOWN_VL: unknown[f.source]++;
         FATE_POLICED: police[f.source]++;
         FATE_FORWARD: forward[f.source]++;
+        // refused at the header, so counted with admission drops
+        FATE_NO_DEST: begin
+          forward[f.source]++;
+          no_destination++;
+        end
         default: ;
       endcase
       begin
@@ -1479,6 +1486,7 @@ module ttsw_tb;
     // Every undelivered frame and destination is one drop somewhere
     drop_total = counter_ring[2] + counter_ring[4];
     for (int l = 0; l < 4; l++) drop_total += counter_lane[l][3] + counter_lane[l][6] + counter_lane[l][7];
+    drop_total -= no_destination;
     for (int l = 0; l < 4; l++) undelivered += expect_tt_drops[l];
     // A refused multicast frame misses all its destinations but counts once
     begin
@@ -1486,6 +1494,7 @@ module ttsw_tb;
       longint spread;
       admission = counter_ring[2];
       for (int l = 0; l < 4; l++) admission += counter_lane[l][3];
+      admission -= no_destination;
       spread = undelivered - (drop_total - admission);
       if (aborted_allowed == 0 && (spread < admission || spread > admission * widest_missing))
         fail($sformatf("%0d frame deliveries missing, but the drop counters add to %0d", undelivered, drop_total));
@@ -3005,9 +3014,9 @@ module ttsw_tb;
   endfunction
 
   // Each dropped frame counts once, under its first reason. Lane 1 has BE_MASK1 at 0,
-  // and VL 116 leads only back to lane 3, so their frames have nowhere to go and count
-  // nowhere, bad or not. A bad frame of an invalid VL counts as unknown_vl_drops, and a
-  // bad RC frame counts in rx_errors, not police_drops.
+  // and VL 116 leads only back to lane 3, so their frames have nowhere to go and count as
+  // admission_drops at the header, bad or not. A bad frame of an invalid VL counts as
+  // unknown_vl_drops, and a bad RC frame counts in rx_errors, not police_drops.
   task automatic drop_reasons();
     bit [31:0] count_before[4][8];
     bit [31:0] count_now;
@@ -3031,6 +3040,8 @@ module ttsw_tb;
     send_bad_frames(1, 0, 0, 150);
     f = send_lane(3, 120, 1, 116);
     send_bad_frames(3, 1, 116, 120);
+    expected[1][3] = 5;
+    expected[3][3] = 5;
 
     // invalid VL, bad as well
     send_bad_frames(3, 1, 1023, 130);
