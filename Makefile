@@ -16,7 +16,7 @@ RESULTS = $(BUILD)/flow/results/asap7/ttsw_slice/base
 REPORTS = $(BUILD)/flow/reports/asap7/ttsw_slice/base
 NETLIST = $(BUILD)/synth/ttsw_slice.v
 
-.PHONY: all synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route final bump-sources signoff skew-table final-floorplan-check final-scan-sim early picture picture-routed clean FORCE
+.PHONY: all synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route final bump-sources signoff drc-draws skew-table final-floorplan-check final-scan-sim early picture picture-routed clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -166,6 +166,24 @@ signoff: final
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=$$((failed + 1)); }; \
 	done; \
 	echo "signoff: $$failed failed"; \
+	[ $$failed = 0 ]
+
+# More DRC windows
+# Sign-off's deck runs on a draw of the die's windows. Four more draws, each in a folder of
+# its own, run side by side on the final layout, and the tally counts the distinct windows
+# of all five with every marker found.
+DRC_SEEDS ?= 1 2 3 4
+
+drc-draws: $(FINAL)/ttsw_slice.gds
+	@failed=0; jobs=""; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/ttsw_slice.toml --only drc --seed $$seed --out $(BUILD)/drc-seed-$$seed -j 2 \
+	    > $(BUILD)/drc-seed-$$seed.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || failed=1; done; \
+	tail -n 3 $(BUILD)/drc-seed-*.log; \
+	$(PYTHON_EXE) scripts/drc_windows.py $(SIGNOFF_OUT) $(addprefix $(BUILD)/drc-seed-,$(DRC_SEEDS)) || failed=1; \
 	[ $$failed = 0 ]
 
 # Skew, insertion and lane spreads of the routed trees, with sign-off's parasitics

@@ -1,0 +1,87 @@
+"""Windows that the sign-off DRC draws checked, and the markers they found.
+
+Each argument is a sign-off output folder of a drc run. A window is known by the box of its
+clip. The script prints, for each folder, its windows and markers beyond the stock rules,
+then the number of distinct windows over all folders. It fails when a folder has no window,
+a clip cannot be read, or a marker file or the report is missing.
+"""
+
+import collections
+import glob
+import json
+import os
+import sys
+import xml.etree.ElementTree as ElementTree
+
+import klayout.db as db
+
+# The die's 682 windows, 22 across and 31 up
+COLUMNS = 22
+ROWS = 31
+
+
+def clip_window(path, columns, rows):
+    """Column and row of a clip, from the median centre of its layers' boxes."""
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    die = top.dbbox()
+    xs = []
+    ys = []
+    for index in layout.layer_indexes():
+        box = top.dbbox_per_layer(index)
+        if box.empty() or box == die:
+            continue
+        xs.append(box.center().x)
+        ys.append(box.center().y)
+    if not xs:
+        raise RuntimeError(f"{path}: no drawn layer")
+    centre_x = sorted(xs)[len(xs) // 2]
+    centre_y = sorted(ys)[len(ys) // 2]
+    return int(centre_x / (die.width() / columns)), int(centre_y / (die.height() / rows))
+
+
+def main(folders):
+    seen = set()
+    failures = 0
+    for folder in folders:
+        clips = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+        violations = os.path.join(folder, "drc", "violations.txt")
+        if not clips or not os.path.exists(violations):
+            print(f"{folder}: no windows or no violations.txt")
+            failures += 1
+            continue
+        boxes = set()
+        for clip in clips:
+            boxes.add(clip_window(clip, COLUMNS, ROWS))
+            database = clip[:-4] + ".lyrdb"
+            if not os.path.exists(database):
+                print(f"{folder}: {os.path.basename(database)} missing")
+                failures += 1
+            else:
+                ElementTree.parse(database)
+        report = os.path.join(folder, "report.json")
+        if not os.path.exists(report):
+            print(f"{folder}: report.json missing")
+            failures += 1
+            continue
+        check = json.load(open(report))["checks"]["drc"]
+        judged = check["figures"]["drc_violations"]["value"]
+        rules = collections.Counter(line.split()[0] for line in open(violations) if line.strip())
+        print(f"{folder}: {len(boxes)} windows, drc {check['status']}, {judged} markers judged, "
+              f"{sum(rules.values())} in all")
+        for rule, count in sorted(rules.items()):
+            print(f"  {rule} {count}")
+        for item in check["items"]:
+            if item["status"] != "pass":
+                print(f"  {item['name']}: {item['text']}")
+        seen |= boxes
+    print(f"distinct windows over {len(folders)} draws: {len(seen)}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    if len(sys.argv) < 2:
+        print("usage: drc_windows.py SIGNOFF_OUT...")
+        sys.exit(2)
+    sys.exit(main(sys.argv[1:]))
