@@ -16,7 +16,7 @@ RESULTS = $(BUILD)/flow/results/asap7/ttsw_slice/base
 REPORTS = $(BUILD)/flow/reports/asap7/ttsw_slice/base
 NETLIST = $(BUILD)/synth/ttsw_slice.v
 
-.PHONY: all synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route final bump-sources signoff skew-table final-floorplan-check final-scan-sim early picture picture-routed handoff clean FORCE
+.PHONY: all synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route eco final bump-sources signoff skew-table final-floorplan-check final-scan-sim early picture picture-routed handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -36,6 +36,7 @@ PLACE_SCRIPTS = flow/config.mk flow/lane_flops.tcl flow/scan_stitch.tcl flow/rep
                 flow/clock_slack.tcl flow/check_design.tcl flow/write_def.tcl
 CTS_SCRIPTS   = flow/config.mk flow/clock_tree.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl
 ROUTE_SCRIPTS = flow/config.mk flow/clock_tree.mk flow/route_layers.tcl
+ECO_SCRIPTS   = flow/config.mk flow/clock_tree.mk flow/extract.tcl flow/eco.tcl
 
 $(BUILD)/keys/synth: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
 	$(update_key)
@@ -49,7 +50,9 @@ $(BUILD)/keys/cts: $(RESULTS)/3_place.def $(SDC_FILES) $(CTS_SCRIPTS) FORCE
 	$(update_key)
 $(BUILD)/keys/route: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) FORCE
 	$(update_key)
-$(BUILD)/keys/final: $(RESULTS)/5_route.odb flow/config.mk flow/final_report.tcl FORCE
+$(BUILD)/keys/eco: $(RESULTS)/5_route.odb $(SDC_FILES) $(ECO_SCRIPTS) FORCE
+	$(update_key)
+$(BUILD)/keys/final: $(RESULTS)/6_1_fill.odb flow/config.mk flow/final_report.tcl FORCE
 	$(update_key)
 
 # Synthesis
@@ -130,13 +133,36 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(BUILD)/keys/route
 	$(call flow_step,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc CORNERS="$(TREE_CORNERS)")
 
-# Final database, netlist, DEF and GDS, copied where sign-off reads them
+# Post-route ECO
+# Setup, slew and load are repaired at SS and hold at FF, on the flow's own extraction and
+# each in a session that loads one corner, since a forwarded clock's latency mixes corners
+# in a session that holds several. Only nets on changed cells are routed again. A last
+# session reads SS on the result. The tables and the stage's time go to 5_eco.txt.
+ECO_REPORTS = $(addprefix $(REPORTS)/,5_4_eco_setup.txt 5_5_eco_hold.txt 5_6_eco_check.txt)
+
+eco: $(RESULTS)/6_1_fill.odb
+
+$(RESULTS)/6_1_fill.odb: $(BUILD)/keys/eco
+	@mkdir -p $(REPORTS)
+	@rm -f $(ECO_REPORTS)
+	@date +%s > $(REPORTS)/5_eco_start.txt
+	$(call flow_script,flow/extract.tcl,5_4_extract) EXTRACT_DB=5_route
+	$(call flow_script,flow/eco.tcl,5_4_eco_setup) CORNERS=slow ECO_REPAIR=setup \
+	  ECO_INPUT=5_route ECO_OUTPUT=5_4_eco_setup
+	$(call flow_script,flow/eco.tcl,5_5_eco_hold) CORNERS=fast ECO_REPAIR=hold \
+	  ECO_INPUT=5_4_eco_setup ECO_OUTPUT=6_1_fill
+	$(call flow_script,flow/eco.tcl,5_6_eco_check) CORNERS=slow ECO_REPAIR=none ECO_INPUT=6_1_fill
+	@{ cat $(ECO_REPORTS); echo; \
+	   echo "ECO stage: $$(( $$(date +%s) - $$(cat $(REPORTS)/5_eco_start.txt) )) s"; } > $(REPORTS)/5_eco.txt
+	@cat $(REPORTS)/5_eco.txt
+
+# Final database, netlist, DEF and GDS from the ECO's database, copied where sign-off reads them
 FINAL = $(BUILD)/final
 
 final: $(FINAL)/ttsw_slice.gds
 
 $(FINAL)/ttsw_slice.gds: $(BUILD)/keys/final
-	$(call flow_step,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds CORNERS="$(TREE_CORNERS)")
+	$(call flow_step,do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds CORNERS="$(TREE_CORNERS)")
 	@mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.def $(FINAL)/ttsw_slice.def
 	cp $(RESULTS)/6_final.v $(FINAL)/ttsw_slice.v
