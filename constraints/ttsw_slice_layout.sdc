@@ -28,3 +28,25 @@ foreach lane {0 1 2 3} {
   set_input_delay {*}[at_mean_arrival lane${lane}_rx_clk] -min 0 -add_delay \
     [get_ports "lane${lane}_rx_data* lane${lane}_rx_ctrl*"]
 }
+
+# Transmit lanes
+# The PHY's window of 1.2 ns either side leaves each data pin about 300 ps of setup and of
+# hold against the forwarded edge, and hold repair spent up to 240 ps of that on buffers in
+# front of the pins although no hold was missed. Once the tree is built, the layout also
+# holds every data and control pin within the lane's transmit budget of the forwarded
+# clock's falling edge, which the same tx_clk edge launches. Before the tree the forwarded
+# clock has no latency to compare with. Setup is checked at the falling edge a period
+# later, so its delay is the period less the budget. The budget is a spread of arrivals,
+# so these checks take no uncertainty. That also takes it off the PHY's window here,
+# which keeps over 250 ps either way.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set transmit_budget 80
+  foreach lane {0 1 2 3} {
+    set forwarded lane${lane}_tx_fwd
+    set lane_outputs [get_ports "lane${lane}_tx_data* lane${lane}_tx_ctrl*"]
+    set_output_delay -clock $forwarded -clock_fall -max [expr {$lane_period - $transmit_budget}] \
+      -add_delay $lane_outputs
+    set_output_delay -clock $forwarded -clock_fall -min $transmit_budget -add_delay $lane_outputs
+    set_clock_uncertainty -from [get_clocks tx_clk] -to [get_clocks $forwarded] 0
+  }
+}

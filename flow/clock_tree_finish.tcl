@@ -162,14 +162,8 @@ foreach lane {0 1 2 3} {
 }
 
 # Transmit data
-# Hold repair at global route put eight buffers (240 ps at SS) between each transmit
-# launch flop and its pin, although sign-off reads more than 200 ps of hold there at every
-# corner. That moved the data 190 ps away from the forwarded clock, against a budget of 80.
-# Every net from each launch flop to its pin, through its inverter and port buffer, is
-# kept from later repairs, as the forwarded clock's are.
 # The launch flop's output also feeds the next scan input, up to 70 um away at a lane's
 # last bit, which made that bit 70 ps late at SS, so those loads get a buffer of their own.
-set kept 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^lane[0-3]_tx_(data|ctrl)\[} [$bterm getName]]} continue
   set net [$bterm getNet]
@@ -177,16 +171,11 @@ foreach bterm [$block getBTerms] {
   while {1} {
     set driver [net_driver $net]
     if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
-    $net setDoNotTouch 1
-    incr kept
     set load $driver
     set net [[$driver findITerm A] getNet]
   }
   isolate_loads $net $load "launch_scan_[string map {[ _ ] {}} [$bterm getName]]"
-  $net setDoNotTouch 1
-  incr kept
 }
-puts "Clock tree: $kept transmit data nets kept from repair"
 
 # Port budgets from the built tree
 # The constraints place the ring, time base and AHB budgets at the mean register arrival
