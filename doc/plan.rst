@@ -528,9 +528,18 @@ the launch flops' threshold, and the XOR gate is SLVT because it is 25 to 50 ps 
 than the inverter that each data bit passes. These cells and nets are then kept from
 later repairs. Each launch and forwarding flop that also drives a scan input gets a
 buffer beside it for that load, because the wire to the falling-edge flop of the next
-lane (75 um) slowed the forwarded clock by 60 ps. The nets from every launch flop to its
-pin are kept from repair as well, because hold repair at global route had put 240 ps of
-buffers there though the hold margin at the pins is over 200 ps.
+lane (75 um) slowed the forwarded clock by 60 ps.
+
+The nets from the launch flops to the pins are left to repair, and the constraints keep
+it from pulling the data away from the clock. Hold repair also pads ends that already
+meet hold, as far as their setup slack allows. Against the PHY's window alone a data pin
+has about 300 ps of setup and of hold, and at global route the repair put up to 240 ps of
+buffers in front of every pin though no hold was missed. So once the tree is built, the
+layout constraints also hold each data and control pin within the transmit budget
+(80 ps) of its forwarded clock's falling edge, which the same ``tx_clk`` edge launches.
+That check takes the early and late derates on both sides and is stricter than the
+spread below, which compares late with late and early with early. Repair then keeps the
+data within the budget on its own. Sign-off reads the PHY's window only.
 
 .. list-table:: Lane budgets
    :header-rows: 1
@@ -572,3 +581,21 @@ hold are then repaired at SS and FF together, hold with a margin of 15 ps at FF,
 corner that binds. Global route after the tree took up to 15 ps of that margin on a ring
 input and 7 ps on ``hclk``, so a smaller margin would leave hold misses for the repair
 after routing. The run record of the first trees gives the figures.
+
+Repair after routing
+--------------------
+
+Between detailed routing and the final views, ``make eco`` extracts the routed layout
+with the platform's rules and repairs what the extraction shows. Slew, load and setup are
+repaired at SS and hold at FF, each in a session that loads that corner alone, because
+with SS and FF loaded together hold repair padded the transmit pins far more than with FF
+alone. A last session reads SS again on the result. Cells that the repair leaves alone
+are locked while the new and resized ones are legalized, and only the nets on those
+cells are routed again. Fillers are taken out first and put back at the end.
+
+Hold is repaired to a margin of -0.1 ps, so the repair mends the ends that miss and pads
+none that meet. The flow's extraction reads FF hold about 1 ps below sign-off's, which
+covers what that margin leaves. Each session prints its edits and the slack before and
+after, and ``5_eco.txt`` among the reports gathers them. On the r08 layout the stage
+took under three minutes. It added one buffer and resized four cells for two hold misses
+under the layout constraints, the worst by 3.2 ps.
