@@ -135,9 +135,8 @@ $(RESULTS)/5_route.odb: $(BUILD)/keys/route
 
 # Post-route ECO
 # Setup, slew and load are repaired at SS and hold at FF, on the flow's own extraction and
-# each in a session that loads one corner, since a forwarded clock's latency mixes corners
-# in a session that holds several. Only nets on changed cells are routed again. A last
-# session reads SS on the result. The tables and the stage's time go to 5_eco.txt.
+# each in a session that loads one corner. Only nets on changed cells are routed again. A
+# last session reads SS on the result. The tables and the stage's time go to 5_eco.txt.
 ECO_REPORTS = $(addprefix $(REPORTS)/,5_4_eco_setup.txt 5_5_eco_hold.txt 5_6_eco_check.txt)
 
 eco: $(RESULTS)/6_1_fill.odb

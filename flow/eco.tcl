@@ -9,8 +9,8 @@ set repair $::env(ECO_REPAIR)
 set input $::env(ECO_INPUT)
 
 # Design and parasitics
-# A forwarded clock's latency mixes corners in a session that holds several, so each
-# session loads one corner and reads the constraints of the built tree itself.
+# Each session loads one corner, as sign-off does. With SS loaded beside FF, hold repair
+# padded every transmit pin with two or three buffers, and with FF alone with none.
 read_db $::env(RESULTS_DIR)/$input.odb
 set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
