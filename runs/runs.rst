@@ -94,6 +94,15 @@ draws. Area is the standard-cell area with macros.
      - 0
      - 0
      - 37,935
+   * - r09
+     - Transmit budget in the layout, repair after routing
+     - sign-off (slack, electrical)
+     - +116
+     - 0
+     - +4.0
+     - 0
+     - not run
+     - 37,945
 
 ``signoff.csv`` holds the main figures of r08, written by ``signoff run --record``. Each
 later sign-off run compares its figures with it.
