@@ -182,11 +182,13 @@ bump-sources: $(RESULTS)/2_floorplan.odb
 # four-state check. Each failure is counted, and the target fails at the end.
 SIGNOFF_OUT  = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
+# --record for a run whose figures are committed, --release for the release bars
+SIGNOFF_FLAGS ?=
 OWN_CHECKS   = bump-sources final-floorplan-check skew-table final-scan-sim xcheck
 
 signoff: final
 	@failed=0; \
-	signoff run signoff/ttsw_slice.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	signoff run signoff/ttsw_slice.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=$$((failed + 1)); }; \
 	done; \

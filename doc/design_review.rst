@@ -175,6 +175,74 @@ The page ownership model added one case of its own, after the plan was fixed:
      - BE frames from the ring are held to the lanes' BE floor of 48 pages.
      - ``ring``, message model
 
+After the first sign-off, the slice was taken to its limits case by case. Each case got
+its directed run or bound first, and the design was fixed where that run failed or the
+bound was not met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Ring frames dropped at five full queues at once while lanes send long bad frames
+       and the page list is slow. The 8-entry release queues overflow, and 265 to 286 of
+       the 384 pages never come back.
+     - serious
+     - Release queues of 16 entries, and no admission while a lane queue holds 6 or the
+       ring queue 5, which bounds the queues by construction (plan, Releases).
+     - ``worst_case``, and the page count at the end of every run
+   * - C2
+     - The ring streams into one bank while all eight lane streams use it with short
+       frames. With lanes served in fixed order, transmit lane 3 can wait 55 cycles for
+       the bank against the 48 that its FIFO covers.
+     - serious
+     - Lanes served longest waiting first, so every lane waits at most 9 cycles (plan,
+       Crossbar waits). The run did not fail with the old order at the pins.
+     - ``worst_case``
+   * - C3
+     - Every receive handshake at its longest. The allocator's page and close waits (25
+       and 29 cycles) exceed what the receive FIFO covers when all writers ask at once.
+     - serious
+     - None. The bounds are derived in the plan (Receive handshakes), and no overflow is
+       reached at the pins. A write register that let the intake read on during a write
+       wait lost RC frames and was taken out.
+     - ``worst_case``, open
+   * - C4
+     - A bad BE frame on a lane whose ``BE_MASKi`` is 0 is dropped at its header and
+       counted nowhere.
+     - minor
+     - A frame with no destination is counted in ``admission_drops`` at its header.
+     - ``frames``
+   * - C5
+     - Six mutants survive the bench: an age-check race, a police-request race, the
+       order of two round-robin arbiters, the AHB descriptor read latency and a transmit
+       drain without an end entry.
+     - minor
+     - Directed runs reach both races and catch them. The arbiters are checked against
+       the bound that the receive FIFO sets, which their mutants keep, and the last two
+       reach nothing that the interface specifies.
+     - ``policing``, ``worst_case``
+   * - C6
+     - The eleven bench runs take about 34 s of the 40 s that sign-off allows.
+     - minor
+     - Fewer idle cycles and cheaper checks of the forwarded clock. All twelve runs took
+       10.9 s of simulator time together on one core each.
+     - all runs
+   * - L1
+     - Hold repair at global route put about 240 ps of buffers between each transmit
+       launch flop and its pin, where sign-off reads over 200 ps of hold margin.
+     - serious
+     - Repair pads ends that meet hold as far as their setup allows, and the PHY window
+       leaves each pin about 300 ps. The layout constraints now hold each transmit pin
+       within its 80 ps lane budget, and the launch nets are left to repair (plan, Clock
+       trees and lane skew).
+     - skew table of the release run
+
 One limit was kept as planned: ``BANKS`` is 6 to 8, inside the accepted 6 to 10, because
 64-slot pages give 512 page ids at eight banks and the two page-list macros hold 512
 entries.

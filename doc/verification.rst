@@ -227,9 +227,9 @@ Not covered by the bench:
 
 - Ring ingress disabled by ``CTRL[4]``, and the end of an RC or BE frame against the next
   window other than through the TT start bound.
-- The bank bound of the interface document (55 cycles for transmit lane 3). The
-  ``worst_case`` run loads bank 0 as far as the pins allow, but that does not prove the
-  bound.
+- The bank bound of the interface document (9 cycles for any lane), which the plan
+  derives from the arbitration. The ``worst_case`` run loads bank 0 as far as the pins
+  allow, but does not measure the wait.
 - The order of the round-robin arbiters of the VL engines and the page lists, which the
   interface leaves free. The bound we check instead is the receive FIFO's 48 core cycles
   (16 entries of 3 cycles, Switch slice plan, section Line rate) for a lane's header handshake, seen at the
