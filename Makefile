@@ -137,6 +137,7 @@ $(RESULTS)/5_route.odb: $(BUILD)/keys/route
 # Setup, slew and load are repaired at SS and hold at FF, on the flow's own extraction and
 # each in a session that loads one corner. Only nets on changed cells are routed again. A
 # last session reads SS on the result. The tables and the stage's time go to 5_eco.txt.
+# A session that changes nothing copies its input, date included, so the result is touched.
 ECO_REPORTS = $(addprefix $(REPORTS)/,5_4_eco_setup.txt 5_5_eco_hold.txt 5_6_eco_check.txt)
 
 eco: $(RESULTS)/6_1_fill.odb
@@ -154,6 +155,7 @@ $(RESULTS)/6_1_fill.odb: $(BUILD)/keys/eco
 	@{ cat $(ECO_REPORTS); echo; \
 	   echo "ECO stage: $$(( $$(date +%s) - $$(cat $(REPORTS)/5_eco_start.txt) )) s"; } > $(REPORTS)/5_eco.txt
 	@cat $(REPORTS)/5_eco.txt
+	@touch $@
 
 # Final database, netlist, DEF and GDS from the ECO's database, copied where sign-off reads them
 FINAL = $(BUILD)/final
