@@ -1,10 +1,4 @@
-"""Windows that the sign-off DRC draws checked, and the markers they found.
-
-Each argument is a sign-off output folder of a drc run. A window is known by the box of its
-clip. The script prints, for each folder, its windows and markers beyond the stock rules,
-then the number of distinct windows over all folders. It fails when a folder has no window,
-a clip cannot be read, or a marker file or the report is missing.
-"""
+"""Windows checked by sign-off's DRC draws, and their markers per rule."""
 
 import collections
 import glob
@@ -21,24 +15,33 @@ ROWS = 31
 
 
 def clip_window(path, columns, rows):
-    """Column and row of a clip, from the median centre of its layers' boxes."""
+    """Column and row of a clip.
+
+    A clip holds every shape that reaches its window, so straps run far beyond it in one
+    direction. The centre is the median over the layers that stay within a window's size
+    in that direction.
+    """
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
     die = top.dbbox()
+    pitch_x = die.width() / columns
+    pitch_y = die.height() / rows
     xs = []
     ys = []
     for index in layout.layer_indexes():
         box = top.dbbox_per_layer(index)
         if box.empty() or box == die:
             continue
-        xs.append(box.center().x)
-        ys.append(box.center().y)
-    if not xs:
-        raise RuntimeError(f"{path}: no drawn layer")
+        if box.width() <= 1.5 * pitch_x:
+            xs.append(box.center().x)
+        if box.height() <= 1.5 * pitch_y:
+            ys.append(box.center().y)
+    if not xs or not ys:
+        raise RuntimeError(f"{path}: no layer within the window")
     centre_x = sorted(xs)[len(xs) // 2]
     centre_y = sorted(ys)[len(ys) // 2]
-    return int(centre_x / (die.width() / columns)), int(centre_y / (die.height() / rows))
+    return int(centre_x / pitch_x), int(centre_y / pitch_y)
 
 
 def main(folders):
@@ -68,7 +71,7 @@ def main(folders):
         check = json.load(open(report))["checks"]["drc"]
         judged = check["figures"]["drc_violations"]["value"]
         rules = collections.Counter(line.split()[0] for line in open(violations) if line.strip())
-        print(f"{folder}: {len(boxes)} windows, drc {check['status']}, {judged} markers judged, "
+        print(f"{folder}: {len(clips)} clips on {len(boxes)} grid cells, drc {check['status']}, {judged} markers judged, "
               f"{sum(rules.values())} in all")
         for rule, count in sorted(rules.items()):
             print(f"  {rule} {count}")
@@ -76,11 +79,12 @@ def main(folders):
             if item["status"] != "pass":
                 print(f"  {item['name']}: {item['text']}")
         seen |= boxes
-    print(f"distinct windows over {len(folders)} draws: {len(seen)}")
+    print(f"distinct grid cells over {len(folders)} draws: {len(seen)} of {COLUMNS * ROWS}")
     return 1 if failures else 0
 
 
 if __name__ == "__main__":
+    # A folder without windows, an unreadable clip, or a missing marker file or report fails.
     if len(sys.argv) < 2:
         print("usage: drc_windows.py SIGNOFF_OUT...")
         sys.exit(2)
