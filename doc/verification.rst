@@ -105,23 +105,24 @@ drop count, and the RTL with the age check's cancel or the police length mutated
 Results
 -------
 
-Eleven of the twelve runs pass in Verilator, as the sign-off command runs them. The
-``worst_case`` run fails in its third part, because the RTL loses pages when queue-full
-drops pile up at the egresses faster than the page lists take the releases:
+All twelve runs pass in Verilator, as the sign-off command runs them (run r10). Before the
+release queues were bounded, the ``worst_case`` run failed in its third part, because the
+RTL lost pages when queue-full drops piled up at the egresses faster than the page lists
+took the releases:
 
 .. code-block:: text
 
    ERROR at core cycle 46689: pages after the release pile-up: 12 of 16 frames of 24
    pages found no room, so 265 to 286 of the 384 pages never came back
 
-Its first two parts pass. In the one-bank part no transmit lane ran empty inside a frame,
-and in the handshake part no frame was lost and ``rx_errors`` stayed at zero. The drop
-counts of the ``frames`` run match the interface document on the current RTL, and so do
-both races.
+Its first two parts passed on that RTL too. In the one-bank part no transmit lane ran
+empty inside a frame, and in the handshake part no frame was lost and ``rx_errors``
+stayed at zero. The drop counts of the ``frames`` run follow the interface document, in
+which a frame with no destination counts in ``admission_drops``.
 
-The runs take 10.8 s of Verilator time together, as the sign-off command measured them
-with four runs at a time, against 17.2 s for the eleven runs before this work, measured
-right before on the same machine. Other users load that machine, so both figures move with its
+In run r10 the sign-off command measured 11.3 s for the twelve runs. Measured back to back
+with four runs at a time, they took 10.8 s of Verilator time against 17.2 s for the
+eleven runs before this work. Other jobs load the machine, so both figures move with its
 load (14.1 s against 19.3 s in an earlier pair). Most of the gain comes from the
 forwarded-clock check, which no longer adds time steps of its own, from the ``policing``
 run, whose slow VL now starts 2,200 ticks short of a frame and shares its wait with the
@@ -198,19 +199,18 @@ microseconds and in seconds of Verilator time.
      - 50
      - 1.38
 
-The mutants check, run without ``worst_case`` because the check needs every run to pass
-on the unmutated RTL, catches 27 of 30 mutants of its main draw (bar 26) and 19 of 20 in
-control logic (bar 14). The ``policing`` races catch the age-check mutant and the police
-length mutant that survived before, and the mutant of ``fin_open`` in ``rx_port`` was
-proved to change no output. Four mutants survive, and we found no specified behaviour at
-the pins that they break. Two change only the round-robin order of VL lookups and
-page-list users, which the interface leaves free, and the bound we check instead (below)
-holds with them. One makes AHB descriptor reads wait for a bucket update, whose latency
-is not specified. One changes the transmit lane's drain of a frame without an end entry,
-which no input was found to produce.
+In run r10 the mutants check catches 27 of 30 mutants of its main draw (bar 26) and 18 of
+20 in control logic (bar 14). The ``policing`` races catch the age-check mutant and the
+police length mutant that survived before. Five mutants survive, and we found no specified
+behaviour at the pins that they break. Two change only the round-robin order of VL
+lookups and page-list users, which the interface leaves free, and the bound we check
+instead (below) holds with them. One makes AHB descriptor reads wait for a bucket update,
+whose latency is not specified. One changes the transmit lane's drain of a frame without
+an end entry, which no input was found to produce. The last keeps ``fin_open`` of
+``rx_port`` set at a close. A bench on a receive write path that was later taken out had
+proved it changed no output, and no run reaches it on the current one.
 
-The coverage figures come from the last full sign-off run, before the ``worst_case`` run
-and the page count were added: 96.6% of the RTL's lines and 94.9% of its branches,
+The runs together cover 96.8% of the RTL's lines and 95.3% of its branches (run r10),
 against the 90% that the sign-off command asks for.
 
 Two short checks of our own sit beside the bench. ``make xcheck`` runs the RTL in the
@@ -218,10 +218,10 @@ four-state simulator with every reset released alone and fails if a control outp
 unknown afterwards (``tests/cases/xcheck_tb.sv``). ``make scan-sim`` traces the 16 chains
 of the placed netlist and flushes five patterns through them in shift mode
 (``tests/cases/scan_shift_tb.sv``), and ``make final-scan-sim`` does the same on the final
-netlist. Runs r06 and r08 give their results.
+netlist. Runs r06, r08 and r10 give their results.
 
-The last full sign-off run also passed every bench run of that time on the synthesized
-and on the final netlist, from three random starts and from all ones (run r08).
+Run r10 also passed every bench run on the synthesized and on the final netlist, from
+three random starts and from all ones.
 
 Not covered by the bench:
 
