@@ -231,7 +231,7 @@ bound was not met:
      - The eleven bench runs take about 34 s of the 40 s that sign-off allows.
      - minor
      - Fewer idle cycles and cheaper checks of the forwarded clock. All twelve runs took
-       10.9 s of simulator time together on one core each.
+       11.3 s together in run r10.
      - all runs
    * - L1
      - Hold repair at global route put about 240 ps of buffers between each transmit
@@ -241,7 +241,7 @@ bound was not met:
        leaves each pin about 300 ps. The layout constraints now hold each transmit pin
        within its 80 ps lane budget, and the launch nets are left to repair (plan, Clock
        trees and lane skew).
-     - skew table of the release run
+     - skew table of run r10 (transmit spread at most 32.3 ps)
 
 One limit was kept as planned: ``BANKS`` is 6 to 8, inside the accepted 6 to 10, because
 64-slot pages give 512 page ids at eight banks and the two page-list macros hold 512
