@@ -6,14 +6,12 @@ its own quad PHY to the west, and share the core clock, the AHB fabric and the c
 base. This page lists what the chip around a slice must provide, and what it gets from
 the hand-off.
 
-The figures come from the base layout, which is the routed layout of run r08. Timing,
-clock and lane figures come from a timing-only sign-off run on it, with sign-off's
-extracted parasitics, and power, drop and DRC from the whole sign-off run of r08. Every
-table names its run. ``make integration-tables RUN_NAME=r08`` prints the clock, lane,
-scan, power, drop and read-back tables from the sign-off output, ``make skew-table`` and
-``make handoff-check`` on the same layout, so they can be pasted again when the run
-changes. Where the sign-off output holds a timing-only run, ``POWER_REPORT`` names the
-``report.json`` of a whole run for power and drop.
+The figures come from run r10, the recorded sign-off of the release layout, with
+sign-off's extracted parasitics. Every table names its run. ``make integration-tables
+RUN_NAME=r10`` prints the clock, lane, scan, power, drop and read-back tables from the
+sign-off output, ``make skew-table`` and ``make handoff-check`` on the same layout, so they
+can be pasted again when the run changes. Where the sign-off output holds a timing-only
+run, ``POWER_REPORT`` names the ``report.json`` of a whole run for power and drop.
 
 Ring
 ----
@@ -67,7 +65,7 @@ without the SRAMs, and it is the point that the ring, time base and AHB budgets 
 from. The chip's tree must allow for this insertion when it balances the slices against
 each other and against its own flops.
 
-.. list-table:: Clock insertion delay from the clock pin, run r08
+.. list-table:: Clock insertion delay from the clock pin, run r10
    :header-rows: 1
    :widths: 28 12 20 20 20
 
@@ -78,109 +76,109 @@ each other and against its own flops.
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 241.5
-     - 286.3
-     - 34.9
+     - 246.2
+     - 287.6
+     - 31.5
    * - ``core_clk``
      - TT
-     - 184.8
-     - 218.8
-     - 28.0
+     - 188.8
+     - 220.2
+     - 26.5
    * - ``core_clk``
      - FF
-     - 154.8
-     - 183.1
-     - 27.7
+     - 158.5
+     - 184.7
+     - 25.8
    * - ``lane0_rx_clk``
      - SS
-     - 188.6
-     - 202.9
-     - 4.3
+     - 105.4
+     - 116.3
+     - 5.7
    * - ``lane0_rx_clk``
      - TT
-     - 143.2
-     - 154.3
-     - 3.9
+     - 78.5
+     - 87.2
+     - 5.8
    * - ``lane0_rx_clk``
      - FF
-     - 119.0
-     - 129.2
-     - 5.1
+     - 63.6
+     - 71.6
+     - 6.5
    * - ``lane1_rx_clk``
      - SS
-     - 185.8
-     - 200.2
+     - 107.4
+     - 118.5
      - 6.2
    * - ``lane1_rx_clk``
      - TT
-     - 143.0
-     - 156.7
-     - 5.9
+     - 79.8
+     - 88.7
+     - 6.3
    * - ``lane1_rx_clk``
      - FF
-     - 119.9
-     - 133.7
-     - 8.9
+     - 64.7
+     - 72.7
+     - 6.9
    * - ``lane2_rx_clk``
      - SS
-     - 153.3
-     - 165.7
-     - 5.3
-   * - ``lane2_rx_clk``
-     - TT
-     - 113.9
-     - 123.5
-     - 5.8
-   * - ``lane2_rx_clk``
-     - FF
-     - 92.7
-     - 101.0
-     - 6.5
-   * - ``lane3_rx_clk``
-     - SS
-     - 190.9
-     - 205.8
-     - 7.3
-   * - ``lane3_rx_clk``
-     - TT
-     - 144.4
-     - 156.2
-     - 4.7
-   * - ``lane3_rx_clk``
-     - FF
-     - 119.5
-     - 129.5
-     - 4.3
-   * - ``tx_clk``
-     - SS
-     - 140.6
-     - 154.4
-     - 14.1
-   * - ``tx_clk``
-     - TT
+     - 97.5
      - 106.4
-     - 116.5
-     - 10.5
+     - 2.7
+   * - ``lane2_rx_clk``
+     - TT
+     - 72.0
+     - 79.0
+     - 3.0
+   * - ``lane2_rx_clk``
+     - FF
+     - 58.0
+     - 63.8
+     - 3.2
+   * - ``lane3_rx_clk``
+     - SS
+     - 116.0
+     - 127.1
+     - 4.3
+   * - ``lane3_rx_clk``
+     - TT
+     - 86.2
+     - 94.7
+     - 4.2
+   * - ``lane3_rx_clk``
+     - FF
+     - 70.5
+     - 77.9
+     - 4.4
+   * - ``tx_clk``
+     - SS
+     - 128.7
+     - 142.3
+     - 13.7
+   * - ``tx_clk``
+     - TT
+     - 98.1
+     - 108.3
+     - 9.9
    * - ``tx_clk``
      - FF
-     - 88.1
-     - 96.0
-     - 8.7
+     - 81.6
+     - 90.1
+     - 8.1
    * - ``hclk``
      - SS
-     - 79.1
-     - 85.8
-     - 1.3
-   * - ``hclk``
-     - TT
-     - 58.4
-     - 63.4
+     - 84.2
+     - 91.2
      - 1.6
    * - ``hclk``
-     - FF
-     - 47.0
-     - 51.3
+     - TT
+     - 62.6
+     - 67.7
      - 1.9
+   * - ``hclk``
+     - FF
+     - 50.9
+     - 55.2
+     - 2.4
 
 Port timing
 -----------
@@ -271,7 +269,7 @@ PHY. The table gives the spread of each lane against its budget. Receive is the 
 data-minus-clock delay from the pins to the capture flops across a lane's 36 bits, and
 transmit is the spread among a lane's 36 bits and its forwarded clock at the pins.
 
-.. list-table:: Lane skew, run r08
+.. list-table:: Lane skew, run r10
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -284,51 +282,51 @@ transmit is the spread among a lane's 36 bits and its forwarded clock at the pin
    * - 0
      - Receive
      - 60
-     - 3.8
-     - 2.9
-     - 2.5
+     - 30.8
+     - 19.7
+     - 13.9
    * - 0
      - Transmit
      - 80
-     - 55.3
-     - 38.2
-     - 30.1
+     - 32.2
+     - 20.9
+     - 20.0
    * - 1
      - Receive
      - 60
+     - 14.3
+     - 8.7
+     - 5.8
+   * - 1
+     - Transmit
+     - 80
+     - 21.1
      - 13.9
-     - 8.3
-     - 5.5
-   * - 1
-     - Transmit
-     - 80
-     - 56.7
-     - 38.1
-     - 29.6
+     - 12.6
    * - 2
      - Receive
      - 60
-     - 4.2
-     - 3.1
-     - 2.6
-   * - 2
-     - Transmit
-     - 80
-     - 47.4
-     - 34.6
-     - 28.9
-   * - 3
-     - Receive
-     - 60
-     - 2.4
+     - 3.0
+     - 1.8
      - 1.6
-     - 1.5
+   * - 2
+     - Transmit
+     - 80
+     - 32.3
+     - 20.3
+     - 19.2
+   * - 3
+     - Receive
+     - 60
+     - 2.7
+     - 2.1
+     - 1.8
    * - 3
      - Transmit
      - 80
-     - 54.4
-     - 37.8
-     - 30.1
+     - 22.6
+     - 14.1
+     - 12.3
 
 Scan
 ----
@@ -339,7 +337,7 @@ chain stays in one clock domain and runs from ``scan_in[N]`` to ``scan_out[N]``.
 flops have only an inverted output, so the data of a chain comes out true or inverted as
 the table says. The reset synchronizer flops are not on chains.
 
-.. list-table:: Scan chains, run r08
+.. list-table:: Scan chains, run r10
    :header-rows: 1
    :widths: 10 22 34 14 20
 
@@ -381,53 +379,53 @@ the table says. The reset synchronizer flops are not on chains.
    * - 6
      - ``core_clk``
      - ``scan_in[6]``, ``scan_out[6]``
-     - 2662
-     - True
+     - 2731
+     - Inverted
    * - 7
      - ``core_clk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 2663
+     - 2731
      - Inverted
    * - 8
      - ``core_clk``
      - ``scan_in[8]``, ``scan_out[8]``
-     - 2662
+     - 2732
      - True
    * - 9
      - ``core_clk``
      - ``scan_in[9]``, ``scan_out[9]``
-     - 2663
+     - 2731
      - Inverted
    * - 10
      - ``core_clk``
      - ``scan_in[10]``, ``scan_out[10]``
-     - 2662
+     - 2732
      - True
    * - 11
      - ``core_clk``
      - ``scan_in[11]``, ``scan_out[11]``
-     - 2663
+     - 2731
      - Inverted
    * - 12
      - ``core_clk``
      - ``scan_in[12]``, ``scan_out[12]``
-     - 2662
-     - True
+     - 2731
+     - Inverted
    * - 13
      - ``core_clk``
      - ``scan_in[13]``, ``scan_out[13]``
-     - 2663
-     - Inverted
+     - 2732
+     - True
    * - 14
      - ``core_clk``
      - ``scan_in[14]``, ``scan_out[14]``
-     - 2662
-     - True
+     - 2731
+     - Inverted
    * - 15
      - ``core_clk``
      - ``scan_in[15]``, ``scan_out[15]``
-     - 2663
-     - Inverted
+     - 2732
+     - True
 
 Power and supply
 ----------------
@@ -439,7 +437,7 @@ Sign-off counts the drop from bumps of VDD at x 12.3 + 40k and y 12.3 + 40j in t
 and of VSS 20 um further in both directions. The drop inside the slice is held within 2%
 of the supply, and the chip must budget its own share on top of it.
 
-.. list-table:: Power on the workload at TT, run r08
+.. list-table:: Power on the workload at TT, run r10
    :header-rows: 1
    :widths: 60 40
 
@@ -448,17 +446,17 @@ of the supply, and the chip must budget its own share on top of it.
    * - SRAMs, from their Liberty and the specified power
      - 106.2
    * - Registers
-     - 30.0
+     - 30.6
    * - Clock network
-     - 14.0
+     - 13.6
    * - Combinational logic
-     - 3.8
+     - 3.4
    * - Total
-     - 154.0
+     - 153.9
    * - Leakage, within the parts above
      - 2.7
 
-.. list-table:: Static drop inside the slice, run r08
+.. list-table:: Static drop inside the slice, run r10
    :header-rows: 1
    :widths: 34 33 33
 
@@ -467,7 +465,7 @@ of the supply, and the chip must budget its own share on top of it.
      - Drop (mV)
    * - VDD
      - 1.49
-     - 10.4
+     - 10.5
    * - VSS
      - 1.56
      - 10.9
@@ -524,7 +522,7 @@ sign-off's. The read-back came within 0.8 ps of sign-off at every mode and corne
 ``make handoff-cases`` reads the broken constraints in ``tests/cases/`` and must fail on
 each.
 
-.. list-table:: Worst slack of the hand-off read back and of sign-off, run r08
+.. list-table:: Worst slack of the hand-off read back and of sign-off, run r10
    :header-rows: 1
    :widths: 12 12 19 19 19 19
 
@@ -536,40 +534,40 @@ each.
      - Hold, sign-off (ps)
    * - func
      - SS
-     - 67.9
-     - 67.9
-     - 22.6
-     - 22.4
+     - 103.4
+     - 103.4
+     - 39.1
+     - 39.1
    * - func
      - TT
-     - 263.7
-     - 263.7
-     - 12.8
-     - 13.0
+     - 263.4
+     - 263.4
+     - 25.3
+     - 25.3
    * - func
      - FF
-     - 299.7
-     - 299.7
-     - 5.2
-     - 5.2
+     - 274.9
+     - 274.9
+     - 8.3
+     - 8.3
    * - shift
      - SS
-     - 1792.7
-     - 1792.9
-     - 22.6
-     - 22.4
+     - 1789.3
+     - 1789.2
+     - 39.1
+     - 39.1
    * - shift
      - TT
-     - 1828.7
-     - 1828.8
-     - 12.8
-     - 13.0
+     - 1826.4
+     - 1826.6
+     - 25.3
+     - 25.3
    * - shift
      - FF
-     - 1850.0
-     - 1849.6
-     - 4.3
-     - 3.5
+     - 1848.2
+     - 1848.6
+     - 8.3
+     - 8.3
 
 Estimates and unchecked items
 -----------------------------
@@ -586,6 +584,7 @@ The timing models hold the functional mode only. Shift mode is given by its SDC,
 timing with the netlist.
 
 ASAP7 has no LVS deck, so sign-off's lvs check traced metal and vias to the pins without
-extracting devices, and the SRAMs were taken as their LEF pins. The DRC deck ran on 137 of
-the 682 windows of 10 um that sign-off draws, and the rest of the die was not checked by
-it.
+extracting devices, and the SRAMs were taken as their LEF pins. The DRC deck ran on the
+windows of 10 um that sign-off draws, 137 of 682 a draw. Five draws on the release layout
+(sign-off's own and seeds 1 to 4, ``make drc-draws``) checked 393 windows and found no
+marker beyond the rules that stock blocks break. The other 289 windows were not checked.
