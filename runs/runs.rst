@@ -103,6 +103,24 @@ draws. Area is the standard-cell area with macros.
      - 0
      - not run
      - 37,945
+   * - r10
+     - Closure at the limits, clean checkout, recorded
+     - sign-off
+     - +103
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 38,358
+   * - r11
+     - Release 1.0, clean checkout, release bars
+     - sign-off, release
+     - +103
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 38,358
 
-``signoff.csv`` holds the main figures of r08, written by ``signoff run --record``. Each
+``signoff.csv`` holds the main figures of r10, written by ``signoff run --record``. Each
 later sign-off run compares its figures with it.
