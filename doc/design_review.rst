@@ -211,7 +211,7 @@ bound was not met:
      - None. The bounds are derived in the plan (Receive handshakes), and no overflow is
        reached at the pins. A write register that let the intake read on during a write
        wait lost RC frames and was taken out.
-     - ``worst_case``, open
+     - ``worst_case``; fixed in release 1.1 (D1)
    * - C4
      - A bad BE frame on a lane whose ``BE_MASKi`` is 0 is dropped at its header and
        counted nowhere.
@@ -242,6 +242,132 @@ bound was not met:
        within its 80 ps lane budget, and the launch nets are left to repair (plan, Clock
        trees and lane skew).
      - skew table of run r10 (transmit spread at most 32.3 ps)
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on release 1.0 (``eco/release_1_1.patch``). Its cases come
+from a reading of the 1.0 records as an integrator reads a block, and each was first made
+to fail at a run or an assertion where the design was at fault. The changed plan
+(Receive handshakes, Page admission, Releases, Policing) was then reviewed in the same way
+as the first plan, before the RTL was changed, and its findings are E1 to E9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Row C3. With the assembly register as the write data, a word takes the crossbar
+       wait plus five cycles, 14 against the lane's 12, so a long frame falls behind at
+       every word, and the header path (close of the previous frame, admission, first
+       page) can take 25 to 29 cycles at the allocator alone.
+     - serious
+     - A write register lets the intake read on during a write wait (10 cycles a word),
+       each receive port keeps one page in hand, admission no longer waits for the
+       previous close, lanes go ahead of the ring at the page and close arbiters, and the
+       page-list ports serve pops, links and closes first. A minimum frame takes 50 of its
+       63 cycles, and the FIFO holds at most 5 entries, 9 after a refused page (plan,
+       Receive handshakes).
+     - ``lane_rx`` overflow assertion in every run, ``RX_FIFO_PEAK`` in ``worst_case``
+   * - D2
+     - The write register tried in closure seemed to lose RC frames in ``worst_case``.
+       They were two frames dropped at the ring egress's full RC queue and counted in its
+       ``queue_drops``, a counter that the bench did not read.
+     - minor
+     - None in the RTL. Every run now ends with an account per source and class, in which
+       each frame offered at the pins is delivered or counted once. The ring egress queue
+       filling under short RC frames from four lanes beside long ring frames is a
+       throughput limit, listed in the plan.
+     - account at the end of every run
+   * - D3
+     - On a buffer filled by BE traffic, four lanes that start 1514-byte TT frames in the
+       same cycle found room for two.
+     - serious
+     - BE frames from the lanes take their pages one at a time, and the BE floor is 120
+       (plan, Page admission). Frames that also go to the ring need the ring bubble, so
+       three of four are covered then.
+     - ``congestion`` (``tt_room``)
+   * - D4
+     - The 9-cycle bank wait and the wait of an AHB table access during policing were
+       stated but never measured.
+     - minor
+     - Bounds of 11, 32 and 36 cycles for table accesses in the interface, and
+       assertions in ``buffer_xbar`` and ``vl_engine`` on both bounds.
+     - every run; ``registers`` drives table accesses during policing
+   * - D5
+     - Mutants of the transmit drain, the descriptor read wait and ``fin_open`` survived.
+     - minor
+     - The read wait is caught by table accesses during policing. No input reaches the
+       drain mutant (argued in the verification notes). ``fin_open`` went with the
+       admission wait that it gated.
+     - ``registers``
+   * - E1
+     - A discarded frame's pages go back to the free list while the page that its last
+       page start asked for is still outstanding. The late link write then joins the free
+       list to the lane's hand page.
+     - fatal
+     - The close waits until the frame's last page request has been answered, and a
+       refused request writes no link.
+     - page count at the end of every run
+   * - E2
+     - A page acknowledged after the handoff is charged by the class of the next frame.
+     - serious
+     - Each request carries its own charge class, and a refusal of a request that
+       belongs to the handed-off frame only empties the hand.
+     - page count at the end of every run
+   * - E3
+     - A ring BE admission and a lane BE page in the same cycle are checked against the
+       same count and pass the floor by one page.
+     - serious
+     - The page check subtracts the admission that is taken in the same cycle.
+     - ``congestion``
+   * - E4
+     - A BE frame that starts with an empty hand and is refused its first page would take
+       another writer's page.
+     - serious
+     - The first page is checked like any other, and a refusal drops the frame with no
+       pages, counted once.
+     - ``frames``, ``congestion``
+   * - E5
+     - The ring waits for its last reserved page, which sits alone in the prefetch.
+     - serious
+     - The ring also takes a page when the list is empty or pages still come from the
+       counter.
+     - ``ring``
+   * - E6
+     - The plan gave the close's return as 24 less the pages used, which is one too many
+       for a frame that started with an empty hand.
+     - serious
+     - The close returns 24 less the allocations that the frame made.
+     - plan text, page count at the end of every run
+   * - E7
+     - A lane whose discard is parked for its chain walk could hold off every ring close.
+     - minor
+     - The ring is held back only by lane requests that can be served.
+     - ``ring``
+   * - E8
+     - The finishing stage's margin for back-to-back minimum RC frames is about 0, not 3.
+     - minor
+     - Restated. A short wait at the handoff comes long before the next frame's first
+       entry and adds nothing to the FIFO.
+     - plan text
+   * - E9
+     - Counts in the text: the BE fill limit and the pages free at rest.
+     - minor
+     - Corrected. From 380 to 384 pages are free at rest, depending on the hands.
+     - plan text
+   * - L2
+     - The receive spread of lane 0 rose from 13.9 ps (r08) to 30.8 ps (r10).
+     - minor
+     - None needed. Hold repair at global route added a third buffer to 12 of the lane's
+       36 bits, 30.2 ps at SS, because their setup allowed it. The spread stays within the
+       60 ps budget and every bit meets hold.
+     - ``make lane-spread``, skew table
 
 One limit was kept as planned: ``BANKS`` is 6 to 8, inside the accepted 6 to 10, because
 64-slot pages give 512 page ids at eight banks and the two page-list macros hold 512

@@ -236,32 +236,46 @@ Buffer admission
 
 Frames are stored whole before they are forwarded. A frame of L bytes takes
 ``ceil((16 + L)/64)`` pages of 64 bytes, at most 24. The buffer holds 384 pages in six
-banks (24 KB). A lane frame is admitted at its header against the pages that are
-free and not reserved by other frames, and reserves 24 pages until its end:
+banks (24 KB), of which each receive lane holds one for its next frame, so 380 are shared.
+A lane whose page was refused at the BE floor holds none until its next frame asks for
+one, so from 380 to 384 pages are free when the slice is idle. A TT, RC or sync frame
+from a lane is admitted at its header against the pages that are free and not reserved
+by other frames, and reserves 24 pages until its end. A BE frame from a lane reserves
+nothing ahead. It is admitted at its header if it could take one page, and takes each
+further page only while the floor below still holds. Ring ingress reserves the pages its
+header asks for.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Source and class
-     - Admitted when the unreserved pages, after this frame's 24, still number at least
+     - Free and unreserved pages that must remain after this frame's reservation or page
    * - Lane, TT, RC or SYNC
      - 24, or 48 when the frame has a ring destination
    * - Lane, BE
-     - 48, or 72 when the frame has a ring destination
+     - 124, or 148 when the frame has a ring destination
    * - Ring ingress, TT, RC or SYNC
-     - 0, reserving its own ``ceil((16 + L)/64)`` pages
+     - 0
    * - Ring ingress, BE
-     - 48, reserving its own ``ceil((16 + L)/64)`` pages
+     - 124
+
+With these floors a 1514-byte TT or RC frame for ports of this slice, starting on each of
+the four lanes in the same cycle, is admitted on every lane, whatever BE traffic from the
+lanes and the ring holds. When such frames also have a ring destination, three of them are
+admitted in that case and the fourth may be refused. BE frames hold at most 256 pages, and
+one more for each lane that holds no page.
 
 Every frame is also refused while releases are backed up at an egress, that is while 6
 or more releases wait at a lane egress or 5 or more descriptors dropped at the ring
 egress wait for theirs. This happens only when frames are dropped at full egress queues
 faster than the buffer takes their pages back.
 
-A refused lane frame is dropped and counted in ``admission_drops``. A refused ring frame
-is dropped and counted in ``ring rx_admission_drops``. The first frame after a core reset
-is admitted and stored at once.
+A refused lane frame is dropped and counted in ``admission_drops``, and so is a BE lane
+frame that is refused a page it needs after its header. Such a frame is counted once,
+there and in no other counter, even when its FCS is also bad. A refused ring frame is
+dropped and counted in ``ring rx_admission_drops``. The first frame after a core reset is
+admitted and stored at once.
 
 Egress and schedule
 -------------------
@@ -433,6 +447,12 @@ registers and any access while the core is in reset get an ERROR response.
      - CM_RESULT
      - 0
      - Read only: [15:0] last correction, [19:16] its n
+   * - 0x0060
+     - RX_FIFO_PEAK
+     - 0
+     - Read only: byte i holds the deepest level of lane i's receive FIFO since the core
+       reset, in entries, as the core side sees it (at most two entries below the true
+       level)
    * - 0x0100 + 0x20i
      - lane i counters
      - 0
@@ -553,10 +573,14 @@ Where requests meet
        refresh. An AHB write to a descriptor or bucket waits until no policing update is
        in flight, so a bucket written over AHB is never overwritten by an older update.
        Whether a frame policed in the same cycle as an AHB bucket write sees the old or
-       the new bucket is free.
+       the new bucket is free. Inside the slice a table access waits at most 11 core
+       cycles for a descriptor read, 32 for a bucket read or write and 36 for a
+       descriptor write, whatever the lanes do, so a bucket update delays it by at most
+       the updates of the four lanes and one refresh.
    * - The page lists
-     - Allocation, release and link reads from all sources are served in turn. The order
-       is not visible at the pins, except through admission when the buffer is nearly full.
+     - Allocation, release and link reads from all sources are all served, the receive
+       lanes ahead of ring ingress. The order is not visible at the pins, except through
+       admission when the buffer is nearly full.
    * - AHB against the schedule table
      - The access waits until the schedule walk is not reading the table. A changed entry
        takes effect the next time the walk reads it.

@@ -151,8 +151,8 @@ Pages are handed out bank-interleaved after reset and returned in whole frames, 
 stream rarely stays on one bank.
 
 The lane receive FIFO holds 16 entries of 32 bits, which is 48 core cycles. ``rx_port``
-needs about 25 cycles at a header (lookup, admission, first page) before it can write,
-and the plan's 8-entry FIFO gave only 24, so the FIFO was doubled. The transmit FIFO
+first needed about 25 cycles at a header (lookup, admission, first page) before it could
+write, and the plan's 8-entry FIFO gave only 24, so the FIFO was doubled. The transmit FIFO
 also holds 16 entries, so the egress can fetch the next frame's first page while the
 lane sends the end of the current one.
 
@@ -203,17 +203,65 @@ then spare.
 Receive handshakes
 ------------------
 
-A receive port works through a frame in one sequence: the header entries, the VL lookup,
-admission, the first page, the data writes, and the handoff to its finishing stage. The
-finishing stage writes the header word, closes the frame and commits it while the intake
-starts on the next frame. The lane FIFO and the assembly register hold 20 entries, which
-is 60 core cycles of the lane, and back-to-back 60-byte frames arrive every 63 cycles, so
-the intake must also finish its serial work on a frame within that time. Each handshake
-waits at most as follows at the top level:
+A receive port has two stages. The intake reads the lane FIFO, assembles 128-bit words,
+looks up the VL, asks for admission and writes the data. The finishing stage polices an
+RC frame, writes the header word, closes the frame and commits it while the intake works
+on the next frame. Three parts of the intake keep its own work per frame short:
+
+* A write register sits between the assembly register and the crossbar. A finished word
+  moves into it with its page and word address, so the intake reads on while the write
+  waits for its bank. The register is reloaded in the cycle its write is taken, so a lane
+  that always has a word ready writes one every 10 cycles, against one every 12 that the
+  lane delivers.
+* The intake keeps one page in hand. A frame takes that page as its first page at
+  admission, and every time the frame starts a new page it takes the page in hand and
+  asks for the next one. At the end of the frame the page asked for last stays in hand
+  for the next frame. After a core reset each intake asks for its page at once, and it
+  has it long before the first frame can be admitted. Every request carries the class it
+  is charged to, BE or reserved, and whether the frame has a ring destination, so the
+  allocator never needs to know which frame is in the intake.
+* Admission does not wait for the close of the frame before. The close of a TT or RC
+  frame returns 24 pages less the allocations the frame made, and a BE frame reserves
+  nothing ahead (see Page admission), so the allocator keeps no reservation state per
+  lane.
+
+A frame normally makes exactly as many allocations as it has pages. The hand is empty
+only after a BE request was refused at the floor. The next frame is then admitted all
+the same, asks for its own first page and takes it through the hand, so it makes one
+allocation more than it has pages. The intake never asks for more than 24 pages for one
+frame, so after a 24-page TT frame that started with an empty hand the hand stays empty.
+A request that is still out when the frame is handed off stays with the finishing stage.
+If the next frame is admitted before it is answered, the page counts as the one in hand
+and the next frame waits for it. A refusal of such a request only leaves the hand empty.
+
+The handoff to the finishing stage does not wait for the last data write or for the
+page asked for last. A frame is handed off once its last word is in the write register,
+and the finishing stage asks for the close only after that write has been taken and that
+request has been answered. The close of a dropped frame frees its pages, and the
+allocator writes the link from the frame's last page to the new page when it hands the
+new page out, so a late allocation would otherwise overwrite the link of a page already
+back on the free list. A refused request writes no link. Waiting for the answer costs
+the finishing stage at most 17 cycles, and only for a TT, BE or dropped frame, which
+finish far inside their time. The header word goes to the crossbar after the last data
+word, as before, and ahead of the next frame's first word.
+
+The allocator serves lanes ahead of the ring. Allocations and closes go round-robin over
+the four lanes, and the ring is picked only when no lane could be picked in the same
+cycle. For a page the ring must also find a page beyond the one that a lane may need
+next, that is at least two in the prefetch, or an empty free list so that no pop can add
+one, or never-used pages left. Reservations make sure that a page exists for every
+allocation the ring asks for, so the last reserved page is not held back. A lane whose
+dropped frame is parked for the chain walk is not counted as asking, so it holds up no
+ring close. At each page-list port a pop of the free list goes first, then the link of
+a new page, then the link written at a close, and link reads and the chain walk take
+turns after them. A pop runs at most one cycle in three and a new page at most one in
+two, so none of the others waits for ever.
+
+Each handshake then waits at most as follows:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 56 20
+   :widths: 22 56 22
 
    * - Handshake
      - Arbitration
@@ -221,45 +269,103 @@ waits at most as follows at the top level:
    * - VL lookup
      - Lookups first at the VL engine, round-robin over the four lanes
      - 6
-   * - Close of the previous frame
-     - One close at a time, round-robin over the five writers, a committed frame also
-       waits for its page-list port
-     - 29
    * - Admission
      - Round-robin over the five writers, decided two cycles after the pick
      - 6
    * - Page
-     - One allocation at a time, round-robin over the five writers, a page linked to the
-       one before also waits for its page-list port
-     - 25, while pages are ready
+     - Round-robin over the lanes, one allocation at a time, each at most 3 cycles with
+       its page-list port, pages refilled by a pop every 3 cycles
+     - 17
    * - Buffer write
      - The crossbar, as derived above
-     - 9
+     - 9, so one word in 10 cycles
+   * - Police
+     - RC requests round-robin over the four lanes at the VL engine, one bucket update
+       of 6 cycles at a time, behind a refresh in flight and open lookups
+     - 33
+   * - Close
+     - Round-robin over the lanes, one close at a time, each at most 4 cycles with its
+       page-list port
+     - 20
    * - Commit
      - Round-robin over the five writers on the commit bus
      - 5
 
-The admission of a frame waits for the close of the frame before. That close starts at
-the handoff, before the first entry of the new frame arrives, so only the part of its wait
-that outlasts the new frame's lookup delays it.
+The page wait counts the allocation in flight, which may be the ring's, the three other
+lanes and our own, one pop for the page-list port of each, and a push of a released chain,
+which holds the pops for up to 3 cycles. The police wait counts a refresh in flight, the
+three other lanes, a cycle for each lane's lookup, and the 6 cycles of our own update.
 
-The receive port stretches these waits. Its assembly register is also the write data, so
-the intake stops reading the FIFO for the whole of a write wait, and a word takes the wait
-plus five cycles. That is more than the 12 cycles a lane word takes for any write wait over
-7, and the crossbar allows 9. The allocator's worst cases of 25 and 29 cycles are also above
-what the FIFO covers when all five writers keep asking it at once. A lane can therefore
-overflow its FIFO in principle. The overflow cuts the frame, which is then counted in
-``rx_errors``. The close of a discarded frame also waits while its writer's previous discard
-is still parked for the chain walk, and that wait depends on the walks ahead of it rather
-than on the arbitration.
+Only the lookup and the admission lie on the intake's path at a header. The page a frame
+needs next is asked for a whole page ahead, and the close, the police request and the
+commit belong to the finishing stage.
 
-No overflow has been reached at the pins. The ``worst_case`` run starts all four lanes on
-back-to-back 60-byte frames in the same cycle, with every RC VL on one engine, the ring
-taking pages and AHB reading that engine, and passes. A probe of that run with the earlier
-crossbar order read a longest FIFO stall of 24 cycles of the 48 that the FIFO covers. A
-write register between the assembly and the crossbar, which lets the intake read on during
-a write wait, was tried. It lost RC frames without a count in the same run, so it was taken
-out again, and its cause was not found.
+Back-to-back 60-byte frames are the hardest case for the intake, because the header work
+comes every 63 cycles and is the same for every frame. Take the cycle in which the intake
+reads entry 0 of a TT or RC frame as cycle 0, with every wait at its longest and every
+write waiting 9 cycles. Entry k arrives at cycle 3k for k up to 13, and the last entry,
+which the lane holds back until it has seen the FCS, at cycle 45.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Intake
+   * - 4
+     - Entry 1 is in, the lookup is asked for
+   * - 10
+     - Lookup answered, the assembly holds word 1 and the intake stops reading
+   * - 12
+     - Admission asked for
+   * - 18
+     - Admitted, the page in hand becomes the first page and the next one is asked for
+   * - 19
+     - Word 1 moves to the write register and the intake reads on, with 3 entries waiting
+   * - 29, 39, 49
+     - Words 1, 2 and 3 are taken, and words 2, 3 and 4 move up
+   * - 36
+     - The second page has come at the latest, 13 cycles before word 4 moves up
+   * - 50
+     - The frame is handed off with word 4 in the write register, 13 cycles before
+       entry 0 of the next frame
+
+The intake therefore needs 50 of the 63 cycles of a minimum frame, which leaves 13. The
+longest stall is the header path from cycle 10 to 19, and no stall lets more than 3
+entries wait. Entries reach the reading side 2 to 3 core cycles after they are written,
+so the FIFO never holds more than 5 entries. The writing side sees the read pointer up to
+three lane cycles late, and so counts up to 3 entries more, 8 in all, which leaves 8 of its
+16 entries, or 24 core cycles of the lane, as margin. A BE frame has no lookup and
+finishes 7 cycles sooner.
+
+A long frame needs one write every 12 cycles and gets one every 10, so no backlog builds
+up over the frame. Its next page is asked for when it starts a page, at least 16 entries
+before it is needed, and the page comes within 17 cycles. A word may wait in the
+assembly register while its predecessor waits at the crossbar, but the write register is
+free again before the next word is complete. The fill stays at the 5 entries of the header.
+
+The finishing stage should be free when the intake hands off the next frame. With short
+waits at the intake, that handoff can come 65 cycles after the intake read the last entry
+of the frame before. An RC frame is the slowest to finish. Its police request goes out 3
+cycles after that entry, the result comes within 33 cycles, the close within 20 and the
+commit within 5, so the stage is free again after 65 cycles. There is no margin, and the
+intake may wait a few cycles at the end of a frame. That wait ends long before entry 0
+of the next frame arrives, so it adds nothing to the FIFO fill. The header write waits
+only for the last data word, 10 cycles after the handoff, and takes 10 more.
+
+Two waits are not covered by the arbitration. The close of a dropped frame waits while the
+same writer's previous drop is still parked for the chain walk, and the walk serves every
+release and every drop in turn, so that wait depends on the walks ahead of it. A lane
+that receives two bad frames in a row can therefore stall its intake. The second is a
+page of a BE frame refused at the floor, which leaves the intake without a page in hand,
+so the next frame waits up to 18 cycles for its first page after its admission, the page
+wait and a cycle in the hand. That frame can leave up to 9 entries in the FIFO, which is
+still 4 below what the writing side sees as full.
+
+The ``worst_case`` run starts all four lanes on back-to-back 60-byte frames in the same
+cycle, with every RC VL on one engine, the ring taking pages and AHB reading that engine.
+It checks in every run that the lane never offers an entry to a full FIFO, and it prints
+the deepest fill of each lane's FIFO beside the 5 entries derived here.
 
 Page admission
 --------------
@@ -268,24 +374,91 @@ A page is 64 bytes, four buffer words, and a stored frame is its header word and
 data, so a frame of L bytes takes ``ceil((16 + L)/64)`` pages. The largest frame, 1514
 bytes without FCS, takes 24. A page id is ``{bank, slot}`` with 64 slots per bank, so six
 banks give 384 pages and 24 KB. Page ids are 9 bits wide, so ``BANKS`` can be at most 8
-with the two 256-entry page-list macros.
+with the two 256-entry page-list macros. The four pages in the hands of the receive ports
+are taken out of the count at reset, so admission works with 380 while every hand is
+full. A hand left empty by a refused page adds one, so from 380 to 384 pages are free at
+rest.
 
-A lane frame is admitted at its header against the pages that are free and not reserved,
-and reserves 24 pages until its end, when the unused part returns. Three floors hold:
-the last 24 pages serve only ring ingress, the 24 above them serve no BE frame, and a
-lane frame with a ring destination needs a further 24 free after its reservation.
-BE traffic can therefore fill at most 384 - 48 = 336 pages, and a lane's TT or RC frame
-then still finds its 24 pages and the ring floor under them. The TT and RC room covers
-one frame at a time: two lanes that start TT frames in the same cycle of a full buffer
-can find room for only one of them.
+A TT, RC or sync frame from a lane reserves 24 pages at its header, and the unused part
+returns at its close. A BE frame from a lane reserves nothing ahead. It is admitted at its
+header when one page would leave the floor intact, and it then takes each page only while
+the pages that are free and not reserved, after that page, still number at least the
+floor. A BE page and an admission decided in the same cycle are counted together, so the
+two cannot pass the floor between them. A refused page leaves the lane's hand empty.
+When the frame needs that page, or needs its first page because it found the hand empty,
+the frame is dropped there, drained to its end and counted once in ``admission_drops``.
+A frame that ends without needing the page is stored as usual. The floors are as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Frame
+     - Floor (pages)
+     - Reason
+   * - Lane, TT, RC or sync
+     - 24
+     - The last 24 pages serve only ring ingress
+   * - Lane, BE, and ring ingress, BE
+     - 124
+     - Room for a largest TT or RC frame on each of the four lanes, the ring floor, and
+       one page for each lane's hand
+   * - Ring ingress, TT, RC or sync
+     - 0
+     - Ring ingress takes the pages its header asks for
+   * - Lane frame with a ring destination
+     - 24 more
+     - The ring bubble
+
+The floors in ``page_alloc`` are therefore ``FLOOR_LANE = 24``, ``FLOOR_RING = 24`` and
+``FLOOR_BE = 124``, and the sum of pages and floor needs 8 bits.
+
+The four pages of the hands come from a lane whose BE page was refused. Its hand is then
+empty and the page stays in the shared count, where BE traffic can take it. The lane's
+next frame fills the hand again, and when that frame is TT or RC the page comes out of its
+reservation, whose close returns 24 less the allocations made. The shared count then
+stays one page short of what the floors assume, once for each lane at most. The page
+ownership model found this case (``models.rst``), and the floor carries one page for
+each lane to cover it.
+
+Say the buffer is full of BE frames from every lane and from the ring, so that at least
+124 pages are free and not reserved, less up to four for the hands, and then a 1514-byte TT
+frame for a port of the same slice starts on all four lanes in the same cycle. The
+admissions come one after the other, and each needs 24 pages for itself and 24 for the
+ring floor. With 120 free the first leaves 96, the second 72, the third 48, and the
+fourth finds 48 and leaves 24, the ring floor. All four are stored. BE traffic can fill no
+more of the buffer until pages come back, because every BE page and every BE ring frame
+needs 124 left after it. BE frames can fill at most 380 - 124 = 256 pages, and one more
+for each empty hand, 260 at most, against 336 before.
+
+A TT or RC frame with a ring destination also needs the ring bubble, 24 pages more. In the
+same case three such frames are stored (120 to 96, 72 and 48), and the fourth finds 48 of
+the 72 it needs and is dropped and counted in ``admission_drops``. A BE floor of 144 would
+hold the fourth as well, but it does not fit the line-rate workload, as the measurements
+below show, so the guarantee for frames with ring destinations covers three lanes at once.
+
+The floor could not simply be raised with BE frames still reserving 24 pages at their
+header. In the ``workload`` run, a BE floor of 96 passes, but 120 drops 9 frames and
+leaves the lanes at 55 % of line rate, and 144 drops 14 and leaves them at 40 %. Its
+frames hold up to 287 pages with their reservations, of which 84 are the reservations of
+frames still arriving.
+
+With BE pages taken one at a time, the same run passes at a floor of 120 without a drop
+(124 is measured with the bench of this release).
+At 144 it still refuses two BE frames at their header, one from lane 0 and one of 23
+pages from the ring, and its line-rate check fails at 85 %. At the first refusal the
+frames held 187 pages and 31 more were reserved and not yet taken, among them those of TT
+and RC frames from the lanes, which reserve 24 pages however short they are. The ring
+frame needed 167 and found 162.
 
 Ring ingress takes the pages its header asks for, and drops and counts a frame that
-finds none. A BE frame from the ring is held to the lanes' BE floor, so BE traffic of
-other slices cannot take the room kept for TT and RC frames either. The page ownership
-model found this gap in the first version of the rules, where every ring frame could use
-the last free page. It never holds ``ring_rx_ready`` low for pages or queue entries, so a full
-slice cannot stop the ring. After a core reset the free list is empty and pages come
-from a counter of never-used pages, so the first frame after reset is stored at once.
+finds none. A BE frame from the ring is held to the BE floor, so BE traffic of other
+slices cannot take the room kept for TT and RC frames either. The page ownership model
+found this gap in the first version of the rules, where every ring frame could use the
+last free page. Ring ingress never holds ``ring_rx_ready`` low for pages or queue entries,
+so a full slice cannot stop the ring. After a core reset the free list is empty and pages
+come from a counter of never-used pages, so the first frame after reset is stored at once.
 Freed pages join the linked free list.
 
 The free list is linked through the two 256x32 page-list macros, which also hold each
@@ -308,10 +481,13 @@ Admission provides the bound. While a lane egress queue holds 6 entries or more,
 ring egress queue holds 5 or more, the allocator admits no frame from any source, and each
 refused frame is counted as an admission drop. Every dropped descriptor belongs to a frame
 that was admitted, so we only need to count the admitted frames that can still be dropped.
-A receive port asks for the admission of a frame only after its previous frame has been
-closed, and it closes a frame only after the one before has been committed. A receive port
-therefore holds at most two admitted frames whose descriptors have not yet reached the
-egresses, and ring ingress works in the same way. The five writers hold at most ten such frames.
+A receive port admits frames only in its intake, one at a time, and hands a frame to its
+finishing stage only when that stage is idle, that is after the frame before was
+committed or dropped. Admission does not wait for the close of the frame before, but a
+receive port still holds at most two admitted frames whose descriptors have not yet
+reached the egresses, one in each stage. Ring ingress asks for admission only after its
+previous frame has been closed, and closes a frame only after the one before has been
+committed, so it holds at most two as well. The five writers hold at most ten such frames.
 
 The flag of a lane egress is registered there and again in the allocator, so each
 admission sees the queue level of the cycle before. With that level at 5 at most, the
@@ -361,6 +537,18 @@ A frame of one VL that ends right behind another therefore reads the credit that
 previous one left. In idle cycles each engine refreshes its 256 buckets in turn, about
 1,500 core cycles a pass, which is far inside half the wrap of the 8-bit update time
 (128 ticks, 4,096 core cycles). An elapsed time with its top bit set counts as zero.
+
+An AHB access to the tables comes after lookups and police requests, and before the
+refresh, which never starts while an access waits. A descriptor read needs only a cycle
+without a lookup or the start of an update. Each lane looks up and polices at most once
+in any 48 cycles, because its frames reach the intake at least that far apart, so at most
+eight cycles are taken and the read is acknowledged within 11 cycles of its request. A
+bucket access or a descriptor write needs the update slot free as well. An update takes 6
+cycles, so the access waits for a refresh in flight (5 cycles left) and an update for each
+of the four lanes (24), which gives 29 cycles before it can start and an acknowledge
+within 32. A descriptor write also gives way to the four lookups, each of which can hold
+back an update by a cycle, so it is acknowledged within 36. The interface gives these
+bounds, and the testbench checks them from ``tbl_req`` to ``tbl_ack`` at every engine.
 
 TT egress
 ---------

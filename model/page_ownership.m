@@ -1,121 +1,164 @@
--- Page ownership under admission, reserves, multicast and release, at message level
+-- Page ownership under admission, pages in hand, BE pages one at a time, multicast and release
 
--- Sizes are scaled down from the design. A lane reserves MAXF pages (24 in the design)
--- and every floor is R pages (24). R must equal MAXF for the floors to mean what they do.
+-- Sizes are scaled down from the design. A lane TT frame reserves MAXF pages (24 in the
+-- design), the lane and ring floors are R pages (24), and the BE floor keeps a largest
+-- TT frame for every lane, the ring floor and one page for each lane's hand. R must
+-- equal MAXF.
 const
-  NPAGES: 6;
+  NPAGES: 11;
+  LANES: 2;
   MAXF: 2;
   R: 2;
+  FLOOR_LANE: R;
+  FLOOR_RING: R;
+  TT_ROOM: LANES * MAXF + FLOOR_RING;
+  FLOOR_BE: TT_ROOM + LANES;
   QDEPTH: 1;
-  LANE: 0;
-  RING: 1;
+  TO_LANE: 0;
+  TO_RING: 1;
 
+  -- Rule variants
+  -- CLOSE_AFTER_PAGE: the close of a handed-off frame waits for its last allocation.
+  -- DROP_AT_LAST_REFUSAL: a BE frame whose refill is refused is dropped even when it
+  -- needs no further page.
+  CLOSE_AFTER_PAGE: true;
+  DROP_AT_LAST_REFUSAL: false;
+
+-- Pages are counted, not named. Which free page an allocation takes changes no count, so
+-- page numbers would only multiply the states. A closed frame keeps its page count in a
+-- slot that the readers point at.
 type
-  Page: scalarset(NPAGES);
-  Writer: 0..1;
-  Reader: 0..1;
   Count: 0..NPAGES;
+  Used: 0..MAXF;
+  Lane: scalarset(LANES);
+  Reader: 0..1;
+  Slot: scalarset(2);
   Class: enum { TT, BE };
-  Owner: enum { FREE, WRITING, FRAME };
-  MsgKind: enum { NONE, ADM, ADM_OK, ADM_NO, ALLOC, PAGE, CLOSE, CLOSED, DONE };
-  WriterState: enum { W_IDLE, W_ADM, W_ALLOC, W_CLOSE };
+  IntakeState: enum { I_IDLE, I_PAGE, I_END };
+  HandState: enum { H_EMPTY, H_ASKED, H_FULL };
+  RingState: enum { W_IDLE, W_ALLOC, W_CLOSE };
 
-  Msg: record
-    kind: MsgKind;
-    pages: Count;
-    page: Page;
-    commit: boolean;
-  end;
-
-  PageEntry: record
-    owner: Owner;
-    writer: Writer;
-    first: Page;
-    next: Page;
-    last: boolean;
-    refs: 0..2;
-    class: Class;
-  end;
-
-  WriterRec: record
-    state: WriterState;
+  Frame: record
     class: Class;
     dests: array[Reader] of boolean;
     need: 1..MAXF;
-    used: 0..MAXF;
-    first: Page;
-    prev: Page;
+    used: Used;
+    asked: Used;
+    refused: boolean;
+  end;
+
+  LaneRec: record
+    intake: IntakeState;
+    frame: Frame;
+    finishing: boolean;
+    finish: Frame;
+    hand: HandState;
+    ask_link: boolean;
+    ask_be: boolean;
+    ask_ring: boolean;
+    ask_finish: boolean;
+  end;
+
+  RingRec: record
+    state: RingState;
+    frame: Frame;
+  end;
+
+  Closed: record
+    refs: 0..2;
+    pages: 1..MAXF;
+    tt: boolean;
   end;
 
   ReaderRec: record
-    queue: array[0..QDEPTH-1] of Page;
+    queue: array[0..QDEPTH-1] of Slot;
     count: 0..QDEPTH;
   end;
 
 var
-  pages: array[Page] of PageEntry;
-  writers: array[Writer] of WriterRec;
+  lanes: array[Lane] of LaneRec;
+  ring: RingRec;
+  closed: array[Slot] of Closed;
   readers: array[Reader] of ReaderRec;
-  to_alloc: array[Writer] of Msg;
-  from_alloc: array[Writer] of Msg;
-  reader_to_alloc: array[Reader] of Msg;
-  reserved: array[Writer] of Count;
-  free_count: Count;
-  reserved_total: Count;
+  reserved: array[Lane] of Count;
+  ring_reserved: Count;
+  avail: Count;
+  free: Count;
 
--- Helpers
-function free_pages(): Count;
-var n: Count;
+-- Counts
+function held_pages(): 0..2 * NPAGES;
+var n: 0..2 * NPAGES;
 begin
   n := 0;
-  for p: Page do
-    if pages[p].owner = FREE then
+  if ring.state != W_IDLE then
+    n := n + ring.frame.used;
+  endif;
+  for l: Lane do
+    if lanes[l].hand = H_FULL then
       n := n + 1;
     endif;
+    if lanes[l].intake != I_IDLE then
+      n := n + lanes[l].frame.used;
+    endif;
+    if lanes[l].finishing then
+      n := n + lanes[l].finish.used;
+    endif;
+  endfor;
+  for s: Slot do
+    if closed[s].refs > 0 then
+      n := n + closed[s].pages;
+    endif;
   endfor;
   return n;
 end;
 
-function held_by(w: Writer; c: Class; any_class: boolean): Count;
-var n: Count;
+function reserved_total(): 0..3 * NPAGES;
+var n: 0..3 * NPAGES;
 begin
-  n := 0;
-  if reserved[w] > 0 then
-    if any_class | writers[w].class = c then
-      n := reserved[w];
+  n := ring_reserved;
+  for l: Lane do
+    n := n + reserved[l];
+  endfor;
+  return n;
+end;
+
+-- Any TT frame in a writer, on its way to a writer or queued at a reader
+function tt_alive(): boolean;
+begin
+  for l: Lane do
+    if lanes[l].intake != I_IDLE then
+      if lanes[l].frame.class = TT then
+        return true;
+      endif;
+    endif;
+    if lanes[l].finishing then
+      if lanes[l].finish.class = TT then
+        return true;
+      endif;
+    endif;
+  endfor;
+  if ring.state != W_IDLE then
+    if ring.frame.class = TT then
+      return true;
     endif;
   endif;
-  for p: Page do
-    if pages[p].owner = WRITING & pages[p].writer = w then
-      if any_class | writers[w].class = c then
-        n := n + 1;
+  for s: Slot do
+    if closed[s].refs > 0 then
+      if closed[s].tt then
+        return true;
       endif;
     endif;
   endfor;
-  return n;
+  return false;
 end;
 
-function be_held(): Count;
-var n: Count;
-begin
-  n := held_by(LANE, BE, false) + held_by(RING, BE, false);
-  for p: Page do
-    if pages[p].owner = FRAME then
-      if pages[pages[p].first].class = BE then
-        n := n + 1;
-      endif;
-    endif;
-  endfor;
-  return n;
-end;
-
-function references(f: Page): 0..2;
+function references(s: Slot): 0..2;
 var n: 0..2;
 begin
   n := 0;
   for r: Reader do
     if readers[r].count > 0 then
-      if readers[r].queue[0] = f then
+      if readers[r].queue[0] = s then
         n := n + 1;
       endif;
     endif;
@@ -123,282 +166,303 @@ begin
   return n;
 end;
 
-procedure clear_msg(var m: Msg);
+-- Push of a closed chain
+procedure push(n: Count);
 begin
-  m.kind := NONE;
-  undefine m.pages;
-  undefine m.page;
-  undefine m.commit;
+  free := free + n;
+  avail := avail + n;
 end;
 
-procedure clear_writer(w: Writer);
+procedure free_slot(s: Slot);
 begin
-  writers[w].state := W_IDLE;
-  undefine writers[w].class;
-  undefine writers[w].dests;
-  undefine writers[w].need;
-  undefine writers[w].used;
-  undefine writers[w].first;
-  undefine writers[w].prev;
+  undefine closed[s];
+  closed[s].refs := 0;
 end;
 
-procedure free_chain(first: Page);
-var p: Page;
-var done: boolean;
+-- Close of a frame at the allocator
+-- A commit counts one reference for each egress that takes the frame, as close_refs
+-- does, and a frame that no egress takes is pushed at once.
+procedure close_frame(var f: Frame);
+var refs: 0..2;
+var placed: boolean;
 begin
-  p := first;
-  done := false;
-  while !done do
-    done := pages[p].last;
-    pages[p].owner := FREE;
-    free_count := free_count + 1;
-    if !done then
-      p := pages[p].next;
-    endif;
-  endwhile;
-  for q: Page do
-    if pages[q].owner = FREE then
-      undefine pages[q];
-      pages[q].owner := FREE;
+  if f.used = 0 then
+    return;
+  endif;
+  refs := 0;
+  if !f.refused then
+    for r: Reader do
+      if f.dests[r] & readers[r].count < QDEPTH then
+        refs := refs + 1;
+      endif;
+    endfor;
+  endif;
+  if refs = 0 then
+    push(f.used);
+    return;
+  endif;
+
+  placed := false;
+  for s: Slot do
+    if !placed & closed[s].refs = 0 then
+      closed[s].refs := refs;
+      closed[s].pages := f.used;
+      closed[s].tt := f.class = TT;
+      for r: Reader do
+        if f.dests[r] & readers[r].count < QDEPTH then
+          readers[r].queue[readers[r].count] := s;
+          readers[r].count := readers[r].count + 1;
+        endif;
+      endfor;
+      placed := true;
     endif;
   endfor;
+  assert placed "more frames queued than readers";
 end;
 
--- Writer starts a frame
--- A lane frame may go to the lane egress, the ring or both. A ring frame goes on to the
--- lane egress, further along the ring, or both.
-ruleset w: Writer; c: Class; to_lane: boolean; to_ring: boolean; need: 1..MAXF do
-  rule "start frame"
-    writers[w].state = W_IDLE & to_alloc[w].kind = NONE & (to_lane | to_ring)
+-- Lane intake starts a frame and asks for admission
+-- A TT frame reserves MAXF pages. A BE frame reserves nothing and needs room for one page
+-- above its floor. Admission does not wait for the close of the frame before.
+ruleset l: Lane; c: Class; to_ring: boolean; need: 1..MAXF do
+  rule "lane admission"
+    lanes[l].intake = I_IDLE
   ==>
+  var room: 0..2 * NPAGES;
   begin
-    writers[w].state := W_ADM;
-    writers[w].class := c;
-    writers[w].dests[LANE] := to_lane;
-    writers[w].dests[RING] := to_ring;
-    writers[w].need := need;
-    writers[w].used := 0;
-    to_alloc[w].kind := ADM;
-    if w = RING then
-      to_alloc[w].pages := need;
+    if c = TT then
+      room := MAXF + FLOOR_LANE;
     else
-      to_alloc[w].pages := MAXF;
+      room := 1 + FLOOR_BE;
+    endif;
+    if to_ring then
+      room := room + R;
+    endif;
+
+    if avail >= room then
+      if c = TT then
+        avail := avail - MAXF;
+        reserved[l] := reserved[l] + MAXF;
+      endif;
+      lanes[l].intake := I_PAGE;
+      lanes[l].frame.class := c;
+      lanes[l].frame.dests[TO_LANE] := true;
+      lanes[l].frame.dests[TO_RING] := to_ring;
+      lanes[l].frame.need := need;
+      lanes[l].frame.used := 0;
+      lanes[l].frame.asked := 0;
+      lanes[l].frame.refused := false;
+    elsif c = TT then
+      assert tt_alive() "a lane TT frame was refused while only BE frames hold pages";
     endif;
   end;
 endruleset;
 
--- Admission
--- Ring BE frames are held to the lane BE floor. With a floor of zero they could fill
--- the pages that the floors keep for lane TT and RC frames.
-ruleset w: Writer do
-  rule "admission"
-    to_alloc[w].kind = ADM & from_alloc[w].kind = NONE
+-- Lane intake takes a page
+-- The page in hand becomes the frame's next page and the next one is asked for at once,
+-- up to MAXF allocations a frame. With the hand empty the first page is asked for and
+-- waited on. An empty hand later in the frame means a refused BE page.
+ruleset l: Lane do
+  rule "lane takes a page"
+    lanes[l].intake = I_PAGE & lanes[l].hand != H_ASKED
   ==>
-  var avail: Count;
-  var floor: 0..4*R;
   begin
-    avail := free_count - reserved_total;
-    if writers[w].class = BE then
-      floor := 2 * R;
-    elsif w = RING then
-      floor := 0;
+    if lanes[l].frame.refused then
+      lanes[l].intake := I_END;
+    elsif lanes[l].hand = H_EMPTY then
+      assert lanes[l].frame.used = 0 "a frame lost its page in hand";
+      lanes[l].hand := H_ASKED;
+      lanes[l].ask_link := false;
+      lanes[l].ask_be := lanes[l].frame.class = BE;
+      lanes[l].ask_ring := lanes[l].frame.dests[TO_RING];
+      lanes[l].ask_finish := false;
+      lanes[l].frame.asked := lanes[l].frame.asked + 1;
     else
-      floor := R;
-    endif;
-    if w = LANE & writers[w].dests[RING] then
-      floor := floor + R;
-    endif;
+      lanes[l].frame.used := lanes[l].frame.used + 1;
 
-    if avail >= to_alloc[w].pages + floor then
-      reserved[w] := to_alloc[w].pages;
-      reserved_total := reserved_total + to_alloc[w].pages;
-      from_alloc[w].kind := ADM_OK;
-    else
-      from_alloc[w].kind := ADM_NO;
+      if lanes[l].frame.asked < MAXF then
+        lanes[l].hand := H_ASKED;
+        lanes[l].ask_link := true;
+        lanes[l].ask_be := lanes[l].frame.class = BE;
+        lanes[l].ask_ring := lanes[l].frame.dests[TO_RING];
+        lanes[l].ask_finish := false;
+        lanes[l].frame.asked := lanes[l].frame.asked + 1;
+      else
+        lanes[l].hand := H_EMPTY;
+      endif;
+      if lanes[l].frame.used = lanes[l].frame.need then
+        lanes[l].intake := I_END;
+      endif;
     endif;
-    clear_msg(to_alloc[w]);
   end;
 endruleset;
 
-ruleset w: Writer do
-  rule "admission answer"
-    from_alloc[w].kind = ADM_OK | from_alloc[w].kind = ADM_NO
+-- Lane allocation
+-- Each request carries the class it is charged to, so an answer that comes after the
+-- handoff is charged to the frame that asked. A BE page needs room above its floor,
+-- and a refused request writes no link and takes no page. A granted refill writes its
+-- link into the last page of the frame that asked, which must still be open.
+ruleset l: Lane do
+  rule "lane allocation"
+    lanes[l].hand = H_ASKED & free > 0
   ==>
+  var need: 0..2 * NPAGES;
   begin
-    assert writers[w].state = W_ADM "admission answer not expected";
-    if from_alloc[w].kind = ADM_OK then
-      writers[w].state := W_ALLOC;
-      to_alloc[w].kind := ALLOC;
-    else
-      clear_writer(w);
+    need := 0;
+    if lanes[l].ask_be then
+      need := 1 + FLOOR_BE;
+      if lanes[l].ask_ring then
+        need := need + R;
+      endif;
     endif;
-    clear_msg(from_alloc[w]);
+
+    if lanes[l].ask_be & avail < need then
+      lanes[l].hand := H_EMPTY;
+      if lanes[l].ask_finish then
+        if DROP_AT_LAST_REFUSAL then
+          lanes[l].finish.refused := true;
+        endif;
+      elsif DROP_AT_LAST_REFUSAL | lanes[l].frame.used < lanes[l].frame.need then
+        lanes[l].frame.refused := true;
+      endif;
+    else
+      if lanes[l].ask_be then
+        avail := avail - 1;
+      else
+        assert reserved[l] > 0 "allocation outside the reservation";
+        reserved[l] := reserved[l] - 1;
+      endif;
+      if lanes[l].ask_link then
+        if lanes[l].ask_finish then
+          assert lanes[l].finishing "link written into a page the lane does not hold";
+        else
+          assert lanes[l].intake != I_IDLE "link written into a page the lane does not hold";
+        endif;
+      endif;
+      free := free - 1;
+      lanes[l].hand := H_FULL;
+    endif;
+    undefine lanes[l].ask_link;
+    undefine lanes[l].ask_be;
+    undefine lanes[l].ask_ring;
+    undefine lanes[l].ask_finish;
   end;
 endruleset;
 
--- Allocation
-ruleset w: Writer; p: Page do
-  rule "allocate"
-    to_alloc[w].kind = ALLOC & from_alloc[w].kind = NONE & pages[p].owner = FREE
-  ==>
-  begin
-    assert reserved[w] > 0 "allocation outside the reservation";
-    pages[p].owner := WRITING;
-    pages[p].writer := w;
-    free_count := free_count - 1;
-    reserved[w] := reserved[w] - 1;
-    reserved_total := reserved_total - 1;
-    from_alloc[w].kind := PAGE;
-    from_alloc[w].page := p;
-    clear_msg(to_alloc[w]);
-  end;
-endruleset;
-
-ruleset w: Writer do
-  rule "allocation stalls"
-    to_alloc[w].kind = ALLOC & from_alloc[w].kind = NONE & free_count = 0
+ruleset l: Lane do
+  rule "lane allocation finds no page"
+    lanes[l].hand = H_ASKED & !lanes[l].ask_be & free = 0
   ==>
   begin
     error "no free page inside a reservation";
   end;
 endruleset;
 
--- Writer takes its page and asks for the next one or closes
--- A commit with no destination left is the case of a frame whose every egress queue
--- was full. A discard stands for a bad FCS or a policing drop.
-ruleset w: Writer; commit: boolean do
-  rule "page answer"
-    from_alloc[w].kind = PAGE
+-- Handoff to the finishing stage
+-- A frame that was refused a page goes as a drop, and every other frame is committed.
+-- An allocation still open belongs to the handed-off frame.
+ruleset l: Lane do
+  rule "lane hands off"
+    lanes[l].intake = I_END & !lanes[l].finishing
   ==>
-  var p: Page;
   begin
-    assert writers[w].state = W_ALLOC "page not expected";
-    p := from_alloc[w].page;
-    if writers[w].used = 0 then
-      writers[w].first := p;
-    else
-      pages[writers[w].prev].next := p;
+    lanes[l].finish := lanes[l].frame;
+    lanes[l].finishing := true;
+    if lanes[l].hand = H_ASKED then
+      lanes[l].ask_finish := true;
     endif;
-    writers[w].prev := p;
-    writers[w].used := writers[w].used + 1;
-    clear_msg(from_alloc[w]);
-
-    if writers[w].used < writers[w].need then
-      to_alloc[w].kind := ALLOC;
-    else
-      writers[w].state := W_CLOSE;
-      to_alloc[w].kind := CLOSE;
-      to_alloc[w].commit := commit;
-    endif;
+    lanes[l].intake := I_IDLE;
+    undefine lanes[l].frame;
   end;
 endruleset;
 
-ruleset w: Writer do
-  rule "allocator closes"
-    to_alloc[w].kind = CLOSE & from_alloc[w].kind = NONE
+-- Lane close
+-- The close returns the unused part of a TT reservation, MAXF less the allocations the
+-- frame made. A BE frame returns nothing.
+ruleset l: Lane do
+  rule "lane close"
+    lanes[l].finishing
+    & !(CLOSE_AFTER_PAGE & lanes[l].hand = H_ASKED & lanes[l].ask_finish)
   ==>
-  var first: Page;
-  var refs: 0..2;
+  var unused: Used;
   begin
-    reserved_total := reserved_total - reserved[w];
-    reserved[w] := 0;
-    first := writers[w].first;
-    for q: Page do
-      if pages[q].owner = WRITING & pages[q].writer = w then
-        pages[q].last := q = writers[w].prev;
-        pages[q].owner := FRAME;
-        pages[q].first := first;
-        undefine pages[q].writer;
-      endif;
-    endfor;
-
-    if to_alloc[w].commit then
-      refs := 0;
-      pages[first].class := writers[w].class;
-      for r: Reader do
-        if writers[w].dests[r] & readers[r].count < QDEPTH then
-          readers[r].queue[readers[r].count] := first;
-          readers[r].count := readers[r].count + 1;
-          refs := refs + 1;
-        endif;
-      endfor;
-      pages[first].refs := refs;
-      if refs = 0 then
-        free_chain(first);
-      endif;
-    else
-      free_chain(first);
+    if lanes[l].finish.class = TT then
+      unused := MAXF - lanes[l].finish.asked;
+      assert reserved[l] >= unused "close returns more than the reservation";
+      reserved[l] := reserved[l] - unused;
+      avail := avail + unused;
     endif;
-    from_alloc[w].kind := CLOSED;
-    clear_msg(to_alloc[w]);
+    close_frame(lanes[l].finish);
+    lanes[l].finishing := false;
+    undefine lanes[l].finish;
   end;
 endruleset;
 
-ruleset w: Writer do
-  rule "close answer"
-    from_alloc[w].kind = CLOSED
+-- Ring ingress
+-- The ring reserves the pages its header asks for and waits for its close before the
+-- next admission. A ring BE frame is held to the BE floor.
+ruleset need: 1..MAXF do
+  rule "ring admission"
+    ring.state = W_IDLE & avail >= need + FLOOR_BE
   ==>
   begin
-    assert writers[w].state = W_CLOSE "close answer not expected";
-    clear_writer(w);
-    clear_msg(from_alloc[w]);
+    avail := avail - need;
+    ring_reserved := need;
+    ring.state := W_ALLOC;
+    ring.frame.class := BE;
+    ring.frame.dests[TO_LANE] := true;
+    ring.frame.dests[TO_RING] := false;
+    ring.frame.need := need;
+    ring.frame.used := 0;
+    ring.frame.refused := false;
   end;
 endruleset;
+
+rule "ring allocation"
+  ring.state = W_ALLOC & free > 0
+==>
+begin
+  assert ring_reserved > 0 "allocation outside the reservation";
+  ring_reserved := ring_reserved - 1;
+  free := free - 1;
+  ring.frame.used := ring.frame.used + 1;
+  if ring.frame.used = ring.frame.need then
+    ring.state := W_CLOSE;
+  endif;
+end;
+
+rule "ring allocation finds no page"
+  ring.state = W_ALLOC & free = 0
+==>
+begin
+  error "no free page inside a reservation";
+end;
+
+rule "ring close"
+  ring.state = W_CLOSE
+==>
+begin
+  avail := avail + ring_reserved;
+  ring_reserved := 0;
+  close_frame(ring.frame);
+  undefine ring;
+  ring.state := W_IDLE;
+end;
 
 -- Readers send the head frame and release it
--- The head frame holds its queue entry until its release is taken, which stands for
--- done_ack. It bounds the frames alive at once to one per reader.
-ruleset r: Reader do
-  rule "read frame"
-    readers[r].count > 0 & reader_to_alloc[r].kind = NONE
-  ==>
-  var f: Page;
-  var p: Page;
-  var done: boolean;
-  var walked: Count;
-  var owned: Count;
-  begin
-    f := readers[r].queue[0];
-    p := f;
-    done := false;
-    walked := 0;
-    while !done do
-      assert pages[p].owner = FRAME & pages[p].first = f "a page of a queued frame is not the frame's";
-      walked := walked + 1;
-      done := pages[p].last;
-      if !done then
-        p := pages[p].next;
-      endif;
-    endwhile;
-    owned := 0;
-    for q: Page do
-      if pages[q].owner = FRAME then
-        if pages[q].first = f then
-          owned := owned + 1;
-        endif;
-      endif;
-    endfor;
-    assert walked = owned "the chain misses pages of its frame";
-
-    reader_to_alloc[r].kind := DONE;
-    reader_to_alloc[r].page := f;
-  end;
-endruleset;
-
+-- The last release pushes the chain onto the free list.
 ruleset r: Reader do
   rule "release"
-    reader_to_alloc[r].kind = DONE
+    readers[r].count > 0
   ==>
-  var f: Page;
+  var s: Slot;
   begin
-    f := reader_to_alloc[r].page;
-    assert pages[f].owner = FRAME & pages[f].first = f & pages[f].refs > 0 "release of a frame not held";
-    pages[f].refs := pages[f].refs - 1;
-    if pages[f].refs = 0 then
-      free_chain(f);
+    s := readers[r].queue[0];
+    assert closed[s].refs > 0 "release of a frame not held";
+    closed[s].refs := closed[s].refs - 1;
+    if closed[s].refs = 0 then
+      push(closed[s].pages);
+      free_slot(s);
     endif;
-    clear_msg(reader_to_alloc[r]);
-
     for i: 0..QDEPTH-1 do
       if i + 1 < readers[r].count then
         readers[r].queue[i] := readers[r].queue[i+1];
@@ -410,58 +474,45 @@ ruleset r: Reader do
   end;
 endruleset;
 
+-- Every lane holds a page in hand after reset, and avail leaves them out.
 startstate
 begin
-  for p: Page do
-    undefine pages[p];
-    pages[p].owner := FREE;
+  undefine lanes;
+  for l: Lane do
+    lanes[l].intake := I_IDLE;
+    lanes[l].finishing := false;
+    lanes[l].hand := H_FULL;
+    reserved[l] := 0;
   endfor;
-  for w: Writer do
-    undefine writers[w];
-    clear_writer(w);
-    clear_msg(to_alloc[w]);
-    clear_msg(from_alloc[w]);
-    reserved[w] := 0;
+  undefine ring;
+  ring.state := W_IDLE;
+  ring_reserved := 0;
+  for s: Slot do
+    free_slot(s);
   endfor;
   for r: Reader do
     undefine readers[r];
     readers[r].count := 0;
-    clear_msg(reader_to_alloc[r]);
   endfor;
-  free_count := NPAGES;
-  reserved_total := 0;
+  free := NPAGES - LANES;
+  avail := NPAGES - LANES;
 end;
 
 -- Ownership
-invariant "free count matches the pages"
-  free_count = free_pages();
+invariant "every page is free, in hand, in a frame or reserved, once"
+  free + held_pages() = NPAGES
+  & avail + reserved_total() = free;
 
-invariant "reservations are covered by free pages"
-  reserved_total <= free_count;
-
-invariant "an idle writer holds nothing"
-  forall w: Writer do
-    writers[w].state = W_IDLE | (writers[w].state = W_ADM & from_alloc[w].kind != ADM_OK)
-    -> reserved[w] = 0 & forall p: Page do !(pages[p].owner = WRITING & pages[p].writer = w) end
-  end;
+invariant "an idle ring ingress holds nothing"
+  ring.state = W_IDLE -> ring_reserved = 0;
 
 invariant "reference count matches the queued copies"
-  forall p: Page do
-    pages[p].owner = FRAME -> (pages[p].first = p -> pages[p].refs = references(p))
+  forall s: Slot do
+    closed[s].refs = references(s)
   end;
 
 -- Floors
-invariant "BE frames leave the two floors free"
-  be_held() <= NPAGES - 2 * R;
-
-invariant "a lane TT frame finds room while only BE frames hold pages"
-  be_held() = NPAGES - free_count + reserved_total
-  -> free_count - reserved_total >= MAXF + R;
-
--- Progress
--- Every held page belongs to a writer in flight or to a frame with a reader still to
--- release it, and readers never wait, so the buffer can always drain.
-invariant "a committed frame is still referenced"
-  forall p: Page do
-    pages[p].owner = FRAME -> pages[pages[p].first].refs > 0
-  end;
+-- A lane's TT frame with a ring destination also needs the bubble, which the BE floor
+-- does not keep for every lane.
+invariant "every lane's largest TT frame finds room while only BE frames hold pages"
+  !tt_alive() -> avail >= TT_ROOM;
