@@ -1,7 +1,17 @@
 # Build of ttsw_slice: synthesis, floorplan, placement, global route and the early sign-off
 
 BUILD     ?= build
-RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+
+# Sources
+# Release 1.1 is the frozen design of release 1.0 with a functional ECO. The ECO's changes
+# to the RTL, bench, model and design file stand in one patch, which make applies to a
+# copy in the build folder. The flow, the bench and sign-off read that copy. The frozen
+# design itself is built from the sources as they stand, with no patch, in build/frozen.
+ECO_PATCH ?= eco/release_1_1.patch
+SOURCE     = $(BUILD)/source
+PATCHED   := $(if $(ECO_PATCH),$(shell sed -n 's|^+++ b/||p' $(ECO_PATCH)))
+RTL_FILES  = $(addprefix $(SOURCE)/,$(sort $(wildcard rtl/*.v) $(filter rtl/%.v,$(PATCHED))))
+SIGNOFF_CONFIG ?= signoff/ttsw_slice_eco.toml
 SDC_FUNC   = constraints/ttsw_slice_func.sdc
 SDC_LAYOUT = constraints/ttsw_slice_layout.sdc
 SDC_FILES  = $(wildcard constraints/*.sdc)
@@ -16,10 +26,28 @@ RESULTS = $(BUILD)/flow/results/asap7/ttsw_slice/base
 REPORTS = $(BUILD)/flow/reports/asap7/ttsw_slice/base
 NETLIST = $(BUILD)/synth/ttsw_slice.v
 
-.PHONY: all synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route eco final bump-sources signoff drc-draws skew-table final-floorplan-check final-scan-sim early picture picture-routed clean FORCE
+.PHONY: all source frozen synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route eco final bump-sources signoff drc-draws skew-table lane-spread final-floorplan-check final-scan-sim early picture picture-routed clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
+
+# Copy of the sources, with the ECO applied
+source: $(SOURCE)/design.json
+
+$(SOURCE)/design.json: design.json $(wildcard rtl/*.v tb/*.sv tb/*.v tb/models/*.v model/*.sv) $(ECO_PATCH)
+	rm -rf $(SOURCE)
+	mkdir -p $(SOURCE)
+	cp -r rtl tb model design.json $(SOURCE)/
+	$(if $(ECO_PATCH),patch -s -p1 -d $(SOURCE) < $(ECO_PATCH))
+	sed -i 's#"\(rtl\|tb\|model\)/#"$(SOURCE)/\1/#' $(SOURCE)/design.json
+
+$(RTL_FILES): $(SOURCE)/design.json ;
+
+# Frozen design of release 1.0, whose final layout is the ECO's start
+FROZEN = $(BUILD)/frozen
+
+frozen:
+	$(MAKE) --no-print-directory BUILD=$(FROZEN) ECO_PATCH= KEEP_BUFFERS= SIGNOFF_CONFIG=signoff/ttsw_slice.toml final
 
 # Content keys
 # A stage depends on the checksum of its inputs, not on their dates. The key file is
@@ -173,9 +201,9 @@ $(FINAL)/ttsw_slice.gds: $(BUILD)/keys/final
 # configuration must hold the same list.
 bump-sources: $(RESULTS)/2_floorplan.odb
 	$(call flow_script,scripts/bump_sources.tcl,2_bump_sources)
-	@grep -qxF -f $(REPORTS)/bump_sources.toml signoff/ttsw_slice.toml \
-	  && [ $$(grep -c -xF -f $(REPORTS)/bump_sources.toml signoff/ttsw_slice.toml) = 2 ] \
-	  || (echo "bump sources: signoff/ttsw_slice.toml differs from $(REPORTS)/bump_sources.toml"; exit 1)
+	@grep -qxF -f $(REPORTS)/bump_sources.toml signoff/ttsw_slice_common.toml \
+	  && [ $$(grep -c -xF -f $(REPORTS)/bump_sources.toml signoff/ttsw_slice_common.toml) = 2 ] \
+	  || (echo "bump sources: signoff/ttsw_slice_common.toml differs from $(REPORTS)/bump_sources.toml"; exit 1)
 
 # Sign-off
 # The whole command on the final layout in both modes, then the project's own checks:
@@ -188,9 +216,9 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 OWN_CHECKS   = bump-sources final-floorplan-check skew-table final-scan-sim xcheck
 
-signoff: final
+signoff: frozen final
 	@failed=0; \
-	signoff run signoff/ttsw_slice.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=$$((failed + 1)); }; \
 	done; \
@@ -198,27 +226,44 @@ signoff: final
 	[ $$failed = 0 ]
 
 # More DRC windows
-# Sign-off's deck runs on a draw of the die's windows. Four more draws, each in a folder of
-# its own, run side by side on the final layout, and the tally counts the distinct windows
-# of all five with every marker found.
-DRC_SEEDS ?= 1 2 3 4
+# Sign-off's deck runs on a draw of a fifth of the die's windows. More draws, each in a
+# folder of its own, run DRC_PARALLEL at a time on the final layout, and the tally counts
+# the distinct windows of all of them with sign-off's own draw, lists those that no draw
+# reached, and fails below DRC_MIN_PERCENT of the die.
+DRC_SEEDS       ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14
+DRC_PARALLEL    ?= 7
+DRC_MIN_PERCENT ?= 95
 
 drc-draws: $(FINAL)/ttsw_slice.gds
-	@failed=0; jobs=""; \
-	for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/ttsw_slice.toml --only drc --seed $$seed --out $(BUILD)/drc-seed-$$seed -j 2 \
-	    > $(BUILD)/drc-seed-$$seed.log 2>&1 & \
-	  jobs="$$jobs $$!"; \
-	done; \
-	for job in $$jobs; do wait $$job || failed=1; done; \
-	tail -n 3 $(BUILD)/drc-seed-*.log; \
-	$(PYTHON_EXE) scripts/drc_windows.py $(SIGNOFF_OUT) $(addprefix $(BUILD)/drc-seed-,$(DRC_SEEDS)) || failed=1; \
+	@failed=0; \
+	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_PARALLEL) -I SEED sh -c \
+	  'signoff run $(SIGNOFF_CONFIG) --only drc --seed SEED --out $(BUILD)/drc-seed-SEED -j 2 > $(BUILD)/drc-seed-SEED.log 2>&1' \
+	  || failed=1; \
+	tail -q -n 1 $(addsuffix .log,$(addprefix $(BUILD)/drc-seed-,$(DRC_SEEDS))); \
+	$(PYTHON_EXE) scripts/drc_windows.py --min-percent $(DRC_MIN_PERCENT) $(SIGNOFF_OUT) \
+	  $(addprefix $(BUILD)/drc-seed-,$(DRC_SEEDS)) || failed=1; \
 	[ $$failed = 0 ]
 
 # Skew, insertion and lane spreads of the routed trees, with sign-off's parasitics
 skew-table: $(FINAL)/ttsw_slice.gds
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=6_final.odb \
 	  CLOCK_REPORT_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics
+
+# One lane's receive spread bit by bit, stage by stage, with sign-off's parasitics
+LANE ?= 0
+LANE_CORNERS ?= slow typical fast
+
+lane-spread: $(FINAL)/ttsw_slice.gds
+	@failed=0; \
+	for corner in $(LANE_CORNERS); do \
+	  report=$(REPORTS)/lane_spread_lane$(LANE)_$$corner.txt; \
+	  rm -f $$report; \
+	  $(call flow_script,scripts/lane_spread.tcl,lane_spread_lane$(LANE)_$$corner) \
+	    CORNERS=$$corner LANE=$(LANE) LANE_SPREAD_DB=$(abspath $(RESULTS))/6_final.odb \
+	    LANE_SPREAD_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics > /dev/null || failed=1; \
+	  cat $$report || failed=1; \
+	done; \
+	[ $$failed = 0 ]
 
 final-floorplan-check: $(FINAL)/ttsw_slice.gds
 	CHECK_DB=$(abspath $(RESULTS))/6_final.odb $(call flow_script,scripts/check_floorplan.tcl,6_check_floorplan)
@@ -228,7 +273,7 @@ final-scan-sim: $(FINAL)/ttsw_slice.gds
 
 # Early sign-off on the placed DEF
 early: $(RESULTS)/3_place.def
-	signoff run signoff/ttsw_slice.toml --early $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 
 # Pictures of the placed layout and its congestion, with the run beside them
 RUN_NAME ?= $(notdir $(or $(realpath $(BUILD)),$(abspath $(BUILD))))
@@ -237,13 +282,13 @@ picture: $(RESULTS)/3_place.def flow/picture.tcl
 	$(call picture_script,flow/picture.tcl,3_picture)
 	convert $(BUILD)/layout_placed_full.png -resize 480x -colors 64 doc/layout_placed.png
 	convert $(BUILD)/congestion_placed_full.png -resize 480x -colors 64 doc/congestion_placed.png
-	echo "Placed design of RTL $$(git log -1 --format=%h -- rtl)$$(git diff --quiet HEAD -- rtl || echo ' with uncommitted changes'), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/placed_run.txt
+	echo "Placed design of RTL $$(git log -1 --format=%h -- rtl $(ECO_PATCH))$$(git diff --quiet HEAD -- rtl $(ECO_PATCH) || echo ' with uncommitted changes')$(if $(ECO_PATCH), with $(ECO_PATCH)), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' $(SOURCE)/rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/placed_run.txt
 
 # Picture of the routed layout, with the run and RTL beside it
 picture-routed: $(FINAL)/ttsw_slice.gds flow/picture.tcl
 	PICTURE_ROUTED=1 $(call picture_script,flow/picture.tcl,6_picture)
 	convert $(BUILD)/layout_routed_full.png -resize 480x -colors 64 doc/layout_routed.png
-	echo "Routed design of RTL $$(git log -1 --format=%h -- rtl)$$(git diff --quiet HEAD -- rtl || echo ' with uncommitted changes'), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/routed_run.txt
+	echo "Routed design of RTL $$(git log -1 --format=%h -- rtl $(ECO_PATCH))$$(git diff --quiet HEAD -- rtl $(ECO_PATCH) || echo ' with uncommitted changes')$(if $(ECO_PATCH), with $(ECO_PATCH)), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' $(SOURCE)/rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/routed_run.txt
 
 # Continuous integration
 # Each step counts once. A step whose placed design is missing fails without running.
@@ -271,8 +316,8 @@ ci-lock:
 	signoff lock
 
 # Mutants and coverage run with the bench.
-ci-bench:
-	signoff run signoff/ttsw_slice.toml --only lock,design,bench,mutants,coverage -j 8
+ci-bench: source
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8
 
 ci-place: synth place
 
@@ -283,7 +328,7 @@ ci-early: early
 ci-floorplan-check: floorplan-check
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/keys $(BUILD)/equiv $(BUILD)/final $(BUILD)/*.png
+	rm -rf $(BUILD)/source $(BUILD)/frozen $(BUILD)/synth $(BUILD)/flow $(BUILD)/keys $(BUILD)/equiv $(BUILD)/final $(BUILD)/*.png
 
 include model.mk
 include scan.mk

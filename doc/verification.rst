@@ -12,12 +12,36 @@ run has a watchdog and ends with ``BENCH PASS`` or fails.
 
 Every run ends with a count of the buffer's pages. The sign-off command does not let the
 bench read inside the design, so the count is taken at the pins. Once the traffic has
-drained, the bench blocks the ring sink and sends sixteen ring frames of 1,514 bytes for
-another slice, followed by one of 60 bytes. A ring TT or RC frame needs no floor, so the
-sixteen frames of 24 pages must all be stored and the last one must be refused and
-counted in ``ring rx_admission_drops``. A lost page leaves one of the large frames without
-room, and a page freed twice lets the small one in. The check also shows any page whose
-reference count never reached zero, because such a page never returns to the free list.
+drained, every lane sends one short BE frame for another slice, which fills a receive
+port's page in hand if a refused page left it empty. The bench then blocks the ring sink
+and sends ring frames for another slice: fifteen of 24 pages, one of 21 that must be
+refused and counted in ``ring rx_admission_drops``, and one of 20 that must be stored. A
+ring TT or RC frame needs no floor, so this passes only when exactly 380 pages are shared.
+A lost page leaves a frame without room, and a page freed twice lets the refused one in.
+The check also shows any page whose reference count never reached zero, because such a
+page never returns to the free list.
+
+Every run also ends with an account per source (lanes 0 to 3 and the ring) and class
+(TT, RC, BE, sync and unknown VL). Each frame offered at the pins must be delivered to
+every destination that the model gives it, or be counted exactly once: at the ingress in
+``rx_errors``, ``police_drops``, ``admission_drops`` or ``unknown_vl_drops`` (ring:
+``rx_drops`` or ``rx_admission_drops``), and at each destination that it missed in
+``tt_drops`` or ``queue_drops``. A frame that leaves no count fails the run with its
+source, class and frame number, and ``workload`` and ``worst_case`` print the table.
+
+Three checks sit in the RTL, because the bench may not look inside it. Each is an
+assertion that the simulator evaluates in every run and that synthesis ignores. In
+``lane_rx`` an entry that the lane delivers while the receive FIFO and its output register
+are full fails the run. In ``buffer_xbar`` a lane requester that waits a tenth cycle
+without its ready fails it (plan, Crossbar waits). In ``vl_engine`` an AHB table access
+that waits longer than 11 cycles for a descriptor read, 32 for a bucket or 36 for a
+descriptor write fails it (interface, VL engines). Each was seen to fail in a scratch copy
+of the project: the receive FIFO cut to 4 entries (``lane_rx: receive FIFO full while the
+lane delivers an entry`` in ``ring``), a ring turn that never gives way to the lanes it
+pushed aside (``buffer_xbar: lane requester 6 waited more than 9 cycles`` in
+``worst_case``), and the descriptor read made to wait for bucket updates
+(``vl_engine: table access waited 15 cycles`` in ``registers``). A fixed lane order alone
+did not trip the crossbar check, because a lane asks at most once in 10 cycles.
 
 Runs
 ----
@@ -34,7 +58,10 @@ Runs
        It prints ``FIGURE line_rate_pct`` and requires 100 with no frame dropped.
    * - ``congestion``
      - R1: two BE ports congested by 1514-byte frames from two lanes each, while TT frames
-       in their windows and RC frames continue without loss.
+       in their windows and RC frames continue without loss. Then D3: the buffer is filled
+       with BE frames from every lane and the ring until admission refuses them, and a
+       1514-byte TT frame starts on all four lanes at once. All four must be stored and
+       sent in their windows.
    * - ``schedule``
      - R2: TT frames that arrive out of schedule order leave in schedule order, a frame
        past ``TT_MAX_AGE`` is dropped and counted, a schedule entry rewritten during
@@ -48,7 +75,10 @@ Runs
      - R5, R6, S2, S3: ring overload with the next slice blocked and the buffer draining
        afterwards, the page floors walked frame by frame, ``ring_rx_ready`` never low for
        64 cycles even with a full buffer or a full egress queue, and cut ring frames from
-       both sides including 91 of 96 words followed by a 5-word frame.
+       both sides including 91 of 96 words followed by a 5-word frame. The floor walk
+       includes a BE frame refused its 22nd page, dropped and counted in
+       ``admission_drops`` alone, and the next frame taking its first page through the
+       emptied hand.
    * - ``policing``
      - R7, R8, S1: back-to-back frames of one VL see fresh credit, a VL idle past the
        tick wrap gets exactly its cap, AHB bucket writes at eight phases of an update, and
@@ -74,7 +104,11 @@ Runs
    * - ``registers``
      - Reset values, every read-write register, read-only and unmapped writes, byte and
        halfword accesses, counter clear, table staging and fetch, table writes during
-       traffic, and the staged low word kept across other register writes.
+       traffic, and the staged low word kept across other register writes. On each VL
+       engine in turn, AHB reads and writes descriptors and buckets while all four lanes
+       send back-to-back policed RC frames to it, and each access is timed at the pins
+       against the interface's bounds. ``RX_FIFO_PEAK`` reads 0 after reset and refuses
+       a write.
    * - ``tables``
      - The policer's cost times length on every engine at both sides of the credit, a
        schedule walk past ``SCHED_LENi`` while AHB reads the table, and a counter past
@@ -87,9 +121,13 @@ Runs
        Error or a gap inside a frame. Second, every
        lane starts a 60-byte frame in the same cycle, one Idle word apart, with all VLs on
        one engine and policed, while the ring takes pages and AHB reads that engine. A
-       receive FIFO that overflows loses a frame. Third, 60-byte ring frames for all four
-       lanes and the blocked ring egress are dropped at five full queues at once, while
-       lanes 0, 2 and 3 send frames with a bad FCS.
+       receive FIFO that overflows loses a frame. Lane 0's copies for the ring and the long
+       ring frames may be dropped at the ring egress's full RC queue, and exactly as many
+       as ``queue_drops`` counts. Third, 60-byte ring frames for all four lanes and the
+       blocked ring egress are dropped at five full queues at once, while lanes 0, 2 and 3
+       send frames with a bad FCS. At the end the run reads ``RX_FIFO_PEAK`` and prints
+       each lane's deepest fill beside the plan's bound (5 entries, or 9 on a lane with an
+       admission drop) as ``FIGURE rx_fifo_peak``, and fails above the bound.
 
 Every check was seen to fail on a bad input in a scratch copy of the bench (a corrupted
 expected byte, a wrong floor in the model, a changed ``slice_id``, an AHB access one edge
