@@ -1,6 +1,7 @@
 # Hand-off views of the routed slice, their manifest and their read-back
 
-.PHONY: handoff handoff-check handoff-untimed handoff-cases worst-paths integration-tables clean-handoff
+.PHONY: handoff handoff-check handoff-untimed handoff-cases handoff-liberty handoff-liberty-cases worst-paths \
+        integration-tables clean-handoff
 
 HANDOFF        = $(BUILD)/handoff
 HANDOFF_LOGS   = $(BUILD)/handoff_logs
@@ -45,6 +46,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/ttsw_slice,.odb .def .gds .v .lef .spef \
 handoff: $(HANDOFF)/MANIFEST.rst
 	@cat $<
 	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory handoff-liberty
 
 # Layout, netlist and parasitics as built and extracted
 $(HANDOFF)/ttsw_slice.odb: $(FINAL)/ttsw_slice.gds
@@ -152,6 +154,69 @@ handoff-case-%: tests/cases/%.sdc $(HANDOFF_INPUTS) scripts/check_handoff.tcl sc
 	expected="$$(sed -n '1s/^# Fails with: //p' $<)"; \
 	if [ -z "$$expected" ]; then echo "$*: the first line names no fault"; exit 1; fi; \
 	if $(call timing_session,func,TT,$(HANDOFF)/ttsw_slice_func.sdc $<,scripts/check_handoff.tcl,$(HANDOFF_LOGS)/untimed_$*.txt) > $$log 2>&1; then \
+	  echo "$*: passed, but must fail with '$$expected'"; exit 1; \
+	fi; \
+	if ! grep -q -- "$$expected" $$log; then \
+	  echo "$*: failed without '$$expected'"; grep '^Error' $$log; exit 1; \
+	fi; \
+	echo "$*: failed as expected"; grep '^Error' $$log
+
+# Liberty read-back
+# Each corner's model is read as the one cell of a wrapper in a fresh timer session, with
+# the functional hand-off SDC, and its worst slack at each interface is set beside that of
+# a flat session of the final netlist with sign-off's SPEF of the same corner. The flat
+# session runs first and hands over its figures and the arrival at each reference register.
+# The views are read but are no prerequisites, so that a build folder linking views written
+# elsewhere is checked without remaking them. A missing view fails its session.
+# The tolerance covers the model's interpolation between table points and the derates,
+# which fall on whole model arcs instead of on each cell and net, and it stays below the
+# smallest hold slack that sign-off has reported. Both sides are compared without clock
+# reconvergence pessimism removal, and a model may be pessimistic beyond the tolerance by
+# the driver gap of its clock input, as the script explains.
+LIBERTY_TOLERANCE_PS ?= 5
+LIBERTY_CORNERS       = SS TT FF
+LIBERTY_VIEW_SS       = slow
+LIBERTY_VIEW_TT       = typical
+LIBERTY_VIEW_FF       = fast
+
+# side, corner, model
+liberty_session = LIBERTY_SIDE=$(1) CHECK_CORNER=$(2) LIBERTY_MODEL=$(3) LIBERTY_WORK=$(HANDOFF_LOGS) \
+  LIBERTY_FLAT=$(HANDOFF_LOGS)/liberty_flat_$(2).tcl LIBERTY_TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) \
+  TIMING_LIBS="$(call corner_libs,$(2))" TIMING_NETLIST=$(FINAL)/ttsw_slice.v \
+  TIMING_SPEF=$(SIGNOFF_OUT)/parasitics/$(2).spef TIMING_SDC=$(HANDOFF)/ttsw_slice_func.sdc \
+  $(STA) -no_splash -threads 1 -exit scripts/check_liberty.tcl
+
+# Every corner runs, and the target fails after the last if any failed.
+handoff-liberty:
+	@$(MAKE) --no-print-directory -k $(addprefix handoff-liberty-,$(LIBERTY_CORNERS))
+
+# Flat figures, remade on every run of make
+.PRECIOUS: $(HANDOFF_LOGS)/liberty_flat_%.tcl
+$(HANDOFF_LOGS)/liberty_flat_%.tcl: scripts/check_liberty.tcl scripts/read_timing.tcl $(GATED_VIEWS) FORCE
+	@mkdir -p $(HANDOFF_LOGS)
+	@rm -f $@
+	@$(call liberty_session,flat,$*,) > $(HANDOFF_LOGS)/liberty_flat_$*.log 2>&1 \
+	  || (grep '^Error' $(HANDOFF_LOGS)/liberty_flat_$*.log; tail -1 $(HANDOFF_LOGS)/liberty_flat_$*.log; exit 1)
+
+handoff-liberty-%: $(HANDOFF_LOGS)/liberty_flat_%.tcl
+	@log=$(HANDOFF_LOGS)/liberty_model_$*.log; \
+	$(call liberty_session,model,$*,$(HANDOFF)/ttsw_slice_$(LIBERTY_VIEW_$*).lib) > $$log 2>&1; status=$$?; \
+	grep -E '^(Error|cor |$* )' $$log; tail -1 $$log; \
+	[ $$status = 0 ] && tail -1 $$log | grep -q ': 0 faults$$'
+
+# Broken models
+# Each case in tests/cases is an awk script that damages a copy of the typical model. The
+# copy is read at TT and must fail with the fault that the case's first line names.
+LIBERTY_CASES = $(patsubst tests/cases/%.awk,%,$(sort $(wildcard tests/cases/liberty_*.awk)))
+
+handoff-liberty-cases: $(addprefix handoff-liberty-case-,$(LIBERTY_CASES))
+
+handoff-liberty-case-%: tests/cases/%.awk $(HANDOFF_LOGS)/liberty_flat_TT.tcl
+	@log=$(HANDOFF_LOGS)/case_$*.log; \
+	expected="$$(sed -n '1s/^# Fails with: //p' $<)"; \
+	if [ -z "$$expected" ]; then echo "$*: the first line names no fault"; exit 1; fi; \
+	awk -f $< $(HANDOFF)/ttsw_slice_typical.lib > $(HANDOFF_LOGS)/$*.lib || exit 1; \
+	if $(call liberty_session,model,TT,$(HANDOFF_LOGS)/$*.lib) > $$log 2>&1; then \
 	  echo "$*: passed, but must fail with '$$expected'"; exit 1; \
 	fi; \
 	if ! grep -q -- "$$expected" $$log; then \

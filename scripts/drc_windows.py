@@ -44,7 +44,7 @@ def clip_window(path, columns, rows):
     return int(centre_x / pitch_x), int(centre_y / pitch_y)
 
 
-def main(folders):
+def main(folders, min_percent):
     seen = set()
     failures = 0
     for folder in folders:
@@ -79,13 +79,30 @@ def main(folders):
             if item["status"] != "pass":
                 print(f"  {item['name']}: {item['text']}")
         seen |= boxes
-    print(f"distinct grid cells over {len(folders)} draws: {len(seen)} of {COLUMNS * ROWS}")
+    total = COLUMNS * ROWS
+    share = 100.0 * len(seen) / total
+    print(f"distinct grid cells over {len(folders)} draws: {len(seen)} of {total} ({share:.1f}%)")
+
+    # windows in no draw, as column and row from the south-west corner
+    missed = [(column, row) for row in range(ROWS) for column in range(COLUMNS) if (column, row) not in seen]
+    print(f"windows in no draw: {len(missed)}")
+    for start in range(0, len(missed), 10):
+        print("  " + " ".join(f"({column},{row})" for column, row in missed[start:start + 10]))
+    if share < min_percent:
+        print(f"coverage {share:.1f}% is below {min_percent}%")
+        failures += 1
     return 1 if failures else 0
 
 
 if __name__ == "__main__":
     # A folder without windows, an unreadable clip, or a missing marker file or report fails.
-    if len(sys.argv) < 2:
-        print("usage: drc_windows.py SIGNOFF_OUT...")
+    # A share of windows below --min-percent fails too.
+    arguments = sys.argv[1:]
+    min_percent = 0.0
+    if arguments[:1] == ["--min-percent"] and len(arguments) >= 2:
+        min_percent = float(arguments[1])
+        arguments = arguments[2:]
+    if not arguments:
+        print("usage: drc_windows.py [--min-percent N] SIGNOFF_OUT...")
         sys.exit(2)
-    sys.exit(main(sys.argv[1:]))
+    sys.exit(main(arguments, min_percent))
