@@ -44,7 +44,7 @@ def clip_window(path, columns, rows):
     return int(centre_x / pitch_x), int(centre_y / pitch_y)
 
 
-def main(folders, min_percent):
+def main(folders, min_percent, missed_path):
     seen = set()
     failures = 0
     for folder in folders:
@@ -88,6 +88,9 @@ def main(folders, min_percent):
     print(f"windows in no draw: {len(missed)}")
     for start in range(0, len(missed), 10):
         print("  " + " ".join(f"({column},{row})" for column, row in missed[start:start + 10]))
+    if missed_path:
+        with open(missed_path, "w") as handle:
+            handle.writelines(f"{column} {row}\n" for column, row in missed)
     if share < min_percent:
         print(f"coverage {share:.1f}% is below {min_percent}%")
         failures += 1
@@ -98,11 +101,16 @@ if __name__ == "__main__":
     # A folder without windows, an unreadable clip, or a missing marker file or report fails.
     # A share of windows below --min-percent fails too.
     arguments = sys.argv[1:]
+    # --missed FILE writes the windows in no draw, one "column row" a line.
     min_percent = 0.0
-    if arguments[:1] == ["--min-percent"] and len(arguments) >= 2:
-        min_percent = float(arguments[1])
+    missed_path = None
+    while arguments[:1] in (["--min-percent"], ["--missed"]) and len(arguments) >= 2:
+        if arguments[0] == "--min-percent":
+            min_percent = float(arguments[1])
+        else:
+            missed_path = arguments[1]
         arguments = arguments[2:]
     if not arguments:
-        print("usage: drc_windows.py [--min-percent N] SIGNOFF_OUT...")
+        print("usage: drc_windows.py [--min-percent N] [--missed FILE] SIGNOFF_OUT...")
         sys.exit(2)
-    sys.exit(main(arguments, min_percent))
+    sys.exit(main(arguments, min_percent, missed_path))
