@@ -569,6 +569,112 @@ each.
      - 8.3
      - 8.3
 
+``make handoff-liberty`` reads the block's own Liberty at SS, TT and FF as the one cell of
+a small wrapper, in a fresh OpenSTA session for each corner, with the chip's clocks and the
+port budgets of the functional hand-off SDC. For each interface (each receive lane against
+its own clock, each transmit lane against its forwarded clock, the ring and the time base
+on ``core_clk``, AHB on ``hclk``) it sets the worst setup and hold slack of the model
+beside that of a flat session of the final netlist with sign-off's SPEF of the same
+corner. Both are taken without clock reconvergence pessimism removal, because a Liberty
+model cannot carry the credit that the flat session takes where a lane's launch and
+forwarded-clock flops share the ``tx_clk`` tree (about 19 ps at SS); the table prints it
+too. The check fails when the model is optimistic by more than 5 ps, or pessimistic by more
+than 5 ps plus the gap at its clock input's driver, which drives a lumped pin in the model
+and the routed net in the flat session. ``make handoff-liberty-cases`` damages copies of
+the model in eight ways (``tests/cases/liberty_*.awk``) and each must fail.
+
+On run r12 the three corners passed with no fault. Model and flat slack lay within 2.1 ps
+of each other at every interface and corner, the model the more pessimistic where they
+differed by more than 0.5 ps. The largest gaps were on the ring outputs' hold (1.7 ps at
+SS, 2.1 ps at TT) and on the transmit lanes' hold (1.5 ps at SS). The credit that the
+model cannot carry was 18.7 to 20.8 ps on the transmit lanes at SS.
+
+.. list-table:: Boundary slack of the hand-off Liberty and of the flat netlist at SS, run r12
+   :header-rows: 1
+   :widths: 20 12 17 17 17 17
+
+   * - Interface
+     - Check
+     - Model (ps)
+     - Flat (ps)
+     - Flat with credit (ps)
+     - Verdict
+   * - lane 0 receive
+     - setup
+     - 1393.2
+     - 1393.5
+     - 1393.5
+     - pass
+   * - lane 0 receive
+     - hold
+     - 1122.3
+     - 1122.0
+     - 1122.0
+     - pass
+   * - lane 0 transmit
+     - setup
+     - 252.2
+     - 252.7
+     - 252.7
+     - pass
+   * - lane 0 transmit
+     - hold
+     - 322.7
+     - 324.2
+     - 343.6
+     - pass
+   * - ring in
+     - setup
+     - 147.7
+     - 148.6
+     - 148.6
+     - pass
+   * - ring in
+     - hold
+     - 85.2
+     - 85.3
+     - 85.3
+     - pass
+   * - ring out
+     - setup
+     - 165.8
+     - 166.3
+     - 166.3
+     - pass
+   * - ring out
+     - hold
+     - 139.3
+     - 141.0
+     - 141.0
+     - pass
+   * - sync in
+     - setup
+     - 150.8
+     - 151.2
+     - 151.2
+     - pass
+   * - sync out
+     - setup
+     - 336.9
+     - 337.2
+     - 337.2
+     - pass
+   * - AHB in
+     - setup
+     - 1712.4
+     - 1712.7
+     - 1712.7
+     - pass
+   * - AHB out
+     - setup
+     - 2063.3
+     - 2063.4
+     - 2063.4
+     - pass
+
+Lanes 1 to 3 and the remaining rows, and TT and FF, are in the run's log
+(``build/handoff_logs``); they lie within the same 2.1 ps.
+
 Estimates and unchecked items
 -----------------------------
 
@@ -585,6 +691,9 @@ timing with the netlist.
 
 ASAP7 has no LVS deck, so sign-off's lvs check traced metal and vias to the pins without
 extracting devices, and the SRAMs were taken as their LEF pins. The DRC deck ran on the
-windows of 10 um that sign-off draws, 137 of 682 a draw. Five draws on the release layout
-(sign-off's own and seeds 1 to 4, ``make drc-draws``) checked 393 windows and found no
-marker beyond the rules that stock blocks break. The other 289 windows were not checked.
+windows of 10 um that sign-off draws, 137 of 682 a draw, chosen mostly among windows with
+many signal wires. Eight draws on the layout of run r12 (sign-off's own and seeds 1 to 7,
+``make drc-draws``) checked 470 windows and found no marker beyond the rules that stock
+blocks break. The flow's own deck (``make drc-rest``) ran on the 229 windows that the seven
+seeds missed and found only rules that the draws also showed. It is a weaker check than
+sign-off's, as the run record says.

@@ -143,134 +143,97 @@ drop count, and the RTL with the age check's cancel or the police length mutated
 Results
 -------
 
-All twelve runs pass in Verilator, as the sign-off command runs them (run r10). Before the
-release queues were bounded, the ``worst_case`` run failed in its third part, because the
-RTL lost pages when queue-full drops piled up at the egresses faster than the page lists
-took the releases:
+All twelve runs pass in Verilator, as the sign-off command runs them (run r12, release
+1.1). The new checks were first run on the release 1.0 RTL, where ``congestion`` failed
+in its TT room part: two of the four TT frames were refused at admission.
 
 .. code-block:: text
 
-   ERROR at core cycle 46689: pages after the release pile-up: 12 of 16 frames of 24
-   pages found no room, so 265 to 286 of the 384 pages never came back
+   TT room: TT frame 116 of 1514 bytes from lane 2 to lane 3 was refused at admission
+   while BE frames held the buffer
+   TT room: 5 BE frames refused, then 2 of 4 largest TT frames started in one lane cycle
+   stored and sent in their windows
 
-Its first two parts passed on that RTL too. In the one-bank part no transmit lane ran
-empty inside a frame, and in the handshake part no frame was lost and ``rx_errors``
-stayed at zero. The drop counts of the ``frames`` run follow the interface document, in
-which a frame with no destination counts in ``admission_drops``.
-
-In run r10 the sign-off command measured 11.3 s for the twelve runs. Measured back to back
-with four runs at a time, they took 10.8 s of Verilator time against 17.2 s for the
-eleven runs before this work. Other jobs load the machine, so both figures move with its
-load (14.1 s against 19.3 s in an earlier pair). Most of the gain comes from the
-forwarded-clock check, which no longer adds time steps of its own, from the ``policing``
-run, whose slow VL now starts 2,200 ticks short of a frame and shares its wait with the
-two races, and from the runts of the ``tables`` run. Times are given below in simulated
-microseconds and in seconds of Verilator time.
+On the release 1.1 RTL all four are stored and sent in their windows. The ``worst_case``
+run reads the receive FIFO peaks below, against the plan's bound of 5 entries, or 9 on a
+lane with an admission drop. Lane 0's copies for the ring and the long ring frames lost
+4 of 98 frames at the ring egress's full RC queue, all counted in its ``queue_drops``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 25 25 25 25
 
-   * - Run
-     - Before (us)
-     - Before (s)
-     - After (us)
-     - After (s)
-   * - ``workload``
-     - 33
-     - 0.71
-     - 38
-     - 0.59
-   * - ``congestion``
-     - 41
-     - 0.81
-     - 46
-     - 1.04
-   * - ``schedule``
-     - 63
-     - 1.96
-     - 68
-     - 1.49
-   * - ``compression``
-     - 17
-     - 0.43
-     - 22
-     - 0.39
-   * - ``ring``
-     - 74
-     - 1.78
-     - 75
-     - 1.01
-   * - ``policing``
-     - 234
-     - 6.27
-     - 97
-     - 1.96
-   * - ``reset_core``
-     - 33
-     - 0.61
-     - 38
-     - 0.66
-   * - ``reset_domains``
-     - 28
-     - 0.92
-     - 33
-     - 0.48
-   * - ``frames``
-     - 13
-     - 0.41
-     - 26
-     - 0.65
-   * - ``registers``
-     - 23
-     - 0.57
-     - 28
-     - 0.38
-   * - ``tables``
-     - 90
-     - 2.75
-     - 55
-     - 0.84
-   * - ``worst_case``
-     -
-     -
-     - 50
-     - 1.38
+   * - Lane
+     - Deepest level (entries)
+     - ``admission_drops``
+     - Bound
+   * - 0
+     - 1
+     - 2
+     - 9
+   * - 1
+     - 2
+     - 0
+     - 5
+   * - 2
+     - 2
+     - 2
+     - 9
+   * - 3
+     - 1
+     - 2
+     - 9
 
-In run r10 the mutants check catches 27 of 30 mutants of its main draw (bar 26) and 18 of
-20 in control logic (bar 14). The ``policing`` races catch the age-check mutant and the
-police length mutant that survived before. Five mutants survive, and we found no specified
-behaviour at the pins that they break. Two change only the round-robin order of VL
-lookups and page-list users, which the interface leaves free, and the bound we check
-instead (below) holds with them. One makes AHB descriptor reads wait for a bucket update,
-whose latency is not specified. One changes the transmit lane's drain of a frame without
-an end entry, which no input was found to produce. The last keeps ``fin_open`` of
-``rx_port`` set at a close. A bench on a receive write path that was later taken out had
-proved it changed no output, and no run reaches it on the current one.
+The earlier results stay as they were. Before the release queues were bounded, the
+``worst_case`` run failed in its third part, because the RTL lost pages when queue-full
+drops piled up at the egresses faster than the page lists took the releases
+("265 to 286 of the 384 pages never came back"). The write register tried in closure
+seemed to lose RC frames in the handshake part. They were two frames dropped at the full
+ring egress RC queue and counted there, in a counter that the bench did not read then.
+The account at the end of every run now reads it.
 
-The runs together cover 96.8% of the RTL's lines and 95.3% of its branches (run r10),
-against the 90% that the sign-off command asks for.
+In run r12 the sign-off command measured 13.7 s for the twelve runs, against the 40 s
+that it allows (11.3 s in r10). The bench grew by the account, the page count with full
+hands, the TT room part and the table accesses during policing.
+
+In run r12 the mutants check catches 27 of 30 mutants of its main draw (bar 26) and 20 of
+20 in control logic (bar 14). The table accesses during policing catch the descriptor
+read mutant that survived before, and ``fin_open`` of ``rx_port`` is gone with the
+admission wait that it gated. Three mutants survive, and we found no specified behaviour
+at the pins that they break. Two change only the round-robin order of VL lookups and of
+the page allocator's writers, which the interface leaves free, and the bounds we check
+instead (the receive FIFO peak and the RTL's wait assertions) hold with them. The third
+changes the transmit lane's drain of a frame without an end entry, and no input reaches
+it. The transmit FIFO's only writer, ``egress_port_reader``, writes every frame through to
+its end entry and stops early only on the FIFO's peer reset, which clears the write
+pointer and holds both sides empty, so a frame without its end entry never stands in the
+FIFO. The argument rests on the simulator, which cannot show synchronizer bits that
+disagree for one cycle.
+
+The runs together cover 97.1% and 95.8% of the RTL's lines and branches (run r12), against the
+90% that the sign-off command asks for.
 
 Two short checks of our own sit beside the bench. ``make xcheck`` runs the RTL in the
 four-state simulator with every reset released alone and fails if a control output is
 unknown afterwards (``tests/cases/xcheck_tb.sv``). ``make scan-sim`` traces the 16 chains
 of the placed netlist and flushes five patterns through them in shift mode
 (``tests/cases/scan_shift_tb.sv``), and ``make final-scan-sim`` does the same on the final
-netlist. Runs r06, r08 and r10 give their results.
+netlist. Runs r06, r08, r10 and r12 give their results.
 
-Run r10 also passed every bench run on the synthesized and on the final netlist, from
+Run r12 also passed every bench run on the synthesized and on the final netlist, from
 three random starts and from all ones.
 
 Not covered by the bench:
 
 - Ring ingress disabled by ``CTRL[4]``, and the end of an RC or BE frame against the next
   window other than through the TT start bound.
-- The bank bound of the interface document (9 cycles for any lane), which the plan
-  derives from the arbitration. The ``worst_case`` run loads bank 0 as far as the pins
-  allow, but does not measure the wait.
-- The order of the round-robin arbiters of the VL engines and the page lists, which the
-  interface leaves free. The bound we check instead is the receive FIFO's 48 core cycles
-  (16 entries of 3 cycles, Switch slice plan, section Line rate) for a lane's header handshake, seen at the
-  pins as no frame lost at the minimum gap in the ``worst_case`` run.
-- The latency of an AHB descriptor read during a bucket update, which is not specified.
-- A frame in a transmit FIFO without its end entry, which no input was found to produce.
+- The order of the round-robin arbiters of the VL engines and the page allocator, which
+  the interface leaves free.
+- Two receive paths that no run reaches at the pins: a frame that waits for its first page
+  on a request of the frame before, and a drop at a frame's last word. A new entry comes
+  only about every 30 core cycles and a page request is answered within 17, so we think
+  the pins cannot reach them. That rests on reading the RTL.
+- The bound on a lane's receive FIFO is taken as 9 on a lane with an admission drop and 5
+  otherwise. A refused refill of the hand after a frame that still ends normally empties
+  the hand without a count, so such a lane is held to 5 where the plan allows 9.
+- A frame in a transmit FIFO without its end entry, which no input produces.

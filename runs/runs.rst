@@ -122,5 +122,15 @@ draws. Area is the standard-cell area with macros.
      - 0
      - 38,358
 
-``signoff.csv`` holds the main figures of r10, written by ``signoff run --record``. Each
+   * - r12
+     - Release 1.1 ECO, clean checkout, recorded
+     - sign-off
+     - +104
+     - 0
+     - +6.8
+     - 15
+     - 0
+     - 38,829
+
+``signoff.csv`` holds the main figures of r10 (``ttsw_slice``) and of r12 (``ttsw_slice_eco``), written by ``signoff run --record``. Each
 later sign-off run compares its figures with it.
