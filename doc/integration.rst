@@ -6,9 +6,9 @@ its own quad PHY to the west, and share the core clock, the AHB fabric and the c
 base. This page lists what the chip around a slice must provide, and what it gets from
 the hand-off.
 
-The figures come from run r10, the recorded sign-off of the release layout, with
+The figures come from run r12, the recorded sign-off of the release 1.1 layout, with
 sign-off's extracted parasitics. Every table names its run. ``make integration-tables
-RUN_NAME=r10`` prints the clock, lane, scan, power, drop and read-back tables from the
+RUN_NAME=r12`` prints the clock, lane, scan, power, drop and read-back tables from the
 sign-off output, ``make skew-table`` and ``make handoff-check`` on the same layout, so they
 can be pasted again when the run changes. Where the sign-off output holds a timing-only
 run, ``POWER_REPORT`` names the ``report.json`` of a whole run for power and drop.
@@ -65,7 +65,7 @@ without the SRAMs, and it is the point that the ring, time base and AHB budgets 
 from. The chip's tree must allow for this insertion when it balances the slices against
 each other and against its own flops.
 
-.. list-table:: Clock insertion delay from the clock pin, run r10
+.. list-table:: Clock insertion delay from the clock pin, run r12
    :header-rows: 1
    :widths: 28 12 20 20 20
 
@@ -76,109 +76,109 @@ each other and against its own flops.
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 246.2
-     - 287.6
-     - 31.5
+     - 242.2
+     - 288.6
+     - 39.7
    * - ``core_clk``
      - TT
-     - 188.8
-     - 220.2
-     - 26.5
+     - 186.3
+     - 219.7
+     - 29.3
    * - ``core_clk``
      - FF
-     - 158.5
-     - 184.7
-     - 25.8
+     - 157.0
+     - 183.3
+     - 25.6
    * - ``lane0_rx_clk``
      - SS
-     - 105.4
-     - 116.3
-     - 5.7
+     - 160.4
+     - 175.4
+     - 7.0
    * - ``lane0_rx_clk``
      - TT
-     - 78.5
-     - 87.2
+     - 122.7
+     - 133.6
+     - 5.0
+   * - ``lane0_rx_clk``
+     - FF
+     - 102.7
+     - 112.6
+     - 5.3
+   * - ``lane1_rx_clk``
+     - SS
+     - 172.1
+     - 185.9
+     - 5.2
+   * - ``lane1_rx_clk``
+     - TT
+     - 133.5
+     - 144.3
+     - 6.1
+   * - ``lane1_rx_clk``
+     - FF
+     - 112.8
+     - 122.2
+     - 7.0
+   * - ``lane2_rx_clk``
+     - SS
+     - 153.4
+     - 166.3
+     - 5.1
+   * - ``lane2_rx_clk``
+     - TT
+     - 115.9
+     - 126.5
+     - 5.5
+   * - ``lane2_rx_clk``
+     - FF
+     - 95.9
+     - 105.3
      - 5.8
-   * - ``lane0_rx_clk``
-     - FF
-     - 63.6
-     - 71.6
-     - 6.5
-   * - ``lane1_rx_clk``
+   * - ``lane3_rx_clk``
      - SS
-     - 107.4
-     - 118.5
-     - 6.2
-   * - ``lane1_rx_clk``
+     - 180.1
+     - 193.9
+     - 6.4
+   * - ``lane3_rx_clk``
      - TT
-     - 79.8
-     - 88.7
-     - 6.3
-   * - ``lane1_rx_clk``
+     - 138.0
+     - 148.7
+     - 5.0
+   * - ``lane3_rx_clk``
      - FF
-     - 64.7
-     - 72.7
-     - 6.9
-   * - ``lane2_rx_clk``
+     - 115.8
+     - 125.2
+     - 4.6
+   * - ``tx_clk``
      - SS
-     - 97.5
-     - 106.4
-     - 2.7
-   * - ``lane2_rx_clk``
+     - 139.7
+     - 155.3
+     - 11.4
+   * - ``tx_clk``
      - TT
-     - 72.0
-     - 79.0
-     - 3.0
-   * - ``lane2_rx_clk``
+     - 104.8
+     - 117.5
+     - 8.5
+   * - ``tx_clk``
      - FF
-     - 58.0
-     - 63.8
+     - 86.3
+     - 97.4
+     - 8.8
+   * - ``hclk``
+     - SS
+     - 81.2
+     - 88.6
      - 3.2
-   * - ``lane3_rx_clk``
-     - SS
-     - 116.0
-     - 127.1
-     - 4.3
-   * - ``lane3_rx_clk``
-     - TT
-     - 86.2
-     - 94.7
-     - 4.2
-   * - ``lane3_rx_clk``
-     - FF
-     - 70.5
-     - 77.9
-     - 4.4
-   * - ``tx_clk``
-     - SS
-     - 128.7
-     - 142.3
-     - 13.7
-   * - ``tx_clk``
-     - TT
-     - 98.1
-     - 108.3
-     - 9.9
-   * - ``tx_clk``
-     - FF
-     - 81.6
-     - 90.1
-     - 8.1
-   * - ``hclk``
-     - SS
-     - 84.2
-     - 91.2
-     - 1.6
    * - ``hclk``
      - TT
-     - 62.6
-     - 67.7
-     - 1.9
+     - 60.3
+     - 65.8
+     - 2.8
    * - ``hclk``
      - FF
-     - 50.9
-     - 55.2
-     - 2.4
+     - 49.0
+     - 53.5
+     - 2.6
 
 Port timing
 -----------
@@ -269,7 +269,7 @@ PHY. The table gives the spread of each lane against its budget. Receive is the 
 data-minus-clock delay from the pins to the capture flops across a lane's 36 bits, and
 transmit is the spread among a lane's 36 bits and its forwarded clock at the pins.
 
-.. list-table:: Lane skew, run r10
+.. list-table:: Lane skew, run r12
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -282,51 +282,51 @@ transmit is the spread among a lane's 36 bits and its forwarded clock at the pin
    * - 0
      - Receive
      - 60
-     - 30.8
-     - 19.7
-     - 13.9
+     - 20.5
+     - 13.2
+     - 9.2
    * - 0
      - Transmit
      - 80
-     - 32.2
-     - 20.9
-     - 20.0
+     - 19.9
+     - 16.9
+     - 15.2
    * - 1
      - Receive
      - 60
-     - 14.3
-     - 8.7
-     - 5.8
+     - 2.2
+     - 1.5
+     - 1.5
    * - 1
      - Transmit
      - 80
-     - 21.1
-     - 13.9
-     - 12.6
+     - 19.5
+     - 16.2
+     - 14.9
    * - 2
      - Receive
      - 60
-     - 3.0
-     - 1.8
-     - 1.6
+     - 30.5
+     - 19.4
+     - 13.5
    * - 2
      - Transmit
      - 80
-     - 32.3
-     - 20.3
-     - 19.2
+     - 20.1
+     - 16.0
+     - 14.5
    * - 3
      - Receive
      - 60
-     - 2.7
-     - 2.1
-     - 1.8
+     - 3.5
+     - 2.5
+     - 2.2
    * - 3
      - Transmit
      - 80
-     - 22.6
-     - 14.1
-     - 12.3
+     - 23.9
+     - 14.2
+     - 13.0
 
 Scan
 ----
@@ -337,7 +337,7 @@ chain stays in one clock domain and runs from ``scan_in[N]`` to ``scan_out[N]``.
 flops have only an inverted output, so the data of a chain comes out true or inverted as
 the table says. The reset synchronizer flops are not on chains.
 
-.. list-table:: Scan chains, run r10
+.. list-table:: Scan chains, run r12
    :header-rows: 1
    :widths: 10 22 34 14 20
 
@@ -379,52 +379,52 @@ the table says. The reset synchronizer flops are not on chains.
    * - 6
      - ``core_clk``
      - ``scan_in[6]``, ``scan_out[6]``
-     - 2731
+     - 2801
      - Inverted
    * - 7
      - ``core_clk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 2731
-     - Inverted
+     - 2802
+     - True
    * - 8
      - ``core_clk``
      - ``scan_in[8]``, ``scan_out[8]``
-     - 2732
+     - 2802
      - True
    * - 9
      - ``core_clk``
      - ``scan_in[9]``, ``scan_out[9]``
-     - 2731
-     - Inverted
+     - 2802
+     - True
    * - 10
      - ``core_clk``
      - ``scan_in[10]``, ``scan_out[10]``
-     - 2732
+     - 2802
      - True
    * - 11
      - ``core_clk``
      - ``scan_in[11]``, ``scan_out[11]``
-     - 2731
+     - 2801
      - Inverted
    * - 12
      - ``core_clk``
      - ``scan_in[12]``, ``scan_out[12]``
-     - 2731
-     - Inverted
+     - 2802
+     - True
    * - 13
      - ``core_clk``
      - ``scan_in[13]``, ``scan_out[13]``
-     - 2732
+     - 2802
      - True
    * - 14
      - ``core_clk``
      - ``scan_in[14]``, ``scan_out[14]``
-     - 2731
-     - Inverted
+     - 2802
+     - True
    * - 15
      - ``core_clk``
      - ``scan_in[15]``, ``scan_out[15]``
-     - 2732
+     - 2802
      - True
 
 Power and supply
@@ -437,7 +437,7 @@ Sign-off counts the drop from bumps of VDD at x 12.3 + 40k and y 12.3 + 40j in t
 and of VSS 20 um further in both directions. The drop inside the slice is held within 2%
 of the supply, and the chip must budget its own share on top of it.
 
-.. list-table:: Power on the workload at TT, run r10
+.. list-table:: Power on the workload at TT, run r12
    :header-rows: 1
    :widths: 60 40
 
@@ -446,17 +446,17 @@ of the supply, and the chip must budget its own share on top of it.
    * - SRAMs, from their Liberty and the specified power
      - 106.2
    * - Registers
-     - 30.6
+     - 31.3
    * - Clock network
-     - 13.6
+     - 14.0
    * - Combinational logic
-     - 3.4
+     - 3.6
    * - Total
-     - 153.9
+     - 155.1
    * - Leakage, within the parts above
      - 2.7
 
-.. list-table:: Static drop inside the slice, run r10
+.. list-table:: Static drop inside the slice, run r12
    :header-rows: 1
    :widths: 34 33 33
 
@@ -464,11 +464,11 @@ of the supply, and the chip must budget its own share on top of it.
      - Drop (%)
      - Drop (mV)
    * - VDD
-     - 1.49
-     - 10.5
+     - 1.48
+     - 10.4
    * - VSS
-     - 1.56
-     - 10.9
+     - 1.55
+     - 10.8
 
 Hand-off views
 --------------
@@ -518,11 +518,11 @@ sign-off and our read-back do. ``make handoff`` writes such copies into ``build/
 one corner and the SRAMs' views, in a fresh OpenSTA session for each mode and corner. It
 fails on a command that does not read, an object that matches nothing, an untimed port, an
 endpoint that neither mode times, a negative slack, or a worst slack more than 2 ps from
-sign-off's. The read-back came within 0.8 ps of sign-off at every mode and corner.
+sign-off's. The read-back came within 0.1 ps of sign-off at every mode and corner (run r12).
 ``make handoff-cases`` reads the broken constraints in ``tests/cases/`` and must fail on
 each.
 
-.. list-table:: Worst slack of the hand-off read back and of sign-off, run r10
+.. list-table:: Worst slack of the hand-off read back and of sign-off, run r12
    :header-rows: 1
    :widths: 12 12 19 19 19 19
 
@@ -534,40 +534,42 @@ each.
      - Hold, sign-off (ps)
    * - func
      - SS
-     - 103.4
-     - 103.4
-     - 39.1
-     - 39.1
+     - 103.5
+     - 103.5
+     - 37.3
+     - 37.3
    * - func
      - TT
      - 263.4
      - 263.4
-     - 25.3
-     - 25.3
+     - 22.6
+     - 22.6
    * - func
      - FF
      - 274.9
      - 274.9
-     - 8.3
-     - 8.3
+     - 6.8
+     - 6.8
    * - shift
      - SS
-     - 1789.3
-     - 1789.2
-     - 39.1
-     - 39.1
+     - 1790.2
+     - 1790.1
+     - 37.3
+     - 37.3
    * - shift
      - TT
-     - 1826.4
-     - 1826.6
-     - 25.3
-     - 25.3
+     - 1828.5
+     - 1828.6
+     - 22.6
+     - 22.6
    * - shift
      - FF
-     - 1848.2
-     - 1848.6
-     - 8.3
-     - 8.3
+     - 1850.4
+     - 1850.5
+     - 6.8
+     - 6.8
+
+
 
 ``make handoff-liberty`` reads the block's own Liberty at SS, TT and FF as the one cell of
 a small wrapper, in a fresh OpenSTA session for each corner, with the chip's clocks and the
