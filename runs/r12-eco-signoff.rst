@@ -196,6 +196,16 @@ estimates. The new receive write path is not among the worst.
      - core_clk
      - +10.8
 
+Hand-off
+--------
+
+``make handoff RUN_NAME=r12`` wrote the views and read them back. The netlist, SPEF and
+constraints came within 0.1 ps of sign-off's worst slack in both modes at SS, TT and FF,
+with every endpoint timed in one mode or both. The block's Liberty, read as a cell at each
+corner, gave each interface's boundary slack within 2.1 ps of the flat figure, with 0
+faults at SS, TT and FF, and ``make handoff-liberty-cases`` saw all eight broken models
+fail.
+
 Receive spread
 --------------
 
