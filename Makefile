@@ -339,5 +339,6 @@ clean:
 	rm -rf $(BUILD)/source $(BUILD)/frozen $(BUILD)/synth $(BUILD)/flow $(BUILD)/keys $(BUILD)/equiv $(BUILD)/final $(BUILD)/*.png
 
 include model.mk
+include formal.mk
 include scan.mk
 include handoff.mk

@@ -61,6 +61,12 @@ forced on. There are 16 scan chains, each inside one clock domain: ten in ``core
 one in each lane receive domain, one in ``tx_clk`` and one in ``hclk``. The reset
 synchronizer flops are not on chains.
 
+The transmit FIFOs' reset handshake counts on the ratio of the two clocks. It is proven
+for a ``core_clk`` of 1.5 to 4 times ``tx_clk`` (3 at the nominal clocks). Below that, a
+transmit reset spans fewer than three core edges and the read side can take entries
+that were never written, and above it the write side can overfill the FIFO after a core
+reset. The proofs are described in the verification notes.
+
 Data flow
 ---------
 

@@ -203,12 +203,47 @@ admission wait that it gated. Three mutants survive, and we found no specified b
 at the pins that they break. Two change only the round-robin order of VL lookups and of
 the page allocator's writers, which the interface leaves free, and the bounds we check
 instead (the receive FIFO peak and the RTL's wait assertions) hold with them. The third
-changes the transmit lane's drain of a frame without an end entry, and no input reaches
-it. The transmit FIFO's only writer, ``egress_port_reader``, writes every frame through to
-its end entry and stops early only on the FIFO's peer reset, which clears the write
-pointer and holds both sides empty, so a frame without its end entry never stands in the
-FIFO. The argument rests on the simulator, which cannot show synchronizer bits that
-disagree for one cycle.
+changes the transmit lane's drain of a frame without an end entry. It differs from the
+design only when an entry with a start mark reaches the lane while it drains a frame
+whose end entry it has not yet read, and two formal proofs (``make proofs``, outside CI)
+show that this does not happen at the slice's clocks.
+
+The first proves, for every input sequence and without a bound, that
+``egress_port_reader`` writes whole frames into the transmit FIFO. After an entry with
+the start mark, the next one comes only after an entry with the end mark, and no entry is
+written between frames. Only the FIFO's peer reset (or the core reset) cuts a frame, and
+the reader's next entry then starts a frame. The FIFO's write side takes no entry and
+clears its write pointer while that reset lasts. The proof assumes three facts of the
+interface, each of which it fails without: a reset in the first cycle, ``start`` only
+with ``can_start`` (as ``egress_port`` drives it), and read data only for a read that the
+crossbar took and has not yet returned. It runs in about 2 s.
+
+The second takes the transmit FIFO with four entries in place of 16, both clocks free
+within a bound, and a writer held to what the first proof shows. It proves that the lane
+then reads whole frames between its resets and peer resets. The bound is at most four
+core clock edges per ``tx_clk`` period (three at the nominal clocks), and a transmit reset
+that spans at least three core clock edges (the reset synchronizer holds it for two
+``tx_clk`` periods, five or six core edges). It runs in about 100 s. Both proofs take each
+synchronizer as two plain flops, so bits that resolve a cycle apart are not covered, and
+the order of the data through the FIFO is shown only for the start and end marks (a
+proof of the full order did not finish in 27 minutes). Each proof was seen to fail on a
+broken copy of the RTL in ``tests/cases`` (``make proof-cases``: the end mark dropped, a
+cut frame kept in the reader, the FIFO's read side deaf to the peer reset) and on a
+transmit reset of two core edges.
+
+The proofs found two limits of the FIFO's reset handshake, which the slice meets at its
+specified clocks and which an integrator must keep:
+
+- A transmit reset that spans only two core clock edges lets the read side sample the old
+  write pointer, and the FIFO then hands the lane entries that were never written. This
+  needs ``core_clk`` below 1.5 times ``tx_clk`` (about 469 MHz), or a raw reset through
+  the test mode bypass.
+- After a core reset the write side leaves its hold before the read side has cleared its
+  pointer, so with five or more core edges per ``tx_clk`` period (core above about
+  1.56 GHz) the write side can write past the FIFO's depth.
+
+Whether either case reaches the surviving mutant at the pins was not decided: a
+comparison of the lane with and without it ran 20 minutes without a result.
 
 The runs together cover 97.1% and 95.8% of the RTL's lines and branches (run r12), against the
 90% that the sign-off command asks for.
