@@ -26,7 +26,7 @@ RESULTS = $(BUILD)/flow/results/asap7/ttsw_slice/base
 REPORTS = $(BUILD)/flow/reports/asap7/ttsw_slice/base
 NETLIST = $(BUILD)/synth/ttsw_slice.v
 
-.PHONY: all source frozen drc-tally drc-rest synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route eco final bump-sources signoff drc-draws skew-table lane-spread final-floorplan-check final-scan-sim early picture picture-routed clean FORCE
+.PHONY: all source frozen drc-tally drc-rest synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route eco final signoff drc-draws lane-spread early picture picture-routed clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -214,6 +214,8 @@ SIGNOFF_OUT  = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
 # --record for a run whose figures are committed, --release for the release bars
 SIGNOFF_FLAGS ?=
+# The own checks stay off .PHONY, so that a check whose rule is lost stops make with no
+# rule to make it, where a phony target without a rule would pass in silence.
 OWN_CHECKS   = bump-sources final-floorplan-check skew-table final-scan-sim xcheck
 
 signoff: frozen final
@@ -256,6 +258,11 @@ DRC_REST_JOBS ?= 8
 drc-rest: $(FINAL)/ttsw_slice.gds
 	$(PYTHON_EXE) scripts/drc_rest.py --gds $< --out $(BUILD)/drc-rest --jobs $(DRC_REST_JOBS) --cpus $(DRC_REST_JOBS) \
 	  $(SIGNOFF_OUT) $(addprefix $(BUILD)/drc-seed-,$(DRC_SEEDS))
+
+# Clock report on the final layout with sign-off's extraction
+skew-table: $(FINAL)/ttsw_slice.gds
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=6_final.odb \
+	  CLOCK_REPORT_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics
 
 # One lane's receive spread bit by bit, stage by stage, with sign-off's parasitics
 LANE ?= 0

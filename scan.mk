@@ -2,7 +2,7 @@
 
 include tools/simulator.mk
 
-.PHONY: scan-sim xcheck ci-xcheck clean-scan
+.PHONY: scan-sim ci-xcheck clean-scan
 
 # Scan shift
 # Cell models are written from the PDK's Liberty functions at run time. Tap cells have no
