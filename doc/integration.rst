@@ -6,9 +6,9 @@ its own quad PHY to the west, and share the core clock, the AHB fabric and the c
 base. This page lists what the chip around a slice must provide, and what it gets from
 the hand-off.
 
-The figures come from run r12, the recorded sign-off of the release 1.1 layout, with
+The figures come from run r14, the release run of 1.1, with
 sign-off's extracted parasitics. Every table names its run. ``make integration-tables
-RUN_NAME=r12`` prints the clock, lane, scan, power, drop and read-back tables from the
+RUN_NAME=r14`` prints the clock, lane, scan, power, drop and read-back tables from the
 sign-off output, ``make skew-table`` and ``make handoff-check`` on the same layout, so they
 can be pasted again when the run changes. Where the sign-off output holds a timing-only
 run, ``POWER_REPORT`` names the ``report.json`` of a whole run for power and drop.
@@ -65,7 +65,7 @@ without the SRAMs, and it is the point that the ring, time base and AHB budgets 
 from. The chip's tree must allow for this insertion when it balances the slices against
 each other and against its own flops.
 
-.. list-table:: Clock insertion delay from the clock pin, run r12
+.. list-table:: Clock insertion delay from the clock pin, run r14
    :header-rows: 1
    :widths: 28 12 20 20 20
 
@@ -269,7 +269,7 @@ PHY. The table gives the spread of each lane against its budget. Receive is the 
 data-minus-clock delay from the pins to the capture flops across a lane's 36 bits, and
 transmit is the spread among a lane's 36 bits and its forwarded clock at the pins.
 
-.. list-table:: Lane skew, run r12
+.. list-table:: Lane skew, run r14
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -337,7 +337,7 @@ chain stays in one clock domain and runs from ``scan_in[N]`` to ``scan_out[N]``.
 flops have only an inverted output, so the data of a chain comes out true or inverted as
 the table says. The reset synchronizer flops are not on chains.
 
-.. list-table:: Scan chains, run r12
+.. list-table:: Scan chains, run r14
    :header-rows: 1
    :widths: 10 22 34 14 20
 
@@ -437,7 +437,7 @@ Sign-off counts the drop from bumps of VDD at x 12.3 + 40k and y 12.3 + 40j in t
 and of VSS 20 um further in both directions. The drop inside the slice is held within 2%
 of the supply, and the chip must budget its own share on top of it.
 
-.. list-table:: Power on the workload at TT, run r12
+.. list-table:: Power on the workload at TT, run r14
    :header-rows: 1
    :widths: 60 40
 
@@ -456,7 +456,7 @@ of the supply, and the chip must budget its own share on top of it.
    * - Leakage, within the parts above
      - 2.7
 
-.. list-table:: Static drop inside the slice, run r12
+.. list-table:: Static drop inside the slice, run r14
    :header-rows: 1
    :widths: 34 33 33
 
@@ -518,11 +518,11 @@ sign-off and our read-back do. ``make handoff`` writes such copies into ``build/
 one corner and the SRAMs' views, in a fresh OpenSTA session for each mode and corner. It
 fails on a command that does not read, an object that matches nothing, an untimed port, an
 endpoint that neither mode times, a negative slack, or a worst slack more than 2 ps from
-sign-off's. The read-back came within 0.1 ps of sign-off at every mode and corner (run r12).
+sign-off's. The read-back came within 0.1 ps of sign-off at every mode and corner (run r14).
 ``make handoff-cases`` reads the broken constraints in ``tests/cases/`` and must fail on
 each.
 
-.. list-table:: Worst slack of the hand-off read back and of sign-off, run r12
+.. list-table:: Worst slack of the hand-off read back and of sign-off, run r14
    :header-rows: 1
    :widths: 12 12 19 19 19 19
 
@@ -585,13 +585,13 @@ than 5 ps plus the gap at its clock input's driver, which drives a lumped pin in
 and the routed net in the flat session. ``make handoff-liberty-cases`` damages copies of
 the model in eight ways (``tests/cases/liberty_*.awk``) and each must fail.
 
-On run r12 the three corners passed with no fault. Model and flat slack lay within 2.1 ps
+On run r14 the three corners passed with no fault. Model and flat slack lay within 2.1 ps
 of each other at every interface and corner, the model the more pessimistic where they
 differed by more than 0.5 ps. The largest gaps were on the ring outputs' hold (1.7 ps at
 SS, 2.1 ps at TT) and on the transmit lanes' hold (1.5 ps at SS). The credit that the
 model cannot carry was 18.7 to 20.8 ps on the transmit lanes at SS.
 
-.. list-table:: Boundary slack of the hand-off Liberty and of the flat netlist at SS, run r12
+.. list-table:: Boundary slack of the hand-off Liberty and of the flat netlist at SS, run r14
    :header-rows: 1
    :widths: 20 12 17 17 17 17
 
@@ -694,8 +694,8 @@ timing with the netlist.
 ASAP7 has no LVS deck, so sign-off's lvs check traced metal and vias to the pins without
 extracting devices, and the SRAMs were taken as their LEF pins. The DRC deck ran on the
 windows of 10 um that sign-off draws, 137 of 682 a draw, chosen mostly among windows with
-many signal wires. Eight draws on the layout of run r12 (sign-off's own and seeds 1 to 7,
-``make drc-draws``) checked 470 windows and found no marker beyond the rules that stock
-blocks break. The flow's own deck (``make drc-rest``) ran on the 229 windows that the seven
-seeds missed and found only rules that the draws also showed. It is a weaker check than
+many signal wires. Eight draws on the release layout (sign-off's own and seeds 1 to 7,
+``make drc-draws``, runs r14 and r15) checked 470 windows and found no marker beyond the
+rules that stock blocks break. The flow's own deck (``make drc-rest``, run r15) ran on the
+212 windows that the eight draws missed and found only rules that the draws also showed. It is a weaker check than
 sign-off's, as the run record says.

@@ -121,7 +121,6 @@ draws. Area is the standard-cell area with macros.
      - 0
      - 0
      - 38,358
-
    * - r12
      - Release 1.1 ECO, clean checkout, recorded
      - sign-off
@@ -129,6 +128,33 @@ draws. Area is the standard-cell area with macros.
      - 0
      - +6.8
      - 15
+     - 0
+     - 38,829
+   * - r13
+     - Release run of 1.1 on 8afd8ca, skew table skipped by a lost rule (not taken)
+     - sign-off, release
+     - +104
+     - 0
+     - +6.8
+     - 15
+     - 0
+     - 38,829
+   * - r14
+     - Release 1.1, clean checkout of 3e18891, release bars
+     - sign-off, release
+     - +104
+     - 0
+     - +6.8
+     - 15
+     - 0
+     - 38,829
+   * - r15
+     - DRC of the release layout, rebuilt from 3e18891, with eight draws and the stand-in
+     - DRC
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
      - 0
      - 38,829
 
