@@ -3,15 +3,10 @@
 BUILD     ?= build
 
 # Sources
-# Release 1.1 is the frozen design of release 1.0 with a functional ECO. The ECO's changes
-# to the RTL, bench, model and design file stand in one patch, which make applies to a
-# copy in the build folder. The flow, the bench and sign-off read that copy. The frozen
-# design itself is built from the sources as they stand, with no patch, in build/frozen.
-ECO_PATCH ?= eco/release_1_1.patch
-SOURCE     = $(BUILD)/source
-PATCHED   := $(if $(ECO_PATCH),$(shell sed -n 's|^+++ b/||p' $(ECO_PATCH)))
-RTL_FILES  = $(addprefix $(SOURCE)/,$(sort $(wildcard rtl/*.v) $(filter rtl/%.v,$(PATCHED))))
-SIGNOFF_CONFIG ?= signoff/ttsw_slice_eco.toml
+# The tree holds the sources of the current release. Releases 1.0 and 1.1 are built from
+# their commits (make release-tree, below).
+RTL_FILES  = $(sort $(wildcard rtl/*.v))
+SIGNOFF_CONFIG ?= signoff/ttsw_slice.toml
 SDC_FUNC   = constraints/ttsw_slice_func.sdc
 SDC_LAYOUT = constraints/ttsw_slice_layout.sdc
 SDC_FILES  = $(wildcard constraints/*.sdc)
@@ -26,28 +21,59 @@ RESULTS = $(BUILD)/flow/results/asap7/ttsw_slice/base
 REPORTS = $(BUILD)/flow/reports/asap7/ttsw_slice/base
 NETLIST = $(BUILD)/synth/ttsw_slice.v
 
-.PHONY: all source frozen drc-tally drc-rest synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route eco final signoff drc-draws lane-spread early picture picture-routed clean FORCE
+.PHONY: all release-tree frozen-reference frozen-case drc-tally drc-rest synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route eco final signoff drc-draws lane-spread early picture picture-routed clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
 
-# Copy of the sources, with the ECO applied
-source: $(SOURCE)/design.json
+# Earlier releases, each from its commit: make release-tree RELEASE=1.1 writes commit
+# 3e18891 into build/release-1.1, where its own make builds and signs it off as it did
+# then (README, Releases).
+RELEASE_COMMIT_1.0 = ed66b34
+RELEASE_COMMIT_1.1 = 3e18891
+RELEASE ?= 1.1
+RELEASE_TREE = $(BUILD)/release-$(RELEASE)
 
-$(SOURCE)/design.json: design.json $(wildcard rtl/*.v tb/*.sv tb/*.v tb/models/*.v model/*.sv) $(ECO_PATCH)
-	rm -rf $(SOURCE)
-	mkdir -p $(SOURCE)
-	cp -r rtl tb model design.json $(SOURCE)/
-	$(if $(ECO_PATCH),patch -s -p1 -d $(SOURCE) < $(ECO_PATCH))
-	sed -i 's#"\(rtl\|tb\|model\)/#"$(SOURCE)/\1/#' $(SOURCE)/design.json
+release-tree:
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || (echo "release-tree: no release $(RELEASE)"; exit 1)
+	rm -rf $(RELEASE_TREE)
+	mkdir -p $(RELEASE_TREE)
+	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_TREE)
 
-$(RTL_FILES): $(SOURCE)/design.json ;
+# Frozen reference
+# Release 1.2 keeps the outline, pin shapes and pin order of release 1.1. Sign-off compares
+# the final layout with release 1.1's final DEF, which frozen-reference builds from commit
+# 3e18891 in build/release-1.1 (9 minutes; r14 and r15 built the same DEF, MD5 3f476d02).
+# The release's make runs without this make's variables, so that it builds as it did then.
+# frozen-case moves one pin of the final layout by half a pin pitch in a copy and fails
+# unless sign-off's frozen check fails on it.
+FROZEN_START = $(BUILD)/release-1.1/build/final/ttsw_slice.def
 
-# Frozen design of release 1.0, whose final layout is the ECO's start
-FROZEN = $(BUILD)/frozen
+frozen-reference: $(FROZEN_START)
 
-frozen:
-	$(MAKE) --no-print-directory BUILD=$(FROZEN) ECO_PATCH= KEEP_BUFFERS= SIGNOFF_CONFIG=signoff/ttsw_slice.toml final
+$(FROZEN_START):
+	$(MAKE) --no-print-directory release-tree RELEASE=1.1
+	cd $(BUILD)/release-1.1 && env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) final > release-1.1.log 2>&1 \
+	  || (tail -20 $(BUILD)/release-1.1/release-1.1.log; exit 1)
+	md5sum $@
+
+FROZEN_CASE = $(BUILD)/frozen-case
+
+frozen-case:
+	@test -f $(FINAL)/ttsw_slice.def -a -f $(FINAL)/ttsw_slice.gds || (echo "frozen-case: no final layout in $(FINAL)"; exit 1)
+	rm -rf $(FROZEN_CASE)
+	mkdir -p $(FROZEN_CASE)
+	$(PYTHON_EXE) scripts/move_pin.py 'ahb_haddr[0]' 456 $(FINAL)/ttsw_slice.def \
+	  > $(FROZEN_CASE)/ttsw_slice.def
+	ln -s $(abspath $(FINAL))/ttsw_slice.gds $(FROZEN_CASE)/ttsw_slice.gds
+	@if signoff run $(SIGNOFF_CONFIG) --only frozen -D layout=$(FROZEN_CASE) --out $(FROZEN_CASE)/signoff \
+	      > $(FROZEN_CASE)/signoff.log 2>&1; then \
+	  tail -5 $(FROZEN_CASE)/signoff.log; echo "frozen-case: the frozen check passed on a moved pin"; exit 1; \
+	fi; \
+	grep -E "frozen|SIGNOFF" $(FROZEN_CASE)/signoff.log; \
+	grep -q "SIGNOFF FAIL" $(FROZEN_CASE)/signoff.log \
+	  || (echo "frozen-case: sign-off did not fail"; exit 1); \
+	echo "frozen-case: the frozen check fails on the moved pin, as it should"
 
 # Content keys
 # A stage depends on the checksum of its inputs, not on their dates. The key file is
@@ -218,7 +244,7 @@ SIGNOFF_FLAGS ?=
 # rule to make it, where a phony target without a rule would pass in silence.
 OWN_CHECKS   = bump-sources final-floorplan-check skew-table final-scan-sim xcheck
 
-signoff: frozen final
+signoff: frozen-reference final
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
@@ -297,13 +323,13 @@ picture: $(RESULTS)/3_place.def flow/picture.tcl
 	$(call picture_script,flow/picture.tcl,3_picture)
 	convert $(BUILD)/layout_placed_full.png -resize 480x -colors 64 doc/layout_placed.png
 	convert $(BUILD)/congestion_placed_full.png -resize 480x -colors 64 doc/congestion_placed.png
-	echo "Placed design of RTL $$(git log -1 --format=%h -- rtl $(ECO_PATCH))$$(git diff --quiet HEAD -- rtl $(ECO_PATCH) || echo ' with uncommitted changes')$(if $(ECO_PATCH), with $(ECO_PATCH)), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' $(SOURCE)/rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/placed_run.txt
+	echo "Placed design of RTL $$(git log -1 --format=%h -- rtl)$$(git diff --quiet HEAD -- rtl || echo ' with uncommitted changes'), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/placed_run.txt
 
 # Picture of the routed layout, with the run and RTL beside it
 picture-routed: $(FINAL)/ttsw_slice.gds flow/picture.tcl
 	PICTURE_ROUTED=1 $(call picture_script,flow/picture.tcl,6_picture)
 	convert $(BUILD)/layout_routed_full.png -resize 480x -colors 64 doc/layout_routed.png
-	echo "Routed design of RTL $$(git log -1 --format=%h -- rtl $(ECO_PATCH))$$(git diff --quiet HEAD -- rtl $(ECO_PATCH) || echo ' with uncommitted changes')$(if $(ECO_PATCH), with $(ECO_PATCH)), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' $(SOURCE)/rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/routed_run.txt
+	echo "Routed design of RTL $$(git log -1 --format=%h -- rtl)$$(git diff --quiet HEAD -- rtl || echo ' with uncommitted changes'), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/routed_run.txt
 
 # Continuous integration
 # Each step counts once. A step whose placed design is missing fails without running.
@@ -331,7 +357,7 @@ ci-lock:
 	signoff lock
 
 # Mutants and coverage run with the bench.
-ci-bench: source
+ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8
 
 ci-place: synth place
@@ -343,7 +369,7 @@ ci-early: early
 ci-floorplan-check: floorplan-check
 
 clean:
-	rm -rf $(BUILD)/source $(BUILD)/frozen $(BUILD)/synth $(BUILD)/flow $(BUILD)/keys $(BUILD)/equiv $(BUILD)/final $(BUILD)/*.png
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/keys $(BUILD)/equiv $(BUILD)/final $(BUILD)/*.png
 
 include model.mk
 include formal.mk

@@ -11,9 +11,9 @@ proofs: $(addprefix $(FORMAL_BUILD)/,$(addsuffix .log,$(PROOFS)))
 
 # Every task must end in PASS. A failed, undecided or crashed task, or a run past the
 # limit, leaves sby with a nonzero code and no log behind.
-$(FORMAL_BUILD)/%.log: formal/%.sby $(wildcard formal/*.sv) $(SOURCE)/design.json
+$(FORMAL_BUILD)/%.log: formal/%.sby $(wildcard formal/*.sv) design.json
 	@mkdir -p $(FORMAL_BUILD)
-	FORMAL_RTL=$(abspath $(SOURCE)/rtl) timeout $(FORMAL_LIMIT) sby -f -j 4 --prefix $(FORMAL_BUILD)/$* $< \
+	FORMAL_RTL=$(abspath rtl) timeout $(FORMAL_LIMIT) sby -f -j 4 --prefix $(FORMAL_BUILD)/$* $< \
 	  > $@.tmp 2>&1 || (grep -v 'engine_.*: ##' $@.tmp | tail -30; exit 1)
 	! grep 'DONE (' $@.tmp | grep -v 'DONE (PASS, rc=0)'
 	mv $@.tmp $@
@@ -26,7 +26,7 @@ $(FORMAL_BUILD)/%.log: formal/%.sby $(wildcard formal/*.sv) $(SOURCE)/design.jso
 define proof_case
 	rm -rf $(basename $@)
 	mkdir -p $(basename $@)
-	cp -r $(SOURCE)/rtl $(basename $@)/
+	cp -r rtl $(basename $@)/
 	$(if $(filter %.patch,$<),patch -s -p1 -d $(basename $@) < $<)
 	FORMAL_RTL=$(abspath $(basename $@)/rtl) timeout $(FORMAL_LIMIT) sby -f -j 4 \
 	  --prefix $(basename $@)/run formal/$(1).sby $(2) > $@.tmp 2>&1; test $$? -eq 2 \
@@ -38,12 +38,12 @@ endef
 
 proof-cases: $(addprefix $(FORMAL_BUILD)/cases/,$(addsuffix .log,$(PROOF_CASES)))
 
-$(FORMAL_BUILD)/cases/reader_%.log: tests/cases/reader_%.patch formal/reader_frames.sby formal/reader_frames.sv $(SOURCE)/design.json
+$(FORMAL_BUILD)/cases/reader_%.log: tests/cases/reader_%.patch formal/reader_frames.sby formal/reader_frames.sv design.json
 	$(call proof_case,reader_frames,prove)
 
-$(FORMAL_BUILD)/cases/fifo_%.log: tests/cases/fifo_%.patch formal/tx_fifo.sby formal/tx_fifo.sv $(SOURCE)/design.json
+$(FORMAL_BUILD)/cases/fifo_%.log: tests/cases/fifo_%.patch formal/tx_fifo.sby formal/tx_fifo.sv design.json
 	$(call proof_case,tx_fifo,frames)
 
 # A read side reset over two write clock edges only
-$(FORMAL_BUILD)/cases/fifo_short_reset.log: formal/tx_fifo.sby formal/tx_fifo.sv $(SOURCE)/design.json
+$(FORMAL_BUILD)/cases/fifo_short_reset.log: formal/tx_fifo.sby formal/tx_fifo.sv design.json
 	$(call proof_case,tx_fifo,short_reset)

@@ -47,7 +47,7 @@ export DONT_BUFFER_PORTS      = 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/lane_flops.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/repair_timing.tcl
-# Setup repair keeps every buffer (empty for the frozen release 1.0, as it was built)
+# Setup repair keeps every buffer (release 1.0, built from its commit, had it empty)
 export KEEP_BUFFERS          ?= 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/clock_slack.tcl
 export GPL_TIMING_DRIVEN      = 1

@@ -22,7 +22,8 @@ package ttsw_model_pkg;
     FATE_POLICED,
     FATE_DISABLED,
     FATE_NO_DEST,
-    FATE_RING_DROP
+    FATE_RING_DROP,
+    FATE_REFUSED
   } fate_t;
 
   // Deterministic generator, so a seed gives the same run in every simulator
@@ -60,26 +61,69 @@ package ttsw_model_pkg;
     return ~crc;
   endfunction
 
-  // Buffer of BANKS = 6 banks of 64 pages
+  // Buffer of BANKS = 6 banks of 64 pages, of which every receive lane holds one in hand
   localparam int PAGES = 384;
+  localparam int HANDS = 4;
+  localparam int SHARED_PAGES = PAGES - HANDS;
   localparam int LANE_RESERVE = 24;
+  localparam int RING_BUBBLE = 24;
+  localparam int BE_FLOOR = 124;
 
   function automatic int pages_of(int length);
     return (16 + length + 63) / 64;
   endfunction
 
-  // Unreserved pages that must remain after a frame's own reservation
+  // Unreserved pages that must remain after a frame's own reservation or page
   function automatic int admission_floor(bit from_ring, int cls, bit ring_dest);
-    if (from_ring) return cls == CLASS_BE ? 48 : 0;
-    if (cls == CLASS_BE) return ring_dest ? 72 : 48;
-    return ring_dest ? 48 : 24;
+    if (from_ring) return cls == CLASS_BE ? BE_FLOOR : 0;
+    return (cls == CLASS_BE ? BE_FLOOR : LANE_RESERVE) + (ring_dest ? RING_BUBBLE : 0);
   endfunction
 
-  // A lane frame reserves 24 pages at its header, a ring frame only its own
+  // Header decision. A lane TT, RC or sync frame reserves 24 pages, a ring frame only its
+  // own, and a lane BE frame is let in when one page would keep its floor.
   function automatic bit admitted(int unreserved, bit from_ring, int cls, bit ring_dest, int length);
     int reserve;
-    reserve = from_ring ? pages_of(length) : LANE_RESERVE;
+    if (from_ring) reserve = pages_of(length);
+    else if (cls == CLASS_BE) reserve = 1;
+    else reserve = LANE_RESERVE;
     return unreserved - reserve >= admission_floor(from_ring, cls, ring_dest);
+  endfunction
+
+  // Pages of one lane frame, sent alone, and the lane's hand after it. Every page a frame
+  // takes asks for the next one, the last into the hand, and a frame that found its hand
+  // empty first asks for its own first page, to at most 24 asks. A BE ask is granted only
+  // while the unreserved pages after it keep the floor. A BE frame refused a page it needs
+  // is dropped and gives back what it took, and its hand stays empty. The result is the
+  // unreserved count while the frame is held.
+  function automatic void lane_frame_pages(input int unreserved, input int cls, input bit ring_dest, input int length,
+                                           inout bit hand_full, output bit header_ok, output bit stored, output int left);
+    int pages;
+    int asks;
+    int granted;
+    int needed;
+    pages = pages_of(length);
+    asks = hand_full ? pages : (pages + 1 > LANE_RESERVE ? LANE_RESERVE : pages + 1);
+    needed = hand_full ? pages - 1 : pages;
+    header_ok = admitted(unreserved, 1'b0, cls, ring_dest, length);
+    stored = 0;
+    left = unreserved;
+    if (!header_ok) return;
+    if (cls != CLASS_BE) begin
+      stored = 1;
+      left = unreserved - asks;
+      hand_full = hand_full || pages < LANE_RESERVE;
+      return;
+    end
+    granted = unreserved - admission_floor(1'b0, cls, ring_dest);
+    if (granted > asks) granted = asks;
+    if (granted >= needed) begin
+      stored = 1;
+      left = unreserved - granted;
+      hand_full = granted > needed;
+    end else begin
+      left = unreserved + (hand_full ? 1 : 0);
+      hand_full = 0;
+    end
   endfunction
 
   function automatic int popcount5(bit [4:0] v);
@@ -149,6 +193,7 @@ package ttsw_model_pkg;
     longint      end_sync_abs;
     int          epoch;
     bit          uncertain;
+    bit          reset_loss;
     bit          is_sync;
     int          master;
     bit          master_ok;
@@ -181,6 +226,7 @@ package ttsw_model_pkg;
       end_sync_abs = -1;
       epoch = 0;
       uncertain = 0;
+      reset_loss = 0;
       is_sync = 0;
       master = 0;
       master_ok = 0;

@@ -32,6 +32,7 @@ module ahb_regs_core (
   output [31:0]  cm_expect,
   input  [15:0]  cm_result_corr,
   input  [3:0]   cm_result_n,
+  input  [19:0]  rx_fifo_levels,
   input  [31:0]  ev_lane,
   input  [4:0]   ev_ring,
   input  [2:0]   ev_cm,
@@ -101,9 +102,9 @@ module ahb_regs_core (
   assign schedule_space   = (address[15:13] == 3'b100);
   assign table_space      = descriptor_space | bucket_space | schedule_space;
 
-  assign register_mapped   = (register_index <= 5'd23) & (register_index != 5'd14)
+  assign register_mapped   = (register_index <= 5'd24) & (register_index != 5'd14)
                              & (register_index != 5'd15);
-  assign register_readonly = (register_index == 5'd0) | (register_index == 5'd23);
+  assign register_readonly = (register_index == 5'd0) | (register_index >= 5'd23);
   assign counter_mapped    = (counter_index <= 6'd36)
                              | ((counter_index >= 6'd40) & (counter_index <= 6'd42));
 
@@ -277,6 +278,22 @@ module ahb_regs_core (
     end
   endgenerate
 
+  // receive FIFO peaks
+  // Deepest level of each lane's receive FIFO, as the core side sees it, since the core
+  // reset.
+  reg  [19:0] fifo_peak;
+  integer     peak_lane;
+
+  always @(posedge clk) begin
+    for (peak_lane = 0; peak_lane < 4; peak_lane = peak_lane + 1) begin
+      if (!rst_n) begin
+        fifo_peak[5*peak_lane +: 5] <= 5'd0;
+      end else if (rx_fifo_levels[5*peak_lane +: 5] > fifo_peak[5*peak_lane +: 5]) begin
+        fifo_peak[5*peak_lane +: 5] <= rx_fifo_levels[5*peak_lane +: 5];
+      end
+    end
+  end
+
   // register read
   reg [31:0] register_value;
 
@@ -304,6 +321,7 @@ module ahb_regs_core (
       5'd21:   register_value = cm_max_delay;
       5'd22:   register_value = cm_expect;
       5'd23:   register_value = {12'd0, cm_result_n, cm_result_corr};
+      5'd24:   register_value = {3'd0, fifo_peak[19:15], 3'd0, fifo_peak[14:10], 3'd0, fifo_peak[9:5], 3'd0, fifo_peak[4:0]};
       default: register_value = 32'd0;
     endcase
   end

@@ -276,4 +276,24 @@ module buffer_xbar #(
   assign rd_valid = {bus_valid[4], lane_valid_q};
   assign rd_data = {bus_data[639:512], lane_data_q};
 
+  // Lane wait check
+  // A lane that asks in cycle 0 sees its ready by cycle 9 (plan, Crossbar waits). The count
+  // runs over the cycles in which a request waits without its ready, and the tenth such
+  // cycle is a fault. Nothing else reads the counts.
+  reg [3:0] lane_wait [0:7];
+  integer   waiting;
+
+  always @(posedge clk) begin
+    for (waiting = 0; waiting < 8; waiting = waiting + 1) begin
+      if (!rst_n || !eligible[waiting]) begin
+        lane_wait[waiting] <= 4'd0;
+      end else if (lane_wait[waiting] != 4'd15) begin
+        lane_wait[waiting] <= lane_wait[waiting] + 4'd1;
+      end
+      if (rst_n && eligible[waiting]) begin
+        assert (lane_wait[waiting] < 4'd9) else $error("buffer_xbar: lane requester %0d waited more than 9 cycles", waiting);
+      end
+    end
+  end
+
 endmodule

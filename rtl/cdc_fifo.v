@@ -22,6 +22,7 @@ module cdc_fifo #(
   input              rd_en,
   output [WIDTH-1:0] rd_data,
   output             rd_empty,
+  output [ADDR_BITS:0] rd_level,
   output             rd_peer_reset
 );
 
@@ -129,6 +130,20 @@ module cdc_fifo #(
 
   assign rd_empty = r_empty | r_hold;
   assign rd_data  = storage[r_bin[ADDR_BITS-1:0]];
+
+  // read side level
+  // Entries written and not yet read, as the read side sees them. The write pointer
+  // reaches this side two cycles late, so the level never exceeds the true one.
+  reg  [ADDR_BITS:0] r_wbin;
+  integer            bit_index;
+
+  always @(*) begin
+    for (bit_index = 0; bit_index <= ADDR_BITS; bit_index = bit_index + 1) begin
+      r_wbin[bit_index] = ^(r_wgray >> bit_index);
+    end
+  end
+
+  assign rd_level = r_hold ? {(ADDR_BITS+1){1'b0}} : r_wbin - r_bin;
 
   // pointer crossings
   sync_2ff #(.WIDTH(ADDR_BITS+1)) u_w_rgray (.clk(wclk), .rst_n(~w_hold), .d(r_gray), .q(w_rgray));

@@ -257,4 +257,14 @@ module lane_rx (
     end
   end
 
+  // Overflow check
+  // An entry that the lane delivers while the FIFO and the output register are full is
+  // lost and its frame is cut. The receive port's bound keeps this from happening, so a
+  // loss outside a reset is a design fault.
+  always @(posedge clk) begin
+    if (rst_n && !fifo_peer_reset) begin
+      assert (!offer_lost) else $error("lane_rx: receive FIFO full while the lane delivers an entry");
+    end
+  end
+
 endmodule

@@ -2,8 +2,9 @@
 // page-list macros (even pages in one, odd pages in the other), and a four-page prefetch
 // is kept filled by popping that list in the background. Until the never-used pages run
 // out after reset, pages come straight from a counter. Admission reserves pages against
-// the floors, close returns what a frame left unused, and a release or discard walks the
-// chain to its last page and pushes the whole chain back onto the list.
+// the floors, a BE page from a lane is checked against its floor when it is asked for, and
+// a close returns what its writer reports unused. A release or discard walks the chain to
+// its last page and pushes the whole chain back onto the list.
 module page_alloc #(
   parameter BANKS = 8
 ) (
@@ -16,9 +17,12 @@ module page_alloc #(
   output [4:0]   adm_ack,
   output [4:0]   adm_ok,
   input  [4:0]   alloc_req,
+  input  [4:0]   alloc_be,
+  input  [4:0]   alloc_ring,
   input  [4:0]   alloc_prev_valid,
   input  [44:0]  alloc_prev,
   output [4:0]   alloc_ack,
+  output         alloc_ok,
   output [8:0]   alloc_page,
   input  [4:0]   close_req,
   input  [4:0]   close_commit,
@@ -27,6 +31,7 @@ module page_alloc #(
   input  [4:0]   close_second_valid,
   input  [14:0]  close_refs,
   input  [24:0]  close_used,
+  input  [24:0]  close_unused,
   output [4:0]   close_ack,
   input  [4:0]   link_req,
   input  [44:0]  link_page,
@@ -43,9 +48,11 @@ module page_alloc #(
 
   localparam [31:0] NPAGES = 64 * BANKS;
   localparam [31:0] LAST_BANK = BANKS - 1;
-  localparam [6:0] FLOOR_LANE = 7'd24;
-  localparam [6:0] FLOOR_BE = 7'd48;
-  localparam [6:0] FLOOR_RING = 7'd24;
+  localparam [31:0] HANDS = 4;
+  localparam [7:0] FLOOR_LANE = 8'd24;
+  localparam [7:0] FLOOR_BE = 8'd124;
+  localparam [7:0] FLOOR_RING = 8'd24;
+  localparam [7:0] NEED_BE_PAGE = FLOOR_BE + 8'd1;
   localparam [1:0] CLASS_BE = 2'd2;
 
   localparam [2:0] CHAIN_IDLE = 3'd0;
@@ -68,7 +75,6 @@ module page_alloc #(
   // Page counts
   reg  [9:0] free_pages;
   reg  [9:0] avail_pages;
-  reg  [24:0] reserved;
   reg  [4:0] close_return;
   reg  [4:0] push_return;
   reg  [5:0] returned;
@@ -81,7 +87,7 @@ module page_alloc #(
   wire [4:0] adm_wanted = adm_req & ~adm_busy;
   wire [4:0] adm_pick;
   reg  [4:0] pick_pages;
-  reg  [6:0] pick_floor;
+  reg  [7:0] pick_floor;
 
   page_alloc_arbiter #(.N(5)) u_adm_arbiter (
     .clk     (clk),
@@ -91,14 +97,15 @@ module page_alloc #(
     .grant   (adm_pick)
   );
 
+  // A BE frame from a lane reserves nothing and is admitted when it could take one page.
   always @* begin
     pick_pages = adm_pick[4] ? adm_pages[24:20] : 5'd0;
-    pick_floor = 7'd0;
+    pick_floor = 8'd0;
     for (s = 0; s < 4; s = s + 1) begin
       if (adm_pick[s]) begin
         pick_pages = pick_pages | adm_pages[5*s +: 5];
-        pick_floor = pick_floor | ((adm_class[2*s +: 2] == CLASS_BE) ? FLOOR_BE : FLOOR_LANE);
-        pick_floor = pick_floor + (adm_ring[s] ? FLOOR_RING : 7'd0);
+        pick_floor = pick_floor | ((adm_class[2*s +: 2] == CLASS_BE) ? NEED_BE_PAGE : FLOOR_LANE);
+        pick_floor = pick_floor + (adm_ring[s] ? FLOOR_RING : 8'd0);
       end
     end
     if (adm_pick[4] && adm_class[9:8] == CLASS_BE) begin
@@ -117,11 +124,16 @@ module page_alloc #(
   reg        decide_valid;
   reg  [4:0] decide_source;
   reg  [4:0] decide_pages;
-  reg  [6:0] decide_need;
+  reg  [7:0] decide_need;
   reg        release_backlog;
 
-  wire adm_fits = avail_pages >= {3'd0, decide_need};
+  wire adm_fits = avail_pages >= {2'd0, decide_need};
   wire adm_take = decide_valid & adm_fits & ~release_backlog;
+
+  // Returned pages reach the counts two cycles late. Admission then compares against
+  // the published avail_count, which can only be short of the true value.
+  wire [9:0] avail_kept = avail_pages + {4'd0, returned};
+  wire [9:0] avail_left = avail_kept - {5'd0, decide_pages};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -143,7 +155,7 @@ module page_alloc #(
 
   always @(posedge clk) begin
     decide_pages <= pick_pages;
-    decide_need <= {2'd0, pick_pages} + pick_floor;
+    decide_need <= {3'd0, pick_pages} + pick_floor;
   end
 
   // Free list and prefetch
@@ -171,23 +183,37 @@ module page_alloc #(
   wire [8:0]  pop_entry = list_head[0] ? list_read[20:12] : list_read[8:0];
 
   // Allocation
+  // Lanes go first. The ring is picked only when no lane asks, and only while a page is
+  // at hand beyond the one a lane may need next, or the list is empty so that no pop can
+  // add one. A BE page from a lane is charged to avail and refused below its floor, and
+  // every other page was reserved at admission. The check counts an admission taken in the
+  // same cycle, so the two can never pass the floor together.
   reg        alloc_valid;
   reg  [4:0] alloc_source;
   reg        alloc_link;
   reg  [8:0] alloc_after;
+  reg        alloc_charged;
+  reg  [7:0] alloc_need;
   reg  [4:0] alloc_busy;
   reg  [4:0] alloc_ack_q;
+  reg        alloc_ok_q;
   reg  [8:0] alloc_page_q;
   reg  [8:0] alloc_pick_prev;
   wire [4:0] alloc_wanted = alloc_req & ~alloc_busy & {5{~alloc_valid}};
+  wire       ring_page_ready = (prefetch_count >= 3'd2) | ~list_filled | fresh_left;
+  wire [4:0] alloc_served = {alloc_wanted[4] & ~|alloc_wanted[3:0] & ring_page_ready, alloc_wanted[3:0]};
   wire [4:0] alloc_pick;
-  wire       alloc_fire = alloc_valid & page_ready & (~alloc_link | client_granted[0]);
+  wire       room_kept = avail_kept >= {2'd0, alloc_need};
+  wire       room_left = avail_left >= {2'd0, alloc_need};
+  wire       alloc_room = ~alloc_charged | (adm_take ? room_left : room_kept);
+  wire       alloc_refuse = alloc_valid & ~alloc_room;
+  wire       alloc_fire = alloc_valid & alloc_room & page_ready & (~alloc_link | client_granted[0]);
 
   page_alloc_arbiter #(.N(5)) u_alloc_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (alloc_wanted),
-    .advance (|alloc_wanted),
+    .request (alloc_served),
+    .advance (|alloc_served),
     .grant   (alloc_pick)
   );
 
@@ -206,24 +232,28 @@ module page_alloc #(
       alloc_source <= 5'd0;
       alloc_busy <= 5'd0;
       alloc_ack_q <= 5'd0;
+      alloc_ok_q <= 1'b0;
       alloc_took <= 1'b0;
     end else begin
       alloc_busy <= (alloc_busy & ~alloc_ack_q) | alloc_pick;
-      alloc_ack_q <= alloc_fire ? alloc_source : 5'd0;
+      alloc_ack_q <= (alloc_fire | alloc_refuse) ? alloc_source : 5'd0;
+      alloc_ok_q <= alloc_fire;
       alloc_took <= alloc_fire;
-      if (|alloc_wanted) begin
+      if (|alloc_served) begin
         alloc_valid <= 1'b1;
         alloc_source <= alloc_pick;
-      end else if (alloc_fire) begin
+      end else if (alloc_fire | alloc_refuse) begin
         alloc_valid <= 1'b0;
       end
     end
   end
 
   always @(posedge clk) begin
-    if (|alloc_wanted) begin
+    if (|alloc_served) begin
       alloc_link <= |(alloc_pick & alloc_prev_valid);
       alloc_after <= alloc_pick_prev;
+      alloc_charged <= |(alloc_pick & alloc_be);
+      alloc_need <= NEED_BE_PAGE + (|(alloc_pick & alloc_ring) ? FLOOR_RING : 8'd0);
     end
     if (alloc_fire) begin
       alloc_page_q <= page_offer;
@@ -256,29 +286,32 @@ module page_alloc #(
   reg  [8:0] close_link;
   reg  [2:0] close_ref_count;
   reg  [4:0] close_page_count;
+  reg  [4:0] close_unused_count;
   reg  [4:0] close_busy;
   reg  [4:0] close_ack_q;
-  reg  [4:0] close_reserved;
   reg        pick_keep;
   reg  [8:0] pick_head;
   reg  [8:0] pick_link;
   reg  [2:0] pick_refs;
   reg  [4:0] pick_used;
+  reg  [4:0] pick_unused;
   reg  [4:0] discard_held;
   reg  [44:0] discard_head;
   reg  [24:0] discard_count;
   wire [4:0] discard_taken;
   wire [4:0] close_stuck = discard_held & ~close_commit;
   wire [4:0] close_wanted = close_req & ~close_busy & ~close_stuck & {5{~close_valid}};
+  wire [4:0] close_served = {close_wanted[4] & ~|close_wanted[3:0], close_wanted[3:0]};
   wire [4:0] close_pick;
   wire       close_fire = close_valid & (close_keep ? client_granted[1] : 1'b1);
   wire       close_drops = close_fire & ~close_keep & ~close_nothing;
 
+  // lanes first, as for pages
   page_alloc_arbiter #(.N(5)) u_close_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (close_wanted),
-    .advance (|close_wanted),
+    .request (close_served),
+    .advance (|close_served),
     .grant   (close_pick)
   );
 
@@ -288,7 +321,7 @@ module page_alloc #(
     pick_link = 9'd0;
     pick_refs = 3'd0;
     pick_used = 5'd0;
-    close_reserved = 5'd0;
+    pick_unused = 5'd0;
     for (s = 0; s < 5; s = s + 1) begin
       if (close_pick[s]) begin
         pick_keep = pick_keep | close_commit[s];
@@ -296,9 +329,7 @@ module page_alloc #(
         pick_link = pick_link | (close_second_valid[s] ? close_second[9*s +: 9] : 9'd0);
         pick_refs = pick_refs | close_refs[3*s +: 3];
         pick_used = pick_used | close_used[5*s +: 5];
-      end
-      if (close_source[s]) begin
-        close_reserved = close_reserved | reserved[5*s +: 5];
+        pick_unused = pick_unused | close_unused[5*s +: 5];
       end
     end
   end
@@ -313,8 +344,8 @@ module page_alloc #(
     end else begin
       close_busy <= (close_busy & ~close_ack_q) | close_pick;
       close_ack_q <= close_fire ? close_source : 5'd0;
-      close_return <= close_fire ? close_reserved : 5'd0;
-      if (|close_wanted) begin
+      close_return <= close_fire ? close_unused_count : 5'd0;
+      if (|close_served) begin
         close_valid <= 1'b1;
         close_source <= close_pick;
       end else if (close_fire) begin
@@ -343,47 +374,29 @@ module page_alloc #(
   end
 
   always @(posedge clk) begin
-    if (|close_wanted) begin
+    if (|close_served) begin
       close_keep <= pick_keep;
       close_nothing <= pick_used == 5'd0;
       close_head <= pick_head;
       close_link <= pick_link;
       close_ref_count <= pick_refs;
       close_page_count <= pick_used;
+      close_unused_count <= pick_unused;
     end
   end
 
-  // Reservations per source
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reserved <= 25'd0;
-    end else begin
-      for (s = 0; s < 5; s = s + 1) begin
-        if (adm_take & decide_source[s]) begin
-          reserved[5*s +: 5] <= decide_pages;
-        end else if (close_fire & close_source[s]) begin
-          reserved[5*s +: 5] <= 5'd0;
-        end else if (alloc_fire & alloc_source[s]) begin
-          reserved[5*s +: 5] <= reserved[5*s +: 5] - 5'd1;
-        end
-      end
-    end
-  end
-
-  // Returned pages reach the counts two cycles late. Admission then compares against
-  // the published avail_count, which can only be short of the true value.
-  wire [9:0] avail_kept = avail_pages + {4'd0, returned};
-  wire [9:0] avail_left = avail_kept - {5'd0, decide_pages};
+  // The pages in the receive ports' hands are never counted as available.
+  wire [9:0] avail_after = adm_take ? avail_left : avail_kept;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       returned <= 6'd0;
       free_pages <= NPAGES[9:0];
-      avail_pages <= NPAGES[9:0];
+      avail_pages <= NPAGES[9:0] - HANDS[9:0];
     end else begin
       returned <= {1'b0, close_return} + {1'b0, push_return};
       free_pages <= free_pages + {5'd0, push_return} - {9'd0, alloc_took};
-      avail_pages <= adm_take ? avail_left : avail_kept;
+      avail_pages <= avail_after - {9'd0, alloc_fire & alloc_charged};
     end
   end
 
@@ -619,7 +632,7 @@ module page_alloc #(
   wire [8:0] chain_page = (chain_state == CHAIN_TRIM) ? chain_first : chain_cur;
   wire [11:0] chain_data = (chain_state == CHAIN_TRIM) ? {chain_ref, chain_next} : {3'd0, list_head};
 
-  assign client_want = {pop_want, chain_want, link_valid, close_valid & close_keep, alloc_valid & alloc_link & page_ready};
+  assign client_want = {pop_want, chain_want, link_valid, close_valid & close_keep, alloc_valid & alloc_room & alloc_link & page_ready};
   assign client_page = {list_head, chain_page, link_target, close_head, alloc_after};
   assign client_write = {1'b0, (chain_state == CHAIN_TRIM) | (chain_state == CHAIN_PUSH), 1'b0, 1'b1, 1'b1};
   assign client_data = {12'd0, chain_data, 12'd0, close_ref_count, close_link, 3'd0, page_offer};
@@ -644,13 +657,26 @@ module page_alloc #(
       assign request[3] = client_want[3] & (client_page[27] == m);
       assign request[4] = client_want[4] & (client_page[36] == m);
 
-      page_alloc_arbiter #(.N(5)) u_port_arbiter (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .request (request),
-        .advance (|request),
-        .grant   (grant)
-      );
+      // A pop goes first, then the link of a new page, then the link of a close. Link reads
+      // and the chain walk take turns behind them.
+      reg         walk_turn;
+      wire        served_first = request[4] | request[0] | request[1];
+
+      assign grant[4] = request[4];
+      assign grant[0] = request[0] & ~request[4];
+      assign grant[1] = request[1] & ~request[4] & ~request[0];
+      assign grant[2] = request[2] & ~served_first & (~request[3] | ~walk_turn);
+      assign grant[3] = request[3] & ~served_first & (~request[2] | walk_turn);
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          walk_turn <= 1'b0;
+        end else if (grant[2]) begin
+          walk_turn <= 1'b1;
+        end else if (grant[3]) begin
+          walk_turn <= 1'b0;
+        end
+      end
 
       always @* begin
         port_addr = 8'd0;
@@ -684,6 +710,7 @@ module page_alloc #(
   assign adm_ack = adm_ack_q;
   assign adm_ok = adm_ok_q;
   assign alloc_ack = alloc_ack_q;
+  assign alloc_ok = alloc_ok_q;
   assign alloc_page = alloc_page_q;
   assign close_ack = close_ack_q;
   assign link_ack = link_ack_q;

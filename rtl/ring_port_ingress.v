@@ -32,6 +32,7 @@ module ring_port_ingress (
   output         close_second_valid,
   output [2:0]   close_refs,
   output [4:0]   close_used,
+  output [4:0]   close_unused,
   input          close_ack,
   output         in_req_valid,
   output [10:0]  in_req_addr,
@@ -432,6 +433,7 @@ module ring_port_ingress (
   reg        close_second_valid_q;
   reg  [2:0] close_refs_q;
   reg  [4:0] close_used_q;
+  reg  [4:0] close_unused_q;
   reg        cm_armed;
   reg        cm_valid_q;
   reg  [4:0] cm_ports_q;
@@ -475,6 +477,7 @@ module ring_port_ingress (
       close_second_valid_q <= (pages_used > 5'd1);
       close_refs_q         <= refs_q;
       close_used_q         <= pages_used;
+      close_unused_q       <= pages_q - pages_used;
       cm_ports_q           <= {ring_dest, own_ports};
       cm_class_q           <= class_q;
       cm_vl_q              <= vl_q;
@@ -573,6 +576,7 @@ module ring_port_ingress (
   assign close_second_valid   = close_second_valid_q;
   assign close_refs           = close_refs_q;
   assign close_used           = close_used_q;
+  assign close_unused         = close_unused_q;
   assign in_req_valid         = write_valid;
   assign in_req_addr          = write_head[138:128];
   assign in_req_wdata         = write_head[127:0];

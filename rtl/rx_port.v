@@ -1,9 +1,10 @@
 // Receive side of one lane in the core clock. The intake reads the lane FIFO, packs entries
-// into 128-bit buffer words, parses the header, looks up the VL descriptor, asks for
-// admission and takes pages one at a time, writing data from word 1 of the first page.
-// An RC frame is policed as soon as its last entry is in, while its last words are still
-// being written. The frame is then handed to the finishing stage, which takes the police
-// result, writes the header word, closes the frame and puts it on the commit bus while the
+// into 128-bit buffer words, parses the header, looks up the VL descriptor and asks for
+// admission. It keeps one page in hand, which a frame takes as its first page and then
+// replaces with the next page it asks for, and each finished word moves into a write
+// register, so the intake reads on while the write waits for its bank. A frame is handed to
+// the finishing stage once its last word is in that register, and the stage polices an RC
+// frame, writes the header word, closes the frame and puts it on the commit bus while the
 // intake starts the next.
 module rx_port #(
   parameter LANE = 0
@@ -36,9 +37,12 @@ module rx_port #(
   input          adm_ack,
   input          adm_ok,
   output         alloc_req,
+  output         alloc_be,
+  output         alloc_ring,
   output         alloc_prev_valid,
   output [8:0]   alloc_prev,
   input          alloc_ack,
+  input          alloc_ok,
   input  [8:0]   alloc_page,
   output         close_req,
   output         close_commit,
@@ -47,6 +51,7 @@ module rx_port #(
   output         close_second_valid,
   output [2:0]   close_refs,
   output [4:0]   close_used,
+  output [4:0]   close_unused,
   input          close_ack,
   output         buf_req_valid,
   output [10:0]  buf_req_addr,
@@ -82,6 +87,7 @@ module rx_port #(
 
   // entry index past the 24th page
   localparam [8:0] OVERRUN_INDEX = 9'd380;
+  localparam [4:0] FRAME_PAGES   = 5'd24;
 
   // intake states
   localparam [3:0] S_IDLE    = 4'd0;
@@ -132,7 +138,16 @@ module rx_port #(
   reg  [3:0]   lk_req_q;
   reg          adm_req_q;
   reg          alloc_req_q;
+  reg          alloc_be_q;
+  reg          alloc_ring_q;
   reg          alloc_prev_valid_q;
+  reg  [8:0]   alloc_prev_q;
+  reg          alloc_finish;
+  reg  [4:0]   allocations;
+  reg          page_refused;
+  reg          page_dropped;
+  reg          hand_valid;
+  reg  [8:0]   hand_page;
   reg  [8:0]   page;
   reg          page_valid;
   reg  [8:0]   first_page;
@@ -145,10 +160,13 @@ module rx_port #(
   // buffer write port
   reg          write_pending;
   reg          write_header;
+  reg          write_full;
+  reg          write_finish;
+  reg  [127:0] write_word;
+  reg  [10:0]  write_address;
 
   // finishing stage
   reg  [2:0]   fin_state;
-  reg          fin_open;
   reg          fin_header_sent;
   reg          fin_header_done;
   reg          fin_close_done;
@@ -156,6 +174,7 @@ module rx_port #(
   reg  [8:0]   fin_second;
   reg          fin_second_valid;
   reg  [4:0]   fin_used;
+  reg  [4:0]   fin_allocations;
   reg  [4:0]   fin_ports;
   reg  [2:0]   fin_refs;
   reg  [1:0]   fin_class;
@@ -208,8 +227,6 @@ module rx_port #(
   wire         page_edge   = fifo_rd_en & (state == S_STREAM) & ~at_limit &
                              (entry_index[3:0] == 4'd12);
   wire         page_start  = page_edge & ~fifo_empty;
-  wire         second_start = page_start & (entry_index[8:4] == 5'd0);
-  wire         new_page = page_start & ~second_start;
   wire         word_done = store & (entry_eof | (entry_index[1:0] == 2'd3));
   wire [1:0]   position = entry_index[1:0];
 
@@ -269,11 +286,43 @@ module rx_port #(
   wire         ring_port   = |remote_mask;
 
   // end of frame
-  wire         discard   = aborted | frame_error | overrun | ~reserved;
-  wire         front_busy = write_pending & ~write_header;
+  // The handoff waits neither for the last data write nor for the page asked last. Both
+  // then belong to the finishing stage, which holds the close until they are done.
+  wire         discard   = aborted | frame_error | overrun | page_dropped | ~reserved;
   wire         fin_idle  = (fin_state == F_IDLE);
-  wire         handoff   = (state == S_END) & fin_idle & ~alloc_req_q & ~front_busy &
-                           (~assembly_full | discard);
+  wire         handoff   = (state == S_END) & fin_idle & (~assembly_full | discard);
+
+  // page in hand
+  // A page is taken from the hand only, so an acknowledge never writes the page of a frame
+  // directly. The hand is empty while a request is out, after a refused one, and after the
+  // 24th allocation of a frame.
+  wire         page_wanted  = ((state == S_STREAM) & ~page_valid) |
+                              ((state == S_END) & ~page_valid & assembly_full & ~discard);
+  wire         page_take    = hand_valid & ~aborted &
+                              ((adm_hit & adm_ok) | (state == S_FIRST) | page_wanted);
+  wire         page_missing = ~hand_valid & ~alloc_req_q & ~aborted;
+  wire         first_ask    = (state == S_FIRST) & page_missing & ~page_refused;
+  wire         page_lost    = page_missing & (((state == S_FIRST) & page_refused) | page_wanted);
+  wire         refill_ask   = page_take & (allocations != FRAME_PAGES);
+  wire         alloc_ask    = first_ask | refill_ask;
+
+  // write register
+  // A finished word moves up with its page and word address when the register is empty
+  // or its write is taken in this cycle. The register keeps the last word of a handed-off
+  // frame until it is taken, and the next frame's words wait behind it.
+  wire         write_taken = write_pending & buf_req_ready;
+  wire         data_taken  = write_taken & ~write_header;
+  wire         word_ready  = page_valid & assembly_full &
+                             ((state == S_STREAM) | ((state == S_END) & ~discard));
+  wire         write_load  = word_ready & (~write_full | data_taken);
+  wire         finish_word = write_finish & ~data_taken;
+
+  // A write once offered is held unchanged until taken. Between offers the header goes
+  // first, but only after the last data word of its own frame.
+  wire         header_ready  = (fin_state == F_COMMIT) & ~fin_header_sent & ~finish_word;
+  wire         offer_free    = ~write_pending | buf_req_ready;
+  wire         header_launch = offer_free & header_ready;
+  wire         data_held     = write_load | (write_full & ~data_taken);
 
   wire         unknown_vl     = is_ct & ~desc_valid;
   wire         no_destination = (local_ports == 4'd0) & ~ring_port;
@@ -324,7 +373,11 @@ module rx_port #(
       S_ADMIT: begin
         if (adm_hit) begin
           if (adm_ok) begin
-            state_next = aborted ? S_END : S_FIRST;
+            if (aborted) begin
+              state_next = S_END;
+            end else begin
+              state_next = hand_valid ? S_STREAM : S_FIRST;
+            end
           end else begin
             state_next = (aborted | frame_done) ? S_IDLE : S_DRAIN;
           end
@@ -333,15 +386,19 @@ module rx_port #(
         end
       end
       S_FIRST: begin
-        if (alloc_hit) begin
-          state_next = aborted ? S_END : S_STREAM;
+        if (aborted) begin
+          state_next = S_END;
+        end else if (page_take) begin
+          state_next = S_STREAM;
+        end else if (page_lost) begin
+          state_next = (frame_done | (accept & entry_eof)) ? S_END : S_OVERRUN;
         end
       end
       S_STREAM: begin
         if (aborted | frame_done) begin
           state_next = S_END;
-        end else if (accept & at_limit) begin
-          state_next = entry_eof ? S_END : S_OVERRUN;
+        end else if (page_lost | (accept & at_limit)) begin
+          state_next = (accept & entry_eof) ? S_END : S_OVERRUN;
         end
       end
       S_OVERRUN: begin
@@ -402,7 +459,6 @@ module rx_port #(
       reserved      <= 1'b0;
       lk_req_q      <= 4'd0;
       adm_req_q     <= 1'b0;
-      alloc_req_q   <= 1'b0;
       page_valid    <= 1'b0;
       used          <= 5'd0;
       assembly_full <= 1'b0;
@@ -453,39 +509,22 @@ module rx_port #(
       if (adm_hit) begin
         adm_req_q <= 1'b0;
         reserved  <= adm_ok;
-      end else if (to_admit & (~fin_open | close_hit) & ~aborted) begin
+      end else if (to_admit & ~aborted) begin
         adm_req_q <= 1'b1;
       end
 
-      // pages
-      // Every good frame needs a second page, so it is asked for as soon as the first
-      // arrives, to keep that request off the path of a short frame.
-      if (adm_hit & adm_ok) begin
-        alloc_req_q <= 1'b1;
-      end else if (new_page) begin
-        alloc_req_q <= 1'b1;
-      end else if (alloc_hit) begin
-        alloc_req_q <= (used == 5'd0);
-      end
-
-      if (alloc_hit) begin
-        used <= used + 5'd1;
-      end
-
-      if (alloc_hit & (used != 5'd1)) begin
+      // pages of the frame
+      if (page_take) begin
         page_valid <= 1'b1;
-      end else if (second_start) begin
-        page_valid <= alloc_hit | (used != 5'd1);
-      end else if (new_page) begin
+        used       <= used + 5'd1;
+      end else if (page_start) begin
         page_valid <= 1'b0;
-      end else if (alloc_hit & ~page_valid) begin
-        page_valid <= 1'b1;
       end
 
       // word assembly
       if (word_done) begin
         assembly_full <= 1'b1;
-      end else if (write_pending & ~write_header & buf_req_ready) begin
+      end else if (write_load) begin
         assembly_full <= 1'b0;
       end
 
@@ -503,6 +542,73 @@ module rx_port #(
         page_valid  <= 1'b0;
         used        <= 5'd0;
       end
+    end
+  end
+
+  // page requests
+  // After reset every intake asks for the page of its hand at once, charged to no frame.
+  // A request asked before the handoff stays with the finishing stage until it is
+  // acknowledged, so its refusal never lands on the next frame.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_req_q        <= 1'b1;
+      alloc_be_q         <= 1'b0;
+      alloc_ring_q       <= 1'b0;
+      alloc_prev_valid_q <= 1'b0;
+      alloc_finish       <= 1'b0;
+      allocations        <= 5'd0;
+      page_refused       <= 1'b0;
+      page_dropped       <= 1'b0;
+      hand_valid         <= 1'b0;
+    end else begin
+      if (alloc_ask) begin
+        alloc_req_q        <= 1'b1;
+        alloc_be_q         <= (frame_class == CLASS_BE);
+        alloc_ring_q       <= ports[4];
+        alloc_prev_valid_q <= refill_ask;
+      end else if (alloc_hit) begin
+        alloc_req_q <= 1'b0;
+      end
+
+      if (handoff) begin
+        alloc_finish <= alloc_req_q & ~alloc_hit;
+      end else if (alloc_hit) begin
+        alloc_finish <= 1'b0;
+      end
+
+      if (start) begin
+        allocations <= 5'd0;
+      end else if (alloc_ask) begin
+        allocations <= allocations + 5'd1;
+      end
+
+      // A refused page drops the frame only once the frame needs it.
+      if (start) begin
+        page_refused <= 1'b0;
+      end else if (alloc_hit & ~alloc_ok & ~alloc_finish) begin
+        page_refused <= 1'b1;
+      end
+
+      if (start) begin
+        page_dropped <= 1'b0;
+      end else if (page_lost) begin
+        page_dropped <= 1'b1;
+      end
+
+      if (alloc_hit & alloc_ok) begin
+        hand_valid <= 1'b1;
+      end else if (page_take) begin
+        hand_valid <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (alloc_hit) begin
+      hand_page <= alloc_page;
+    end
+    if (alloc_ask) begin
+      alloc_prev_q <= hand_page;
     end
   end
 
@@ -559,33 +665,18 @@ module rx_port #(
 
     if (start) begin
       word <= 2'd1;
-    end else if (write_pending & ~write_header & buf_req_ready) begin
+    end else if (write_load) begin
       word <= word + 2'd1;
     end
 
-    if (alloc_hit & (used == 5'd0)) begin
-      first_page <= alloc_page;
+    if (page_take) begin
+      page <= hand_page;
     end
-    if (alloc_hit & (used == 5'd1)) begin
-      second_page <= alloc_page;
+    if (page_take & (used == 5'd0)) begin
+      first_page <= hand_page;
     end
-
-    if (alloc_hit & (used != 5'd1)) begin
-      page <= alloc_page;
-    end else if (second_start) begin
-      if (used != 5'd1) begin
-        page <= second_page;
-      end else if (alloc_hit) begin
-        page <= alloc_page;
-      end
-    end else if (alloc_hit & ~page_valid) begin
-      page <= alloc_page;
-    end
-
-    if (adm_hit) begin
-      alloc_prev_valid_q <= 1'b0;
-    end else if (alloc_hit) begin
-      alloc_prev_valid_q <= 1'b1;
+    if (page_take & (used == 5'd1)) begin
+      second_page <= hand_page;
     end
 
     if (store) begin
@@ -618,7 +709,8 @@ module rx_port #(
                             {2'd0, ports[3]} + {2'd0, ports[4]};
 
   wire         fin_discard = discard | length_bad;
-  wire         fin_error   = ~aborted & (frame_error | overrun | length_bad | ~reserved);
+  wire         fin_error   = ~aborted & ~page_dropped & (frame_error | overrun | length_bad | ~reserved);
+  wire         fin_refused = ~aborted & page_dropped;
 
   wire         pol_hit   = |(pol_ack & pol_req_q);
   wire         pol_ok    = |(pol_pass & pol_req_q);
@@ -676,13 +768,17 @@ module rx_port #(
       police_length <= length;
     end
   end
-  wire         header_taken = write_pending & write_header & buf_req_ready;
+  wire         header_taken = write_taken & write_header;
+
+  // The close frees the pages of a dropped frame, so it waits until the frame's last data
+  // write and its last page request are done.
+  wire         close_due    = ((fin_state == F_COMMIT) | (fin_state == F_CLOSE)) &
+                              ~fin_close_done & ~close_req_q & ~write_finish & ~alloc_finish;
 
   // finishing control
   always @(posedge clk) begin
     if (!rst_n) begin
       fin_state           <= F_IDLE;
-      fin_open            <= 1'b0;
       fin_header_sent     <= 1'b0;
       fin_header_done     <= 1'b0;
       fin_close_done      <= 1'b0;
@@ -701,12 +797,15 @@ module rx_port #(
       ev_rx_error_q       <= 1'b0;
       ev_police_drop_q    <= 1'b0;
       ev_admission_drop_q <= (adm_hit & ~adm_ok & ~aborted) |
-                             ((state == S_DECIDE) & ~aborted & no_destination & ~unknown_vl);
+                             ((state == S_DECIDE) & ~aborted & no_destination & ~unknown_vl) |
+                             (handoff & fin_refused);
       ev_unknown_vl_q     <= (state == S_DECIDE) & ~aborted & unknown_vl;
 
-      if (close_hit) begin
+      if (close_due) begin
+        close_req_q    <= 1'b1;
+        close_commit_q <= (fin_state == F_COMMIT);
+      end else if (close_hit) begin
         close_req_q    <= 1'b0;
-        fin_open       <= 1'b0;
         fin_close_done <= 1'b1;
       end
 
@@ -717,7 +816,6 @@ module rx_port #(
       case (fin_state)
         F_IDLE: begin
           if (handoff) begin
-            fin_open        <= reserved;
             fin_header_sent <= 1'b0;
             fin_header_done <= 1'b0;
             fin_close_done  <= 1'b0;
@@ -725,22 +823,16 @@ module rx_port #(
             if (!reserved) begin
               fin_state <= F_IDLE;
             end else if (fin_discard) begin
-              fin_state      <= F_CLOSE;
-              close_req_q    <= 1'b1;
-              close_commit_q <= 1'b0;
+              fin_state <= F_CLOSE;
             end else if (frame_class == CLASS_RC) begin
               fin_state <= F_POLICE;
             end else begin
-              fin_state      <= F_COMMIT;
-              close_req_q    <= 1'b1;
-              close_commit_q <= 1'b1;
+              fin_state <= F_COMMIT;
             end
           end
         end
         F_POLICE: begin
           if (police_result) begin
-            close_req_q      <= 1'b1;
-            close_commit_q   <= police_ok;
             fin_state        <= police_ok ? F_COMMIT : F_CLOSE;
             ev_police_drop_q <= ~police_ok;
           end
@@ -769,7 +861,7 @@ module rx_port #(
         end
       endcase
 
-      if ((fin_state == F_COMMIT) & ~write_pending & ~fin_header_sent) begin
+      if (header_launch) begin
         fin_header_sent <= 1'b1;
       end
     end
@@ -785,6 +877,7 @@ module rx_port #(
       fin_second       <= second_page;
       fin_second_valid <= |used[4:1];
       fin_used         <= used;
+      fin_allocations  <= allocations;
       fin_ports        <= ports;
       fin_refs         <= port_count;
       fin_class        <= frame_class;
@@ -799,26 +892,32 @@ module rx_port #(
   end
 
   // buffer writes
-  // The header has priority, and a write once offered is held unchanged until taken.
-  wire         header_ready = (fin_state == F_COMMIT) & ~fin_header_sent;
-  wire         word_ready   = page_valid &
-                              (((state == S_STREAM) & (assembly_full | (word_done & ~page_start))) |
-                               ((state == S_END) & assembly_full & ~discard));
-
   always @(posedge clk) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
       write_header  <= 1'b0;
-    end else if (!write_pending) begin
-      if (header_ready) begin
-        write_pending <= 1'b1;
-        write_header  <= 1'b1;
-      end else if (word_ready) begin
-        write_pending <= 1'b1;
-        write_header  <= 1'b0;
+      write_full    <= 1'b0;
+      write_finish  <= 1'b0;
+    end else begin
+      if (offer_free) begin
+        write_pending <= header_ready | data_held;
+        write_header  <= header_ready;
       end
-    end else if (buf_req_ready) begin
-      write_pending <= 1'b0;
+
+      write_full <= data_held;
+
+      if (handoff) begin
+        write_finish <= write_full & ~data_taken;
+      end else if (data_taken) begin
+        write_finish <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (write_load) begin
+      write_word    <= assembly;
+      write_address <= {page, word};
     end
   end
 
@@ -837,8 +936,8 @@ module rx_port #(
                               fin_dest};
 
   assign buf_req_valid = write_pending;
-  assign buf_req_addr  = write_header ? {fin_first, 2'b00} : {page, word};
-  assign buf_req_wdata = write_header ? header_word : assembly;
+  assign buf_req_addr  = write_header ? {fin_first, 2'b00} : write_address;
+  assign buf_req_wdata = write_header ? header_word : write_word;
 
   // handshakes
   assign lk_req           = lk_req_q;
@@ -847,11 +946,13 @@ module rx_port #(
   assign adm_req          = adm_req_q;
   assign adm_class        = frame_class;
   assign adm_ring         = ports[4];
-  assign adm_pages        = 5'd24;
+  assign adm_pages        = (frame_class == CLASS_BE) ? 5'd0 : FRAME_PAGES;
 
   assign alloc_req        = alloc_req_q;
+  assign alloc_be         = alloc_be_q;
+  assign alloc_ring       = alloc_ring_q;
   assign alloc_prev_valid = alloc_prev_valid_q;
-  assign alloc_prev       = page;
+  assign alloc_prev       = alloc_prev_q;
 
   assign pol_req          = pol_req_q;
   assign pol_vl           = police_vl;
@@ -865,6 +966,7 @@ module rx_port #(
   assign close_second_valid = fin_second_valid;
   assign close_refs         = fin_refs;
   assign close_used         = fin_used;
+  assign close_unused       = (fin_class == CLASS_BE) ? 5'd0 : FRAME_PAGES - fin_allocations;
 
   assign cm_valid   = cm_valid_q;
   assign cm_ports   = fin_ports;

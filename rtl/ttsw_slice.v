@@ -117,6 +117,7 @@ module ttsw_slice #(
 
   // events
   wire [31:0]  ev_lane;
+  wire [19:0]  rx_fifo_levels;
   wire [4:0]   ev_ring;
   wire [2:0]   ev_cm;
 
@@ -146,7 +147,10 @@ module ttsw_slice #(
   wire [4:0]   alloc_prev_valid;
   wire [44:0]  alloc_prev;
   wire [4:0]   alloc_ack;
+  wire         alloc_ok;
   wire [8:0]   alloc_page;
+  wire [4:0]   alloc_be;
+  wire [4:0]   alloc_ring;
   wire [4:0]   close_req;
   wire [4:0]   close_commit;
   wire [44:0]  close_first;
@@ -154,6 +158,7 @@ module ttsw_slice #(
   wire [4:0]   close_second_valid;
   wire [14:0]  close_refs;
   wire [24:0]  close_used;
+  wire [24:0]  close_unused;
   wire [4:0]   close_ack;
 
   // page allocator, reader sources 0..3 egress, 4 ring egress
@@ -250,6 +255,7 @@ module ttsw_slice #(
       wire        rx_fifo_rd_en;
       wire [36:0] rx_fifo_rd_data;
       wire        rx_fifo_empty;
+      wire [4:0]  rx_fifo_level;
       wire        rx_fifo_rd_peer_reset;
       wire        tx_fifo_wr_en;
       wire [36:0] tx_fifo_wr_data;
@@ -293,8 +299,11 @@ module ttsw_slice #(
         .rd_en         (rx_fifo_rd_en),
         .rd_data       (rx_fifo_rd_data),
         .rd_empty      (rx_fifo_empty),
+        .rd_level      (rx_fifo_level),
         .rd_peer_reset (rx_fifo_rd_peer_reset)
       );
+
+      assign rx_fifo_levels[5*lane +: 5] = rx_fifo_level;
 
       rx_port #(.LANE(lane)) u_rx_port (
         .clk                (core_clk),
@@ -325,9 +334,12 @@ module ttsw_slice #(
         .adm_ack            (adm_ack[lane]),
         .adm_ok             (adm_ok[lane]),
         .alloc_req          (alloc_req[lane]),
+        .alloc_be           (alloc_be[lane]),
+        .alloc_ring         (alloc_ring[lane]),
         .alloc_prev_valid   (alloc_prev_valid[lane]),
         .alloc_prev         (alloc_prev[9*lane +: 9]),
         .alloc_ack          (alloc_ack[lane]),
+        .alloc_ok           (alloc_ok),
         .alloc_page         (alloc_page),
         .close_req          (close_req[lane]),
         .close_commit       (close_commit[lane]),
@@ -336,6 +348,7 @@ module ttsw_slice #(
         .close_second_valid (close_second_valid[lane]),
         .close_refs         (close_refs[3*lane +: 3]),
         .close_used         (close_used[5*lane +: 5]),
+        .close_unused       (close_unused[5*lane +: 5]),
         .close_ack          (close_ack[lane]),
         .buf_req_valid      (buf_req_valid[lane]),
         .buf_req_addr       (buf_req_addr[11*lane +: 11]),
@@ -423,6 +436,7 @@ module ttsw_slice #(
         .rd_en         (tx_fifo_rd_en),
         .rd_data       (tx_fifo_rd_data),
         .rd_empty      (tx_fifo_empty),
+        .rd_level      (),
         .rd_peer_reset (tx_fifo_rd_peer_reset)
       );
 
@@ -469,6 +483,10 @@ module ttsw_slice #(
   endgenerate
 
   // shared buffer and its pages
+  // Ring ingress takes only pages that its admission reserved.
+  assign alloc_be[4]   = 1'b0;
+  assign alloc_ring[4] = 1'b0;
+
   page_alloc #(.BANKS(BANKS)) u_page_alloc (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
@@ -479,9 +497,12 @@ module ttsw_slice #(
     .adm_ack            (adm_ack),
     .adm_ok             (adm_ok),
     .alloc_req          (alloc_req),
+    .alloc_be           (alloc_be),
+    .alloc_ring         (alloc_ring),
     .alloc_prev_valid   (alloc_prev_valid),
     .alloc_prev         (alloc_prev),
     .alloc_ack          (alloc_ack),
+    .alloc_ok           (alloc_ok),
     .alloc_page         (alloc_page),
     .close_req          (close_req),
     .close_commit       (close_commit),
@@ -490,6 +511,7 @@ module ttsw_slice #(
     .close_second_valid (close_second_valid),
     .close_refs         (close_refs),
     .close_used         (close_used),
+    .close_unused       (close_unused),
     .close_ack          (close_ack),
     .link_req           (link_req),
     .link_page          (link_page),
@@ -567,6 +589,7 @@ module ttsw_slice #(
     .close_second_valid   (close_second_valid[4]),
     .close_refs           (close_refs[14:12]),
     .close_used           (close_used[24:20]),
+    .close_unused         (close_unused[24:20]),
     .close_ack            (close_ack[4]),
     .in_req_valid         (buf_req_valid[8]),
     .in_req_addr          (buf_req_addr[98:88]),
@@ -669,6 +692,7 @@ module ttsw_slice #(
     .cm_expect      (cm_expect),
     .cm_result_corr (cm_result_corr),
     .cm_result_n    (cm_result_n),
+    .rx_fifo_levels (rx_fifo_levels),
     .ev_lane        (ev_lane),
     .ev_ring        (ev_ring),
     .ev_cm          (ev_cm),

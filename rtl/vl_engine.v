@@ -398,4 +398,21 @@ module vl_engine #(
   assign pol_ack  = pol_ack_q;
   assign pol_pass = pol_pass_q;
 
+  // Table wait check
+  // An AHB access waits at most 11 cycles for a descriptor read, 32 for a bucket access
+  // and 36 for a descriptor write, from its request to its acknowledge (interface, VL
+  // engines). Nothing else reads the count.
+  reg [5:0] table_wait;
+
+  always @(posedge clk) begin
+    if (!rst_n || !tbl_req || tbl_ack) begin
+      table_wait <= 6'd0;
+    end else if (table_wait != 6'd63) begin
+      table_wait <= table_wait + 6'd1;
+    end
+    if (rst_n && tbl_req && tbl_ack) begin
+      assert (table_wait <= (tbl_sel ? 6'd32 : (tbl_write ? 6'd36 : 6'd11))) else $error("vl_engine: table access waited %0d cycles", table_wait);
+    end
+  end
+
 endmodule

@@ -1,8 +1,27 @@
-# Sign-off configuration of release 1.0, the frozen design, built in build/frozen
+# Sign-off configuration of the slice as the tree holds it. Releases 1.0 and 1.1 are
+# signed off from their own commits (README, Releases).
 include = "signoff/ttsw_slice_common.toml"
 design = "design.json"
 
+# The layout's folder: make frozen-case points it at a copy whose pin has moved.
+[vars]
+layout = "build/final"
+
 [files]
-synth = "build/frozen/synth/ttsw_slice.v"
-def = "build/frozen/final/ttsw_slice.def"
-gds = "build/frozen/final/ttsw_slice.gds"
+synth = "build/synth/ttsw_slice.v"
+def = "$layout/ttsw_slice.def"
+gds = "$layout/ttsw_slice.gds"
+
+# Release 1.2 is placed and routed again inside release 1.1's die, with the same pins on
+# the same edges in the same order. make frozen-reference builds release 1.1's final DEF
+# from its commit.
+[frozen]
+start = "build/release-1.1/build/final/ttsw_slice.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.2 changes the registers' clocks, and is placed and routed again in the outline, pin shapes and pin order of release 1.1"
+
+# The deepest receive FIFO level that the worst-case run reads stays within the plan's
+# bound (Receive handshakes: 9 entries on a lane whose hand a refused page emptied).
+[[goal]]
+figure = "bench_rx_fifo_peak"
+max = 9

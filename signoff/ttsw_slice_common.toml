@@ -1,4 +1,4 @@
-# Sign-off settings that the frozen release 1.0 and its functional ECO share
+# Sign-off settings of the slice, shared by its configuration and the idle-power run
 include = "signoff/ttsw_slice.limits.toml"
 patience = 3
 

@@ -265,6 +265,11 @@ module ttsw_tb;
   localparam int LINE_RATE_ALLOW = 300;
   localparam int TABLE_ENTRY_BOUND = 60;
   localparam int AGE_CHECK_BOUND = 20;
+  localparam int RX_FIFO_ENTRIES = 16;
+  localparam int RX_FIFO_BOUND = 5;
+  localparam int RX_FIFO_BOUND_REFUSED = 9;
+  localparam int AHB_TABLE_WAIT = 36;
+  localparam int AHB_DESCRIPTOR_READ_WAIT = 11;
 
   // Run control
   int     slice_number;
@@ -910,6 +915,36 @@ module ttsw_tb;
     else if (f.cls == CLASS_TT) check_tt_window(f, dest);
   endfunction
 
+  // Deepest receive FIFO fill of each lane since the core reset, from RX_FIFO_PEAK. A lane
+  // that was refused a BE page at the floor may start its next frame with an empty hand and
+  // wait longer for that frame's first page, so its bound is the higher one. The lane's
+  // admission_drops tells such a lane, and counts header refusals as well, which only
+  // loosens the bound for that lane.
+  task automatic show_rx_fill();
+    bit [31:0] peak;
+    bit [31:0] refused;
+    int fill;
+    int bound;
+    int deepest;
+    int widest;
+    reg_read(16'h0060, peak);
+    deepest = 0;
+    widest = 0;
+    for (int l = 0; l < 4; l++) begin
+      reg_read(16'(32'h10C + 32'h20 * l), refused);
+      fill = int'(peak[8 * l +: 8]);
+      bound = refused != 0 ? RX_FIFO_BOUND_REFUSED : RX_FIFO_BOUND;
+      $display("lane %0d receive FIFO deepest fill %0d of %0d entries, bound %0d", l, fill, RX_FIFO_ENTRIES, bound);
+      $display("FIGURE rx_fifo_peak_lane%0d %0d", l, fill);
+      if (fill > bound) fail($sformatf("lane %0d receive FIFO filled to %0d entries, above the bound of %0d", l, fill, bound));
+      if (fill > deepest) deepest = fill;
+      if (bound > widest) widest = bound;
+    end
+    $display("FIGURE rx_fifo_peak %0d", deepest);
+    $display("FIGURE rx_fifo_bound %0d", widest);
+    $display("rx_time of lane frames to the ring %0d to %0d cycles after Start", rx_latency_min, rx_latency_max);
+  endtask
+
   function automatic void check_ring_header(frame_rec f, bit [127:0] header);
     bit [127:0] expected;
     expected = model.expected_header(f);
@@ -1000,6 +1035,7 @@ module ttsw_tb;
                               input bit [2:0] size, input bit at_negedge,
                               output bit [31:0] rdata, output bit error);
     bit saw_first_error;
+    realtime address_time;
     while (ahb_busy) @(posedge hclk);
     while (!at_negedge && hclk_up_edges < 2) @(posedge hclk);
     ahb_busy = 1;
@@ -1011,6 +1047,7 @@ module ttsw_tb;
     ahb_hsize = size;
     @(posedge hclk);
     while (!ahb_hreadyout) @(posedge hclk);
+    address_time = $realtime;
     @(negedge hclk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -1025,8 +1062,86 @@ module ttsw_tb;
     rdata = ahb_hrdata;
     error = ahb_hresp;
     if (error && !saw_first_error) fail($sformatf("AHB ERROR at %h without its first cycle", addr));
+    if (!error) ahb_timed(write, addr, $realtime - address_time);
     ahb_busy = 0;
   endtask
+
+  // A descriptor or bucket access crosses to the core like any register access and then
+  // waits at the VL engine. The bench sees only the pins, so the table wait is taken as a
+  // table access's time from its address phase to hreadyout, less the shortest plain
+  // register access, both in core cycles. The hclk sampling of both ends blurs it by up to
+  // one hclk period, which the bound must allow.
+  real       ahb_plain_shortest;
+  real       ahb_plain_longest;
+  real       ahb_table_longest;
+  real       ahb_fetch_longest;
+  longint    ahb_fetches;
+  longint    ahb_table_accesses;
+  bit [15:0] ahb_table_worst_addr;
+  longint    ahb_table_worst_cycle;
+
+  initial begin
+    ahb_plain_shortest = 1.0e9;
+    ahb_plain_longest = 0.0;
+    ahb_table_longest = 0.0;
+    ahb_table_accesses = 0;
+    ahb_fetch_longest = 0.0;
+    ahb_fetches = 0;
+    ahb_table_worst_addr = 16'h0;
+    ahb_table_worst_cycle = 0;
+  end
+
+  function automatic int table_wait(real took);
+    return int'($ceil(took - ahb_plain_shortest));
+  endfunction
+
+  // Only a read of a descriptor's low word, a write of its high word and any bucket access
+  // reach the engine. A descriptor read waits only for lookups and the start of an update,
+  // so it has a bound of its own.
+  function automatic void ahb_timed(bit write, bit [15:0] addr, realtime took);
+    real cycles;
+    bit fetch;
+    cycles = took / core_period;
+    fetch = addr >= 16'h4000 && addr < 16'h6000 && !write && !addr[2];
+    if (addr < 16'h0200) begin
+      if (cycles < ahb_plain_shortest) ahb_plain_shortest = cycles;
+      if (cycles > ahb_plain_longest) ahb_plain_longest = cycles;
+    end
+    if (fetch) begin
+      ahb_fetches++;
+      if (cycles > ahb_fetch_longest) ahb_fetch_longest = cycles;
+      if (ahb_plain_longest > 0.0 && table_wait(cycles) > AHB_DESCRIPTOR_READ_WAIT)
+        fail($sformatf("AHB read of descriptor %0d waited about %0d core cycles at the VL engine, bound %0d",
+                       (addr - 16'h4000) / 8, table_wait(cycles), AHB_DESCRIPTOR_READ_WAIT));
+    end
+    if (fetch || (addr >= 16'h4000 && addr < 16'h6000 && write && addr[2]) || (addr >= 16'h6000 && addr < 16'h8000)) begin
+      ahb_table_accesses++;
+      if (cycles > ahb_table_longest) begin
+        ahb_table_longest = cycles;
+        ahb_table_worst_addr = addr;
+        ahb_table_worst_cycle = core_cycle;
+      end
+      if (ahb_plain_longest > 0.0 && table_wait(cycles) > AHB_TABLE_WAIT)
+        fail($sformatf("AHB access to table address %h waited about %0d core cycles at the VL engine, bound %0d",
+                       addr, table_wait(cycles), AHB_TABLE_WAIT));
+    end
+  endfunction
+
+  function automatic void check_table_wait();
+    if (ahb_table_accesses == 0 || ahb_plain_longest == 0.0) return;
+    if (ahb_fetches > 0) begin
+      $display("AHB descriptor read wait: %0d reads, longest %0.1f core cycles at the pins, so about %0d cycles at the VL engine (bound %0d)",
+               ahb_fetches, ahb_fetch_longest, table_wait(ahb_fetch_longest), AHB_DESCRIPTOR_READ_WAIT);
+      if (table_wait(ahb_fetch_longest) > AHB_DESCRIPTOR_READ_WAIT)
+        fail($sformatf("an AHB descriptor read waited about %0d core cycles at the VL engine, bound %0d",
+                       table_wait(ahb_fetch_longest), AHB_DESCRIPTOR_READ_WAIT));
+    end
+    $display("AHB table wait: %0d descriptor and bucket accesses, longest %0.1f core cycles at the pins against %0.1f to %0.1f for a register, so about %0d cycles at the VL engine (bound %0d)",
+             ahb_table_accesses, ahb_table_longest, ahb_plain_shortest, ahb_plain_longest, table_wait(ahb_table_longest), AHB_TABLE_WAIT);
+    if (table_wait(ahb_table_longest) > AHB_TABLE_WAIT)
+      fail($sformatf("AHB access to %h at core cycle %0d waited about %0d core cycles at the VL engine, bound %0d",
+                     ahb_table_worst_addr, ahb_table_worst_cycle, table_wait(ahb_table_longest), AHB_TABLE_WAIT));
+  endfunction
 
   // Register accesses queue here and one process runs them, so the bus task is built once
   ahb_request ahb_queue[$];
@@ -1436,13 +1551,17 @@ module ttsw_tb;
         continue;
       end
       if (f.source == SOURCE_RING && f.fate == FATE_FORWARD) ring_forward++;
+      if (f.source == SOURCE_RING && f.fate == FATE_REFUSED) begin
+        ring_forward++;
+        no_destination++;
+      end
       if (f.source != SOURCE_RING) case (f.fate)
         FATE_RX_ERROR: rx_error[f.source]++;
         FATE_UNKNOWN_VL: unknown[f.source]++;
         FATE_POLICED: police[f.source]++;
         FATE_FORWARD: forward[f.source]++;
         // refused at the header, so counted with admission drops
-        FATE_NO_DEST: begin
+        FATE_NO_DEST, FATE_REFUSED: begin
           forward[f.source]++;
           no_destination++;
         end
@@ -1521,6 +1640,296 @@ module ttsw_tb;
     return ring_delivered - ring_delivered_base;
   endfunction
 
+  // Frame account
+
+  // Every frame offered at the pins must reach each of its destinations or leave exactly
+  // one count. A lane counts each frame once at ingress, in rx_frames or in one of its four
+  // drop counters, and ring ingress in rx_frames, rx_drops or rx_admission_drops. A stored
+  // frame then leaves each destination at the pins or in its tt_drops or queue_drops. A
+  // frame that a reset may lose widens the range by one, and one whose policing or refusal
+  // was too close to call may count under either reason.
+  function automatic int account_class(frame_rec f);
+    if (f.fate == FATE_UNKNOWN_VL) return 4;
+    return f.cls;
+  endfunction
+
+  function automatic string source_name(int source);
+    if (source == SOURCE_RING) return "ring";
+    return $sformatf("lane %0d", source);
+  endfunction
+
+  function automatic int destinations_of(frame_rec f);
+    int n;
+    n = 0;
+    for (int d = 0; d <= DEST_RING; d++) if (f.goes_to(d)) n++;
+    return n;
+  endfunction
+
+  function automatic string class_list(frame_rec frames[$]);
+    string names[5];
+    string text;
+    names = '{"TT", "RC", "BE", "sync", "unknown VL"};
+    text = "";
+    for (int k = 0; k < 5; k++) begin
+      int n;
+      string ids;
+      n = 0;
+      ids = "";
+      foreach (frames[i]) if (account_class(frames[i]) == k) begin
+        n++;
+        if (n <= 4) ids = {ids, $sformatf(" %0d of %s", frames[i].id, source_name(frames[i].source))};
+        if (n == 5) ids = {ids, " ..."};
+      end
+      if (n == 0) continue;
+      if (text != "") text = {text, ", "};
+      text = {text, $sformatf("%s %0d (frame%s)", names[k], n, ids)};
+    end
+    if (text == "") text = "none";
+    return text;
+  endfunction
+
+  task automatic frame_account(bit show_always);
+    string    names[5];
+    int       errors_before;
+    bit       show;
+    int       offered[5][5];
+    int       delivered[5][5];
+    int       refused[5][5];
+    int       short_of[5][5];
+    int       reached_none[5][5];
+    int       around_reset[5][5];
+    int       disabled[5][5];
+    longint   certain[5];
+    longint   loose[5];
+    longint   slack[5];
+    longint   expect_error[5];
+    longint   expect_police[5];
+    longint   expect_unknown[5];
+    longint   expect_stored[5];
+    longint   expect_no_dest[5];
+    longint   expect_ring_drop;
+    longint   counted[5];
+    longint   stored_or_refused[5];
+    longint   refusals[5];
+    longint   egress[5];
+    longint   maybe_missing[5];
+    longint   sure_missing[5];
+    longint   demand;
+    longint   egress_total;
+    longint   total_offered;
+    longint   total_delivered;
+    frame_rec none_seen[$];
+    frame_rec stored_missing[$];
+    int       missing_at[$];
+    frame_rec unexplained[$];
+    names = '{"TT", "RC", "BE", "sync", "unknown VL"};
+    errors_before = errors;
+    read_counters();
+    for (int s = 0; s < 5; s++) begin
+      for (int k = 0; k < 5; k++) begin
+        offered[s][k] = 0;
+        delivered[s][k] = 0;
+        refused[s][k] = 0;
+        short_of[s][k] = 0;
+        reached_none[s][k] = 0;
+        around_reset[s][k] = 0;
+        disabled[s][k] = 0;
+      end
+      certain[s] = 0;
+      loose[s] = 0;
+      slack[s] = 0;
+      expect_error[s] = 0;
+      expect_police[s] = 0;
+      expect_unknown[s] = 0;
+      expect_stored[s] = 0;
+      expect_no_dest[s] = 0;
+      maybe_missing[s] = 0;
+    end
+    expect_ring_drop = 0;
+    total_offered = 0;
+    total_delivered = 0;
+
+    // the bench's side
+    foreach (model.frames[id]) begin
+      frame_rec f;
+      int s;
+      int k;
+      int targets;
+      int missing;
+      f = model.frames[id];
+      if (f.epoch != epoch) continue;
+      if (!f.sent && f.fate != FATE_RING_DROP) continue;
+      s = f.source;
+      k = account_class(f);
+      offered[s][k]++;
+      total_offered++;
+      if (f.fate == FATE_DISABLED) begin
+        disabled[s][k]++;
+        continue;
+      end
+      if (f.reset_loss) loose[s]++;
+      else certain[s]++;
+      if (f.reset_loss || f.uncertain) slack[s]++;
+      targets = destinations_of(f);
+      missing = 0;
+      for (int d = 0; d <= DEST_RING; d++) if (f.goes_to(d) && !f.seen(d)) missing++;
+      if (!f.reset_loss && !f.uncertain) case (f.fate)
+        FATE_RX_ERROR: expect_error[s]++;
+        FATE_UNKNOWN_VL: expect_unknown[s]++;
+        FATE_POLICED: expect_police[s]++;
+        FATE_RING_DROP: expect_ring_drop++;
+        FATE_NO_DEST, FATE_REFUSED: begin
+          expect_stored[s]++;
+          expect_no_dest[s]++;
+        end
+        default: expect_stored[s]++;
+      endcase
+      if (f.fate != FATE_FORWARD) begin
+        if (f.reset_loss) around_reset[s][k]++;
+        else refused[s][k]++;
+        continue;
+      end
+      if (missing == 0) begin
+        if (targets == 0) short_of[s][k]++;
+        else begin
+          delivered[s][k]++;
+          total_delivered++;
+        end
+        continue;
+      end
+      if (f.reset_loss) around_reset[s][k]++;
+      else if (missing == targets) reached_none[s][k]++;
+      else short_of[s][k]++;
+      for (int d = 0; d <= DEST_RING; d++) begin
+        if (!f.goes_to(d) || f.seen(d)) continue;
+        if (missing < targets && !f.uncertain && !f.reset_loss) begin
+          stored_missing.push_back(f);
+          missing_at.push_back(d);
+        end else begin
+          maybe_missing[d]++;
+        end
+      end
+      if (missing == targets && !f.uncertain && !f.reset_loss) none_seen.push_back(f);
+    end
+
+    // the slice's side
+    for (int s = 0; s < 4; s++) begin
+      counted[s] = counter_lane[s][0] + counter_lane[s][1] + counter_lane[s][2] + counter_lane[s][3] + counter_lane[s][4];
+      stored_or_refused[s] = counter_lane[s][0] + counter_lane[s][3];
+      refusals[s] = longint'(counter_lane[s][3]) - expect_no_dest[s];
+      egress[s] = counter_lane[s][6] + counter_lane[s][7];
+      sure_missing[s] = expect_tt_drops[s];
+    end
+    counted[4] = counter_ring[0] + counter_ring[1] + counter_ring[2];
+    stored_or_refused[4] = counter_ring[0] + counter_ring[2];
+    refusals[4] = longint'(counter_ring[2]) - expect_no_dest[4];
+    egress[4] = counter_ring[4];
+    sure_missing[4] = 0;
+    foreach (missing_at[i]) sure_missing[missing_at[i]]++;
+
+    // ingress: each frame once
+    for (int s = 0; s < 5; s++) begin
+      frame_rec candidates[$];
+      candidates = none_seen.find(f) with (f.source == s);
+      if (counted[s] < certain[s])
+        fail($sformatf("%s: %0d frames offered at the pins left no count at ingress; frames that reached no destination: %s",
+                       source_name(s), certain[s] - counted[s], class_list(candidates)));
+      if (counted[s] > certain[s] + loose[s])
+        fail($sformatf("%s: the ingress counters add to %0d for %0d frames offered, so a frame counted twice",
+                       source_name(s), counted[s], certain[s] + loose[s]));
+      if (stored_or_refused[s] < expect_stored[s])
+        fail($sformatf("%s: %0d frames left no count in rx_frames or admission drops; frames that reached no destination: %s",
+                       source_name(s), expect_stored[s] - stored_or_refused[s], class_list(candidates)));
+      if (refusals[s] > longint'(candidates.size()) + slack[s])
+        fail($sformatf("%s: %0d frames counted as refused at admission, but only %0d reached no destination",
+                       source_name(s), refusals[s], candidates.size()));
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (counter_lane[s][1] > expect_error[s] + slack[s])
+        fail($sformatf("lane %0d: rx_errors %0d, but the bench sent only %0d bad frames, so a good frame was cut (a full receive FIFO cuts one)",
+                       s, counter_lane[s][1], expect_error[s]));
+      if (counter_lane[s][1] < expect_error[s])
+        fail($sformatf("lane %0d: %0d bad frames left no count in rx_errors", s, expect_error[s] - counter_lane[s][1]));
+      if (counter_lane[s][2] < expect_police[s])
+        fail($sformatf("lane %0d RC: %0d policed frames left no count in police_drops", s, expect_police[s] - counter_lane[s][2]));
+      if (counter_lane[s][2] > expect_police[s] + slack[s])
+        fail($sformatf("lane %0d RC: police_drops %0d, but only %0d frames failed their policing", s, counter_lane[s][2], expect_police[s]));
+      if (counter_lane[s][4] < expect_unknown[s])
+        fail($sformatf("lane %0d: %0d frames of an invalid VL left no count in unknown_vl_drops", s, expect_unknown[s] - counter_lane[s][4]));
+      if (counter_lane[s][4] > expect_unknown[s] + slack[s])
+        fail($sformatf("lane %0d: unknown_vl_drops %0d, but only %0d frames had an invalid VL", s, counter_lane[s][4], expect_unknown[s]));
+    end
+    if (counter_ring[1] < expect_ring_drop || counter_ring[1] > expect_ring_drop + slack[4])
+      fail($sformatf("ring: rx_drops %0d for %0d malformed frames", counter_ring[1], expect_ring_drop));
+
+    // Of the frames of one source that reached no destination, as many as its refusals were
+    // refused and the rest stored. At least the rest less those that never meant to go to
+    // d were stored for d, so they add to what d's drop counters must hold.
+    for (int s = 0; s < 5; s++) begin
+      frame_rec candidates[$];
+      longint stored_rest;
+      candidates = none_seen.find(f) with (f.source == s);
+      stored_rest = longint'(candidates.size()) - refusals[s];
+      if (stored_rest <= 0) continue;
+      for (int d = 0; d <= DEST_RING; d++) begin
+        longint elsewhere;
+        elsewhere = 0;
+        foreach (candidates[i]) if (!candidates[i].goes_to(d)) elsewhere++;
+        if (stored_rest > elsewhere) sure_missing[d] += stored_rest - elsewhere;
+      end
+    end
+
+    // egress: each destination of a stored frame once
+    for (int d = 0; d <= DEST_RING; d++) begin
+      frame_rec missed[$];
+      foreach (stored_missing[i]) if (missing_at[i] == d) missed.push_back(stored_missing[i]);
+      if (egress[d] < sure_missing[d])
+        fail($sformatf("%s: %0d stored frames never left for it and left no count in its drop counters; stored frames that missed it: %s",
+                       dest_name(d), sure_missing[d] - egress[d], class_list(missed)));
+      if (egress[d] > sure_missing[d] + maybe_missing[d])
+        fail($sformatf("%s: its drop counters add to %0d, but only %0d frames for it are missing",
+                       dest_name(d), egress[d], sure_missing[d] + maybe_missing[d]));
+    end
+
+    // A frame that reached none of its destinations was refused at admission or stored and
+    // dropped at every destination. The refusals are counted per source, so the smallest
+    // spread of the stored rest over destinations must show in the egress counters.
+    demand = longint'(stored_missing.size());
+    egress_total = 0;
+    for (int d = 0; d < 4; d++) demand += expect_tt_drops[d];
+    for (int d = 0; d <= DEST_RING; d++) egress_total += egress[d];
+    for (int s = 0; s < 5; s++) begin
+      frame_rec candidates[$];
+      int sizes[$];
+      longint stored_rest;
+      candidates = none_seen.find(f) with (f.source == s);
+      stored_rest = longint'(candidates.size()) - refusals[s];
+      foreach (candidates[i]) sizes.push_back(destinations_of(candidates[i]));
+      sizes.sort();
+      for (int i = 0; i < stored_rest && i < sizes.size(); i++) demand += sizes[i];
+      if (stored_rest > 0) foreach (candidates[i]) unexplained.push_back(candidates[i]);
+    end
+    if (egress_total < demand)
+      fail($sformatf("%0d deliveries of frames that were stored and reached no destination left no count; such frames: %s",
+                     demand - egress_total, class_list(unexplained)));
+
+    show = show_always || errors != errors_before;
+    if (show) begin
+      $display("account: source and class, frames offered at the pins, delivered everywhere, refused at ingress, short of a destination, reaching none, lost around a reset, lane disabled");
+      for (int s = 0; s < 5; s++) for (int k = 0; k < 5; k++) if (offered[s][k] > 0)
+        $display("account: %-7s %-10s %5d %5d %5d %5d %5d %5d %5d", source_name(s), names[k], offered[s][k], delivered[s][k],
+                 refused[s][k], short_of[s][k], reached_none[s][k], around_reset[s][k], disabled[s][k]);
+      for (int s = 0; s < 4; s++)
+        $display("account: lane %0d counters rx_frames %0d, rx_errors %0d, police_drops %0d, admission_drops %0d, unknown_vl_drops %0d, tt_drops %0d, queue_drops %0d",
+                 s, counter_lane[s][0], counter_lane[s][1], counter_lane[s][2], counter_lane[s][3], counter_lane[s][4], counter_lane[s][6], counter_lane[s][7]);
+      $display("account: ring counters rx_frames %0d, rx_drops %0d, rx_admission_drops %0d, queue_drops %0d",
+               counter_ring[0], counter_ring[1], counter_ring[2], counter_ring[4]);
+    end
+    if (errors == errors_before)
+      $display("account: %0d frames offered at the pins, %0d delivered to every destination, the rest each counted once",
+               total_offered, total_delivered);
+  endtask
+
   // Resets
 
   task automatic release_all_resets();
@@ -1543,6 +1952,7 @@ module ttsw_tb;
       frame_rec f;
       f = model.frames[id];
       f.set_may_drop_all();
+      f.reset_loss = 1;
       if (f.epoch == epoch) f.uncertain = 1;
     end
     for (int l = 0; l < 4; l++) begin
@@ -1589,6 +1999,7 @@ module ttsw_tb;
     reg_expect(16'h0054, 32'h0);
     reg_expect(16'h0058, 32'h0);
     reg_expect(16'h005C, 32'h0, 32'hF_FFFF);
+    reg_expect(16'h0060, 32'h0);
   endtask
 
   // Runs
@@ -1720,6 +2131,94 @@ module ttsw_tb;
     check_counters();
     if (counter_lane[0][3] + counter_lane[1][3] + counter_lane[2][3] + counter_lane[3][3] + counter_lane[1][7] + counter_lane[2][7] == 0)
       fail("the BE load never filled the buffer, so the reserves were not tested");
+    tt_room();
+  endtask
+
+  // Every port holds a long window while BE frames from the ring and from every lane fill
+  // the buffer until admission refuses them. Then a 1514-byte TT frame starts on all four
+  // lanes in the same lane cycle, each for a port whose window opens after it is stored.
+  // All four must be stored and sent in their windows.
+  task automatic tt_room();
+    frame_rec tt[4];
+    bit [31:0] admission_before[4];
+    bit [31:0] ring_before;
+    bit [31:0] count;
+    longint base;
+    longint be_refused;
+    int stored;
+    configure_time(937500);
+    reg_write(16'h0034, 32'd40000);
+    write_desc(64, port_bit(0), CLASS_TT);
+    for (int l = 0; l < 4; l++) begin
+      write_desc(60 + l, port_bit((l + 1) % 4), CLASS_TT);
+      set_be_mask(l, port_bit((l + 2) % 4));
+    end
+    base = sync_now_abs + 2000;
+    if (wrap(base) + 16000 > cycle_len) fail("bench: the TT room windows cross the schedule wrap");
+
+    // A walk keeps the entry it has loaded, and port 0's still waits for an opening of the
+    // old cycle, so every walk is stopped before its entries change.
+    for (int p = 0; p < 4; p++) set_sched_len(p, 0);
+    wait_core(20);
+    for (int p = 0; p < 4; p++) begin
+      write_sched(p, 0, wrap(base), 14000, 64);
+      write_sched(p, 1, wrap(base + 14200), 1600, 60 + (p + 3) % 4);
+      set_sched_len(p, 2);
+    end
+    wait_sync(base + 50);
+    foreach (admission_before[l]) reg_read(16'(32'h10C + 32'h20 * l), admission_before[l]);
+    reg_read(16'h0188, ring_before);
+
+    // BE from the ring, then more from the lanes than the BE floor lets in
+    for (int k = 0; k < 6; k++) begin
+      frame_rec f;
+      f = send_ring(1514, port_bit(k % 4), CLASS_BE, 0, 13);
+      f.set_may_drop_all();
+    end
+    while (ring_src_q.size() > 0 || ring_src_busy) @(posedge core_clk);
+    for (int k = 0; k < 4; k++) for (int l = 0; l < 4; l++) begin
+      frame_rec f;
+      f = send_lane(l, 1514, 0, 0);
+      f.set_may_drop_all();
+    end
+    wait_lanes_idle();
+    wait_core(200);
+    be_refused = 0;
+    for (int l = 0; l < 4; l++) begin
+      reg_read(16'(32'h10C + 32'h20 * l), count);
+      be_refused += count - admission_before[l];
+      admission_before[l] = count;
+    end
+    reg_read(16'h0188, count);
+    be_refused += count - ring_before;
+    if (be_refused == 0) fail("TT room: no BE frame was refused, so BE never filled the buffer");
+
+    // one TT frame a lane, queued in one time step
+    for (int l = 0; l < 4; l++) tt[l] = new_lane_frame(l, 1514, 1, 60 + l);
+    for (int l = 0; l < 4; l++) void'(queue_lane(tt[l], l));
+    wait_lanes_idle();
+    wait_core(300);
+    if (sync_now_abs > base + 14200) fail("bench: the TT room frames were still arriving when their windows opened");
+    wait_sync(base + 14200 + 1600 + 100);
+    stored = 0;
+    for (int l = 0; l < 4; l++) begin
+      reg_read(16'(32'h10C + 32'h20 * l), count);
+      if (tt[l].lane_seen[(l + 1) % 4]) begin
+        stored++;
+      end else begin
+        if (count != admission_before[l])
+          fail($sformatf("TT room: TT frame %0d of 1514 bytes from lane %0d to lane %0d was refused at admission while BE frames held the buffer",
+                         tt[l].id, l, (l + 1) % 4));
+        else
+          fail($sformatf("TT room: TT frame %0d of 1514 bytes from lane %0d to lane %0d was not sent in its window", tt[l].id, l, (l + 1) % 4));
+        tt[l].set_may_drop_all();
+      end
+    end
+    $display("TT room: %0d BE frames refused, then %0d of 4 largest TT frames started in one lane cycle stored and sent in their windows",
+             be_refused, stored);
+    drain(1500, 30000);
+    check_all_delivered();
+    check_counters();
   endtask
 
   // R2: TT frames out of schedule order, one past its age, schedule writes during traffic
@@ -2070,10 +2569,11 @@ module ttsw_tb;
     end
   end
 
-  // The drained buffer is filled with 1514-byte lane frames for the blocked ring egress, and
-  // every admission floor is tried on the way. Frames are sent one at a time and each
-  // delivered one has left before the next, so the free count is known exactly.
+  // The drained buffer is filled with lane frames for the blocked ring egress, and every
+  // admission floor is tried on the way. Frames are sent one at a time and each delivered
+  // one has left before the next, so the free count and every lane's hand are known exactly.
   int       probe_free;
+  bit       probe_hand[4];
   frame_rec probe_refused[$];
   longint   probe_refusals[5];
 
@@ -2086,21 +2586,29 @@ module ttsw_tb;
 
   task automatic probe_lane(int lane, bit ct, int vl, int length, bit held);
     frame_rec f;
-    bit ok;
+    bit header_ok;
+    bit stored;
+    int left;
+    int free_before;
+    string outcome;
+    string target;
     f = new_lane_frame(lane, length, ct, vl);
     void'(queue_lane(f, lane, 20));
-    ok = admitted(probe_free, 1'b0, f.cls, f.ring_mask != 0, length);
-    $display("probe frame %0d: lane %0d class %0d %s, %0d pages free, %s", f.id, lane, f.cls,
-             f.ring_mask != 0 ? "for the ring" : "for a lane", probe_free, ok ? "admitted" : "refused");
-    if (ok && held) probe_free -= pages_of(length);
-    if (!ok) begin
+    free_before = probe_free;
+    lane_frame_pages(probe_free, f.cls, f.ring_mask != 0, length, probe_hand[lane], header_ok, stored, left);
+    outcome = !header_ok ? "refused" : (stored ? "admitted" : "admitted, then refused a page");
+    target = f.ring_mask != 0 ? "for the ring" : "for a lane";
+    $display("probe frame %0d: lane %0d class %0d of %0d pages %s, %0d pages free, %s", f.id, lane, f.cls, pages_of(length),
+             target, free_before, outcome);
+    probe_free = left + (stored && !held ? pages_of(length) : 0);
+    if (!stored) begin
       f.set_may_drop_all();
       probe_refused.push_back(f);
       probe_refusals[lane]++;
     end
     wait_lanes_idle();
     wait_core(150);
-    if (ok && !held) wait_delivered(f);
+    if (stored && !held) wait_delivered(f);
   endtask
 
   task automatic probe_ring(int length, bit [15:0] mask, int cls, bit held);
@@ -2123,41 +2631,66 @@ module ttsw_tb;
   endtask
 
   task automatic fill_buffer();
-    bit [31:0] before_lane[4];
+    bit [31:0] before_lane[4][8];
     bit [31:0] before_ring[5];
     longint words;
     longint start;
     frame_rec f;
+    refill_hands();
     read_counters();
-    foreach (before_lane[l]) before_lane[l] = counter_lane[l][3];
+    before_lane = counter_lane;
     before_ring = counter_ring;
     foreach (probe_refusals[k]) probe_refusals[k] = 0;
-    probe_free = PAGES;
+    foreach (probe_hand[l]) probe_hand[l] = 1;
+    probe_free = SHARED_PAGES;
     ring_sink_block = 1;
 
-    // one BE frame stalls in ring egress, twelve more wait behind it
+    // one BE frame stalls in ring egress, eight RC frames fill its RC queue
     probe_lane(0, 0, 0, 1514, 1);
     repeat (8) probe_lane(0, 1, 21, 1514, 1);
-    repeat (4) probe_lane(0, 0, 0, 1514, 1);
-    if (probe_free != 72) fail($sformatf("bench: %0d pages free after 13 frames, expected 72", probe_free));
+    if (probe_free != 164) fail($sformatf("bench: %0d pages free after 9 frames, expected 164", probe_free));
 
-    // a ring BE frame of 24 pages at 72 free keeps the BE floor of 48
-    probe_ring(1514, port_bit(1), CLASS_BE, 0);
-
-    // lane frames for the ring against floors of 72 (BE) and 48 (TT)
+    // BE pages for the ring stop at 148. A full frame is refused its 18th page and dropped,
+    // and a 14-page frame then asks for its first page through the empty hand.
     probe_lane(0, 0, 0, 1514, 1);
-    probe_lane(0, 1, 22, 1514, 1);
-    probe_lane(0, 1, 22, 1514, 1);
+    probe_lane(0, 0, 0, 880, 1);
+    if (probe_free != 150) fail($sformatf("bench: %0d pages free after the BE frames for the ring, expected 150", probe_free));
 
-    // at 48 free only RC frames get in, from a lane or from the ring
+    // The last word of a 116-byte frame opens its third page, so the ask for the next page
+    // is still out at the handoff. That ask is refused at the floor, the frame is stored
+    // and the hand stays empty. A short frame then finds 148 too low at its header.
+    probe_lane(0, 0, 0, 116, 1);
+    probe_lane(0, 0, 0, 60, 1);
+    if (probe_free != 148) fail($sformatf("bench: %0d pages free after the BE frames for the ring, expected 148", probe_free));
+
+    // ring BE and lane BE without a ring destination still fit above 124
+    probe_ring(1514, port_bit(1), CLASS_BE, 0);
     probe_lane(1, 0, 0, 1514, 0);
-    probe_lane(1, 1, 23, 1514, 0);
+
+    // TT frames for the ring from 148 down to 48, BE refused at 124
+    probe_lane(0, 1, 22, 1514, 1);
+    probe_lane(1, 0, 0, 1514, 0);
     probe_ring(60, port_bit(1), CLASS_BE, 0);
-    probe_ring(60, port_bit(1), CLASS_RC, 0);
+    repeat (2) probe_lane(0, 1, 22, 1514, 1);
+
+    // Lane 0's hand is still empty, so a 3-page TT frame fills it from its reservation and
+    // gives 20 of its 24 pages back at its close. That brings the count from 76 to 72, so
+    // the steps after it land on 48, 24 and 0.
+    probe_lane(0, 1, 22, 176, 1);
+    if (probe_free != 72) fail($sformatf("bench: %0d pages free after a 3-page TT frame, expected 72", probe_free));
+    probe_lane(0, 1, 22, 1514, 1);
+    probe_lane(0, 1, 22, 1514, 1);
     if (probe_free != 48) fail($sformatf("bench: %0d pages free, expected 48", probe_free));
 
-    // two ring TT frames take the last 48 pages
+    // at 48 free lane RC frames without a ring destination and ring RC frames get in
+    probe_lane(1, 1, 23, 1514, 0);
+    probe_ring(60, port_bit(1), CLASS_RC, 0);
+    probe_ring(60, port_bit(1), CLASS_BE, 0);
+
+    // two ring TT frames take the last 48 pages, the last 24 only ring frames
     probe_ring(1514, 16'h2000, CLASS_TT, 1);
+    probe_lane(1, 1, 23, 1514, 0);
+    probe_ring(60, port_bit(2), CLASS_RC, 0);
     probe_ring(1514, 16'h2000, CLASS_TT, 1);
     probe_ring(1514, 16'h2000, CLASS_TT, 1);
     probe_ring(60, port_bit(2), CLASS_RC, 0);
@@ -2178,13 +2711,16 @@ module ttsw_tb;
     ring_words_taken(words, start, "with no page free");
 
     read_counters();
-    for (int l = 0; l < 4; l++) if (counter_lane[l][3] - before_lane[l] != probe_refusals[l])
-      fail($sformatf("full buffer: lane %0d admission_drops rose by %0d, expected %0d", l, counter_lane[l][3] - before_lane[l], probe_refusals[l]));
+    for (int l = 0; l < 4; l++) if (counter_lane[l][3] - before_lane[l][3] != probe_refusals[l])
+      fail($sformatf("full buffer: lane %0d admission_drops rose by %0d, expected %0d", l, counter_lane[l][3] - before_lane[l][3], probe_refusals[l]));
+    for (int l = 0; l < 4; l++) if (counter_lane[l][1] != before_lane[l][1])
+      fail($sformatf("full buffer: lane %0d rx_errors rose by %0d, but a frame refused a page counts only as an admission drop",
+                     l, counter_lane[l][1] - before_lane[l][1]));
     if (counter_ring[2] - before_ring[2] != probe_refusals[4])
       fail($sformatf("full buffer: ring rx_admission_drops rose by %0d, expected %0d", counter_ring[2] - before_ring[2], probe_refusals[4]));
     if (counter_ring[4] != before_ring[4]) fail($sformatf("full buffer: ring queue_drops rose by %0d", counter_ring[4] - before_ring[4]));
     $display("full buffer: admission drops lane 0 %0d, lane 1 %0d, ring %0d; longest ring_rx_ready stall %0d cycles",
-             counter_lane[0][3] - before_lane[0], counter_lane[1][3] - before_lane[1], counter_ring[2] - before_ring[2], ring_stall_max);
+             counter_lane[0][3] - before_lane[0][3], counter_lane[1][3] - before_lane[1][3], counter_ring[2] - before_ring[2], ring_stall_max);
   endtask
 
   task automatic ring_words_taken(longint words, longint start, string state);
@@ -2620,6 +3156,7 @@ module ttsw_tb;
       if (f.start_cycle > to) continue;
       f.set_may_drop_all();
       f.uncertain = 1;
+      f.reset_loss = 1;
     end
   endfunction
 
@@ -2650,6 +3187,7 @@ module ttsw_tb;
       if (!model.frames[id].sent) begin
         model.frames[id].set_may_drop_all();
         model.frames[id].uncertain = 1;
+        model.frames[id].reset_loss = 1;
       end
     end
     first_frame = new_lane_frame(0, 200, 1, 100);
@@ -2753,6 +3291,7 @@ module ttsw_tb;
     foreach (model.frames[id]) begin
       model.frames[id].set_may_drop_all();
       model.frames[id].uncertain = 1;
+      model.frames[id].reset_loss = 1;
     end
     for (int l = 0; l < 4; l++) begin
       abort_ok_from[l] = core_cycle;
@@ -2885,6 +3424,7 @@ module ttsw_tb;
       f.lanes = 4'h0;
       f.ring_mask = 16'h0;
       f.uncertain = 1;
+      f.reset_loss = 1;
       early_frames.push_back(f);
       item = build_lane_item(f, wire_bytes_of(f, 0), -1, 1'b1, 0);
       item.release_lane = 1;
@@ -3106,9 +3646,10 @@ module ttsw_tb;
     expect_error(1, 16'h0000);
     reg_expect(16'h0000, 32'h5454_0001);
     expect_error(1, 16'h005C);
+    expect_error(1, 16'h0060);
     for (int i = 0; i < 11; i++) begin
       bit [15:0] bad[11];
-      bad = '{16'h0038, 16'h003C, 16'h0060, 16'h00FC, 16'h0194, 16'h01AC, 16'h0200, 16'h2000, 16'h7000, 16'hA000, 16'hFFFC};
+      bad = '{16'h0038, 16'h003C, 16'h0064, 16'h00FC, 16'h0194, 16'h01AC, 16'h0200, 16'h2000, 16'h7000, 16'hA000, 16'hFFFC};
       expect_error(0, bad[i]);
       expect_error(1, bad[i]);
     end
@@ -3235,6 +3776,59 @@ module ttsw_tb;
     wait_lanes_idle();
     drain(500, 10000);
     check_all_delivered();
+    tables_during_policing();
+  endtask
+
+  // On each engine in turn, four lanes end back-to-back RC frames together, so their
+  // policing updates queue at the engine, while AHB reads and writes a descriptor and a
+  // bucket of that engine. The waits are checked against AHB_DESCRIPTOR_READ_WAIT and
+  // AHB_TABLE_WAIT.
+  bit table_race_on;
+
+  task automatic tables_during_policing();
+    for (int e = 0; e < 4; e++) begin
+      bit [63:0] entry;
+      for (int l = 0; l < 4; l++) write_desc(232 + 4 * l + e, port_bit((l + 1) % 4), CLASS_RC, 0, 0);
+      write_desc(248 + e, port_bit(2), CLASS_BE, 0, 0);
+      entry = model.desc[248 + e];
+      wait_lanes_idle();
+      table_race_on = 1;
+      fork
+        begin
+          for (int k = 0; k < 20; k++) begin
+            for (int l = 0; l < 4; l++) begin
+              frame_rec f;
+              f = send_tight(l, 1, 232 + 4 * l + e);
+            end
+            while (lane_backlog(0) > 4) wait_core(10);
+          end
+          wait_lanes_idle();
+          table_race_on = 0;
+        end
+        begin
+          bit [31:0] data;
+          int n;
+          n = 0;
+          while (table_race_on) begin
+            case (n % 4)
+              0, 2: reg_read(16'(32'h4000 + 8 * (248 + e)), data);
+              1: reg_read(16'(32'h6000 + 4 * (252 + e)), data);
+              default: begin
+                if (n % 8 == 3) begin
+                  reg_write(16'(32'h4000 + 8 * (248 + e)), entry[31:0]);
+                  reg_write(16'(32'h4000 + 8 * (248 + e) + 4), entry[63:32]);
+                end else begin
+                  reg_write(16'(32'h6000 + 4 * (252 + e)), {8'd0, 24'(n)});
+                end
+              end
+            endcase
+            n++;
+          end
+        end
+      join
+    end
+    drain(300, 10000);
+    check_all_delivered();
   endtask
 
   // Each engine polices frames whose cost times length spreads over every partial
@@ -3343,34 +3937,75 @@ module ttsw_tb;
 
   // Page count at the pins
 
-  // With the lanes idle, every page must be free. Sixteen ring frames of 24 pages for
-  // another slice wait at the blocked ring egress and fill the buffer exactly, because a
-  // ring TT or RC frame needs no floor. A two-page frame after them must then be refused,
-  // so one page lost or one page freed twice shows as one frame too few or too many. The
-  // two-page frame is TT, because the RC queue is full by then and would drop it.
+  // A BE page refused at the floor leaves its lane's hand empty until the lane's next frame,
+  // so every lane sends a short BE frame for another slice, which leaves its hand full.
+  task automatic refill_hands();
+    bit [15:0] saved[4];
+    bit [15:0] away;
+    frame_rec refill[4];
+    away = 16'h1 << (4 * ((slice_number + 1) % 4));
+    wait_lanes_idle();
+    for (int l = 0; l < 4; l++) begin
+      saved[l] = model.be_mask[l];
+      set_be_mask(l, away);
+    end
+    for (int l = 0; l < 4; l++) refill[l] = send_lane(l, 60, 0, 0);
+    wait_lanes_idle();
+    drain(200, 20000);
+    for (int l = 0; l < 4; l++) set_be_mask(l, saved[l]);
+    foreach (refill[l]) if (!refill[l].ring_seen)
+      fail($sformatf("frame %0d, a short BE frame from lane %0d on an idle slice, never reached the ring", refill[l].id, l));
+  endtask
+
+  // With the lanes idle and every hand full, exactly 380 pages are shared. Ring frames for
+  // another slice wait at the blocked ring egress, because a ring TT or RC frame needs no
+  // floor: fifteen of 24 pages, then one of 21 that must be refused and one of 20 that must
+  // fit. Frames stored and refused bound the free count from both sides, so one page lost
+  // or freed twice changes the outcome. The 21-page frame is TT and the 20-page one RC, so
+  // neither queue of the ring egress overflows.
   task automatic check_pages_home(string when);
-    frame_rec full[$];
-    frame_rec probe;
+    frame_rec probes[$];
+    int sizes[$];
     bit [31:0] drops_before;
     bit [31:0] drops_after;
     bit [15:0] away;
-    int missing;
+    int refused;
+    int taken;
+    int room_below;
     int saved_interval;
+    int sent;
     away = 16'h1 << (4 * ((slice_number + 1) % 4));
-    wait_lanes_idle();
-    drain(200, 20000);
+    refill_hands();
     reg_read(16'h0188, drops_before);
     saved_interval = ring_src_interval;
     ring_src_interval = 1;
     ring_sink_block = 1;
-    for (int k = 0; k < 17; k++) begin
+    for (int k = 0; k < 15; k++) sizes.push_back(24);
+    sizes.push_back(21);
+    sizes.push_back(20);
+    sent = 0;
+    foreach (sizes[k]) begin
       frame_rec f;
-      f = new_ring_frame(k < 16 ? 1514 : 60, away, k < 8 || k == 16 ? CLASS_TT : CLASS_RC, 9, 5);
+      int length;
+      longint start;
+      length = sizes[k] == 24 ? 1514 : (sizes[k] == 21 ? 1300 : 1264);
+      f = new_ring_frame(length, away, k < 8 || k == 15 ? CLASS_TT : CLASS_RC, 9, 5);
       f.set_may_drop_all();
       queue_ring(f);
-      if (k < 16) full.push_back(f);
-      else probe = f;
-      while (ring_src_q.size() > 0 || ring_src_busy) @(posedge core_clk);
+      probes.push_back(f);
+      start = core_cycle;
+      while ((ring_src_q.size() > 0 || ring_src_busy) && core_cycle - start < 2000) @(posedge core_clk);
+
+      // An admitted frame that finds no page stops ring ingress, and the run would only end
+      // at the watchdog, so the count is reported here.
+      if (ring_src_q.size() > 0 || ring_src_busy) begin
+        fail($sformatf("pages %s: ring ingress stopped in the %0d-page frame after %0d pages of ring frames, so it was admitted to pages the buffer does not hold, more than %0d shared with every hand full",
+                       when, sizes[k], sent, SHARED_PAGES));
+        ring_sink_block = 0;
+        ring_src_interval = saved_interval;
+        return;
+      end
+      sent += sizes[k];
       wait_core(20);
     end
     wait_core(100);
@@ -3379,24 +4014,33 @@ module ttsw_tb;
     ring_sink_block = 0;
     ring_src_interval = saved_interval;
     for (int t = 0; t < 4000; t += 50) begin
-      missing = probe.ring_seen ? 0 : 1;
-      foreach (full[i]) if (!full[i].ring_seen) missing++;
-      if (32'(missing) <= drops_after - drops_before) break;
+      refused = 0;
+      foreach (probes[k]) if (!probes[k].ring_seen) refused++;
+      if (32'(refused) <= drops_after - drops_before) break;
       wait_core(50);
     end
     wait_core(50);
-    missing = 0;
-    foreach (full[i]) if (!full[i].ring_seen) missing++;
-    if (missing > 0)
-      fail($sformatf("pages %s: %0d of 16 frames of 24 pages found no room, so %0d to %0d of the 384 pages never came back",
-                     when, missing, 361 - 24 * (16 - missing), (probe.ring_seen ? 382 : 384) - 24 * (16 - missing)));
-    else if (probe.ring_seen)
-      fail($sformatf("pages %s: a frame found room after 384 pages were taken, so a page was freed twice", when));
-    if (drops_after - drops_before != 32'(missing + (probe.ring_seen ? 0 : 1)))
-      fail($sformatf("pages %s: ring rx_admission_drops rose by %0d for %0d refused frames", when, drops_after - drops_before,
-                     missing + (probe.ring_seen ? 0 : 1)));
-    if (probe.ring_seen) $display("pages %s: %0d of 16 full frames stored, and the two-page frame after them", when, 16 - missing);
-    else $display("pages %s: %0d of 16 full frames stored, the two-page frame after them refused", when, 16 - missing);
+    refused = 0;
+    taken = 0;
+    room_below = -1;
+    foreach (probes[k]) begin
+      if (probes[k].ring_seen) taken += sizes[k];
+      else begin
+        refused++;
+        if (room_below < 0 || taken + sizes[k] - 1 < room_below) room_below = taken + sizes[k] - 1;
+      end
+    end
+    if (drops_after - drops_before != 32'(refused))
+      fail($sformatf("pages %s: ring rx_admission_drops rose by %0d for %0d refused frames", when, drops_after - drops_before, refused));
+    else foreach (probes[k]) if (!probes[k].ring_seen) probes[k].fate = FATE_REFUSED;
+    if (taken != SHARED_PAGES || room_below != SHARED_PAGES) begin
+      if (room_below < 0)
+        fail($sformatf("pages %s: every ring frame found room, so at least %0d pages were shared against %0d with every hand full",
+                       when, taken, SHARED_PAGES));
+      else
+        fail($sformatf("pages %s: the ring frames took %0d pages and found no room beyond %0d, so %0d to %0d pages were shared against %0d with every hand full",
+                       when, taken, room_below, taken, room_below, SHARED_PAGES));
+    end else $display("pages %s: %0d pages shared with every hand full, the 21-page frame refused at 20 free", when, taken);
   endtask
 
   // Worst case of the common resources
@@ -3502,10 +4146,17 @@ module ttsw_tb;
   // frames, and all four VLs are RC VLs of engine 0, so every frame also asks for a
   // bucket update. The ring takes pages and
   // bank slots at the same time and AHB reads engine 0. A receive FIFO that overflows
-  // cuts a frame, which then never arrives and counts in rx_errors.
+  // cuts a frame, which then never arrives and counts in rx_errors. Lane 0's frames also go
+  // to the ring, whose header shows when each frame's first entry left the receive FIFO.
+  // The ring egress already drops frames at a full queue with one frame in sixteen of the
+  // other lanes sent there as well, so they stay off the ring.
   bit handshake_reads_on;
 
   task automatic longest_handshakes();
+    frame_rec for_ring[$];
+    bit [31:0] queue_before;
+    bit [31:0] queue_after;
+    int missing;
     bit [15:0] away;
     away = 16'h1 << (4 * ((slice_number + 1) % 4));
     for (int l = 0; l < 4; l++) write_desc(200 + 4 * l, port_bit((l + 1) % 4) | (l == 0 ? away : 16'h0), CLASS_RC, 0, 0);
@@ -3513,19 +4164,30 @@ module ttsw_tb;
     ring_sink_interval = 1;
     handshake_reads_on = 1;
     wait_lanes_idle();
+    reg_read(16'h0190, queue_before);
     fork
       begin
         for (int k = 0; k < 80; k++) begin
           for (int l = 0; l < 4; l++) begin
             frame_rec f;
             f = send_tight(l, 1, 200 + 4 * l);
+            if (l == 0) begin
+              f.ring_may_drop = 1;
+              for_ring.push_back(f);
+            end
           end
           while (lane_backlog(0) > 4) wait_core(10);
         end
         wait_lanes_idle();
         handshake_reads_on = 0;
       end
-      ring_stream(18, 1514, away, CLASS_RC, 0);
+      for (int k = 0; k < 18; k++) begin
+        frame_rec f;
+        while (ring_src_q.size() > 200) @(posedge core_clk);
+        f = send_ring(1514, away, CLASS_RC, 9, 13);
+        f.ring_may_drop = 1;
+        for_ring.push_back(f);
+      end
       while (handshake_reads_on) begin
         bit [31:0] data;
         reg_read(16'(32'h4000 + 8 * 208), data);
@@ -3534,6 +4196,16 @@ module ttsw_tb;
     drain(300, 20000);
     check_all_delivered();
     check_counters();
+
+    // Lane 0's short RC frames and the long ring RC stream share the ring egress RC queue,
+    // which drains slower than both fill it, so some copies are dropped there. Every copy
+    // that did not leave must be one of those counted drops.
+    reg_read(16'h0190, queue_after);
+    missing = 0;
+    foreach (for_ring[i]) if (!for_ring[i].ring_seen) missing++;
+    if (32'(missing) != queue_after - queue_before)
+      fail($sformatf("longest handshakes: %0d RC frames for the ring never left, but ring queue_drops rose by %0d", missing, queue_after - queue_before));
+    $display("longest handshakes: %0d of %0d RC frames for the ring dropped at the full ring egress RC queue and counted", missing, for_ring.size());
   endtask
 
   // Ring frames of 60 bytes for all four lanes and the ring egress, which is blocked, so
@@ -3586,6 +4258,7 @@ module ttsw_tb;
     check_pages_home("after the longest receive handshakes");
     release_pileup();
     check_pages_home("after the release pile-up");
+    show_rx_fill();
   endtask
 
   // Main
@@ -3747,6 +4420,8 @@ module ttsw_tb;
     run_go = 1;
     wait (run_done);
     if (test_name != "worst_case") check_pages_home("at the end of the run");
+    frame_account(test_name inside {"workload", "worst_case"});
+    check_table_wait();
     if (errors == 0) $display("BENCH PASS");
     else begin
       $display("%0d errors", errors);
