@@ -1,11 +1,11 @@
 #!/bin/bash
 # Equivalence of the placed netlist with the RTL
-# Usage: tools/equivalence.sh WORK_DIR PLACED_NETLIST STAGES_DIR RTL_FILES...
+# Usage: tools/equivalence.sh WORK_DIR PLACED_NETLIST HINTS_DIR RTL_FILES...
 set -euo pipefail
 
 work_dir=$1
 placed=$2
-stages=$3
+hints=$3
 shift 3
 tools_dir=$(cd "$(dirname "$0")" && pwd)
 lib_dir=$PLATFORM_DIR/lib/NLDM
@@ -46,8 +46,8 @@ gatesyn ref --top ttsw_slice "${parameters[@]}" \
 # Placed netlist without its scan outputs
 tclsh "$tools_dir/drop_port.tcl" "$placed" scan_out > "$inputs/placed.v"
 
-# Synthesis stages as hints
-cp -r "$stages" "$inputs/stages"
+# Synthesis stages and clock-gate hints
+cp -r "$hints" "$inputs/hints"
 
 cp "$tools_dir/eqcheck_job.yaml" "$work_dir/job.yaml"
 cd "$work_dir"

@@ -59,8 +59,19 @@ if {[llength $clock_gates]} {
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# The inner stages guide the equivalence check of the placed netlist.
+# Clock gates (plan, Power)
+# Each enable of 8 register bits or more becomes an ICGx1 of the kit in place of the bits'
+# hold multiplexers, with as many bits behind one gate as its drive allows. The receive
+# capture flops, the transmit launch flops and the forwarded-clock flops hold the lane
+# budgets and get none; none of them has an enable, and the list keeps it so. The gates'
+# test enable comes out tied low, and scripts/gate_test_enable.py joins it to test_mode.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 \
+  -except {*u_lane_rx/capture_* *u_lane_tx/launch_* *u_lane_tx/fwd_*}
+
+# The inner stages, and the hints that follow each register to its clock gate, guide the
+# equivalence check of the placed netlist.
 synthesize -effort medium -stages $out_dir/stages
+write_hints $out_dir/hints
 
 file mkdir $out_dir
 report_results > $out_dir/$top.results.txt
@@ -68,4 +79,4 @@ report_cell_usage -flat > $out_dir/$top.cells.txt
 report_design_area > $out_dir/$top.area.txt
 report_checks -path_count 20 > $out_dir/$top.timing.txt
 write_register_record -flat $out_dir/$top.registers.tsv
-write_netlist -flat -paths $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.synth.v

@@ -17,5 +17,6 @@ VIEWER ?= openroad
 picture_script = QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE=$$(command -v $(VIEWER)) \
                  run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-# Equivalence of the placed netlist with the RTL, guided by the synthesis stages
+# Equivalence of the placed netlist with the RTL, guided by the synthesis stages and the
+# hints that tie each gated register to its clock gate
 equivalence = PLATFORM_DIR=$(PLATFORM_DIR) BANKS=$(BANKS) tools/equivalence.sh $(1) $(2) $(3) $(4)
