@@ -92,7 +92,7 @@ CTS_SCRIPTS   = flow/config.mk flow/clock_tree.mk flow/clock_tree_prepare.tcl fl
 ROUTE_SCRIPTS = flow/config.mk flow/clock_tree.mk flow/route_layers.tcl
 ECO_SCRIPTS   = flow/config.mk flow/clock_tree.mk flow/extract.tcl flow/eco.tcl
 
-$(BUILD)/keys/synth: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/keys/synth: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk scripts/gate_test_enable.py FORCE
 	$(update_key)
 $(BUILD)/keys/floorplan: $(NETLIST) $(SDC_FILES) $(FLOOR_SCRIPTS) tools/tools.mk FORCE
 	$(update_key)
@@ -116,6 +116,7 @@ $(NETLIST): $(BUILD)/keys/synth
 	@mkdir -p $(BUILD)/synth
 	$(call synthesize,$(BUILD)/synth,$(SDC_FUNC),$(RTL_FILES)) > $(BUILD)/synth/synth.log 2>&1 \
 	  || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	$(PYTHON_EXE) scripts/gate_test_enable.py $(BUILD)/synth/ttsw_slice.synth.v $@
 	tclsh scripts/unit_cells.tcl $(NETLIST) > $(BUILD)/synth/unit_cells.txt
 	@cat $(BUILD)/synth/unit_cells.txt
 
@@ -144,7 +145,7 @@ floorplan-check: $(RESULTS)/3_place.def
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(RESULTS)/3_place.def
-	$(call equivalence,$(BUILD)/equiv,$(RESULTS)/3_place.v,$(BUILD)/synth/stages,$(RTL_FILES))
+	$(call equivalence,$(BUILD)/equiv,$(RESULTS)/3_place.v,$(BUILD)/synth/hints,$(RTL_FILES))
 
 # Global route of the placed design, with the congestion report
 groute: $(RESULTS)/5_1_grt.odb
@@ -323,13 +324,13 @@ picture: $(RESULTS)/3_place.def flow/picture.tcl
 	$(call picture_script,flow/picture.tcl,3_picture)
 	convert $(BUILD)/layout_placed_full.png -resize 480x -colors 64 doc/layout_placed.png
 	convert $(BUILD)/congestion_placed_full.png -resize 480x -colors 64 doc/congestion_placed.png
-	echo "Placed design of RTL $$(git log -1 --format=%h -- rtl)$$(git diff --quiet HEAD -- rtl || echo ' with uncommitted changes'), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/placed_run.txt
+	echo "Placed design of RTL $$(git log -1 --format=%h -- rtl tools/synth.tcl)$$(git diff --quiet HEAD -- rtl tools/synth.tcl || echo ' with uncommitted changes'), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/placed_run.txt
 
 # Picture of the routed layout, with the run and RTL beside it
 picture-routed: $(FINAL)/ttsw_slice.gds flow/picture.tcl
 	PICTURE_ROUTED=1 $(call picture_script,flow/picture.tcl,6_picture)
 	convert $(BUILD)/layout_routed_full.png -resize 480x -colors 64 doc/layout_routed.png
-	echo "Routed design of RTL $$(git log -1 --format=%h -- rtl)$$(git diff --quiet HEAD -- rtl || echo ' with uncommitted changes'), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/routed_run.txt
+	echo "Routed design of RTL $$(git log -1 --format=%h -- rtl tools/synth.tcl)$$(git diff --quiet HEAD -- rtl tools/synth.tcl || echo ' with uncommitted changes'), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/routed_run.txt
 
 # Continuous integration
 # Each step counts once. A step whose placed design is missing fails without running.
@@ -375,3 +376,4 @@ include model.mk
 include formal.mk
 include scan.mk
 include handoff.mk
+include power.mk

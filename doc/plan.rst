@@ -913,6 +913,209 @@ corner that binds. Global route after the tree took up to 15 ps of that margin o
 input and 7 ps on ``hclk``, so a smaller margin would leave hold misses for the repair
 after routing. The run record of the first trees gives the figures.
 
+Power
+-----
+
+This section plans release 1.2, which gates the clocks of registers that hold their value.
+Its figures come from run r16, which ran sign-off's power check on release 1.1's layout
+(the r15 rebuild of commit 3e18891, with the same DEF and netlist as r14) at TT on the
+workload, and from the gated synthesis of run r17 with the workload's enable activity.
+``make power-1.1`` reruns those power checks from release 1.1's commit, and
+``make power-breakdown`` (``scripts/power_breakdown.py``) splits sign-off's
+``power/instances.tsv`` by unit and kind.
+The clock tree is every buffer and inverter that drives a net marked as a clock in the
+DEF. The SRAMs are shown with their Liberty power alone. Sign-off adds the 53.0 mW of
+the specification's per-macro figures on top.
+
+.. list-table:: Release 1.1 on the workload at TT (run r16)
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Kind
+     - Cells
+     - mW
+     - What draws it
+   * - Flops
+     - 31,899
+     - 31.33
+     - Mostly the clock pin: 0.98 uW a flop on the mean, at every edge, held or not
+   * - Clock tree
+     - 1,876
+     - 13.98
+     - The buffers and wires that carry the clock to those 31,899 pins
+   * - Gates and multiplexers
+     - 111,132
+     - 3.58
+     - Logic, the hold multiplexers and the layout's repair buffers
+   * - Clock gates
+     - 58
+     - 0.02
+     - The register file's instantiated gates, nearly always shut
+   * - Logic without the SRAMs
+     -
+     - 48.91
+     - ``power_mw - macro_power_mw`` of sign-off
+   * - SRAMs (Liberty)
+     - 20
+     - 53.20
+     - Placeholder figures of the kit's memories
+
+By unit, the flops of the four lane egresses draw 11.75 mW. Then come the ring port at 3.58,
+the crossbar at 3.11, the receive ports at 3.01, the transmit FIFOs at 2.67, the
+compression master at 2.25, the VL engines at 2.19, the receive FIFOs at 1.01, and the
+rest at under 0.6 each. Most of these are storage arrays: queues, tables and FIFOs,
+whose entries are written once in many cycles. ASAP7 has no flop with an enable, so each
+stored bit takes a hold multiplexer and a clock edge in every cycle.
+
+Gating plan
+~~~~~~~~~~~
+
+Synthesis turns the enable of every set of 8 bits or more into the kit's clock gate
+``ICGx1_ASAP7_75t_L``. The 58 instantiated gates of the register file use the same cell. It
+removes those bits' hold multiplexers, and puts as many bits behind one gate as the gate
+drives, about seven. Synthesis is chosen over gates in the RTL because it needs no RTL
+change, finds every enable in every unit, and writes hints that let the equivalence check
+follow each register to its gate. The 2,076 gates become 2,076 gated branches in the
+trees. Each is a single net from the gate to its flops, which the tree builder takes as a
+leaf and balances through the gate, so each gate stands where a leaf buffer would stand.
+A larger limit on bits per gate would have given fewer gates with trees of their own
+behind them. That is more buffers to balance, and no less power, because a buffer behind
+a gate is shut with it.
+
+The enable's activity was measured on the synthesized gated netlist by ``make
+enable-activity``. The locked bench's
+workload ran in the simulator (BENCH PASS), with a probe written by
+``scripts/enable_probe.py`` that counts the cycles in which each gate's enable is high.
+``make gating-estimate`` (``scripts/gating_estimate.py``) then takes each gated flop's
+power in release 1.1 (run r16). It expects the flop to keep its open share of that power, and charges each gate
+0.35 uW plus a flop's share for its open cycles.
+
+.. list-table:: Gated registers and expected saving (gated synthesis of run r17; power of run r16)
+   :header-rows: 1
+   :widths: 20 36 8 8 8 10 10
+
+   * - Unit
+     - Registers and enables
+     - Gates
+     - Bits
+     - Open
+     - Flops before (mW)
+     - Saving (mW)
+   * - Lane egress (4)
+     - BE and RC queue entries (write of the entry), TT table entries (``tt_time``,
+       ``tt_len``, ``tt_vl``, ``tt_first``: entry written), release store, reader's hold and
+       split words, schedule table read data, age arrival
+     - 1,068
+     - 7,632
+     - 7.9%
+     - 8.47
+     - 7.30
+   * - Ring port
+     - Egress prefetch and queue entries, dropped-descriptor queue, ingress skid buffer and
+       write store
+     - 398
+     - 2,900
+     - 12.2%
+     - 3.19
+     - 2.61
+   * - Compression master
+     - Slot values and held receive times and transparent clocks (slot written)
+     - 117
+     - 911
+     - 0.0%
+     - 1.03
+     - 0.99
+   * - Crossbar
+     - Bank read data registers (bank read)
+     - 96
+     - 768
+     - 5.6%
+     - 0.85
+     - 0.77
+   * - Receive ports (4)
+     - Write word, finish-stage frame fields, policing length, write address
+     - 196
+     - 1,388
+     - 43.2%
+     - 1.51
+     - 0.71
+   * - VL engines (4)
+     - Descriptor and bucket read data, read-modify-write fields
+     - 60
+     - 460
+     - 16.7%
+     - 0.53
+     - 0.41
+   * - Register file
+     - Lane configuration, table data and counter fields not already behind a gate
+     - 49
+     - 372
+     - 12.9%
+     - 0.35
+     - 0.28
+   * - Page allocator
+     - Discard head and list words
+     - 44
+     - 258
+     - 12.1%
+     - 0.29
+     - 0.23
+   * - Lane receive (4)
+     - FCS state and the older and newer words of the decoder
+     - 48
+     - 384
+     - 67.6%
+     - 0.23
+     - 0.04
+   * - Total
+     -
+     - 2,076
+     - 15,073
+     - 13.4%
+     - 16.45
+     - 13.32
+
+The flops are expected to save 13.3 mW. The clock tree should shrink with its sinks, from
+31,899 flop pins to 15,102 ungated flops and 2,134 gates, about 17,200 pins. If its power
+follows the count, it falls from 14.0 mW to about 7.6. Logic power on the workload is then
+expected near 48.9 - 13.3 - 6.4 = 29.2 mW, against the goal of 34.0. The hold multiplexers
+that go are part of 3.58 mW of logic, and no saving is counted for them.
+
+Ungated, and why:
+
+- The 144 receive capture flops, the 144 transmit launch flops and the 8 forwarding flops
+  hold the lane budgets, and each group hangs on one buffer beside its column (Clock trees
+  and lane skew). None of them has an enable. Synthesis is also told to give them no gate,
+  so that a later change cannot slip a gate into a budget path.
+- The synchronizers and reset synchronizers have no enable. A gate there would put a latch
+  into a crossing.
+- The receive and transmit FIFO storage, 4,736 bits, which drew 1.01 and 2.67 mW. Their
+  write enable comes from the full flag, which reads the synchronized read pointer.
+  Synthesis keeps a multiplexer for an enable whose paths carry a timing exception. Gating
+  these entries would take gates instantiated in the FIFO's RTL, whose reset handshake and
+  frame order have their own proofs. That change waits until the gated layout has shown
+  whether the goal needs it.
+- Enables that synthesis finds late: 5,896 bits (with the FIFOs) keep their multiplexer.
+  So do 248 bits in sets of fewer than 8, where a gate costs about as much as it saves.
+- Counters and state that change in most cycles: a gate there saves nothing.
+
+Reset: every register resets synchronously, so a gated register must be clocked while
+its reset is low. A synchronous reset is a write, so the enable that synthesis gates
+includes the reset term. The register file's own gates do the same by hand
+(``write | ~rst_n``). The bench's runs on the netlists, the reset runs among them, check
+this.
+
+Test enable: the gate's test enable (SE) is ``test_mode``. Synthesis ties SE low, and
+``scripts/gate_test_enable.py`` moves every such SE onto ``test_mode``. The architecture
+gives ``test_mode`` that role, and the 58 instantiated gates already have it. ``test_mode``
+is 1 throughout the ``shift`` mode and 0 in ``func``, and it is a constant for timing, so
+it adds no timed path to 2,134 enables. ``scan_en`` would open the gates only while
+shifting, and the capture cycle would then test the enable logic too. It was not chosen,
+because it switches between shift and capture and would be a timed, high-fanout net into
+every gate. With ``test_mode`` held at 1 every gate is open, so scan shift clocks every
+flop. The enable logic is then only seen in functional mode: a fault in it cannot show
+in a scan capture.
+
 Repair after routing
 --------------------
 

@@ -25,3 +25,10 @@ reason = "release 1.2 changes the registers' clocks, and is placed and routed ag
 [[goal]]
 figure = "bench_rx_fifo_peak"
 max = 9
+
+# Power without the SRAMs on the workload at TT (plan, Power): 30% below release 1.1's
+# 48.9 mW. The SRAMs' Liberty power is a placeholder, so their part counts toward no goal.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 34.0
