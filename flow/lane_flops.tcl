@@ -167,13 +167,36 @@ puts "Lane flops: $placed_flops flops placed at their pins"
 # Other port buffers
 # The flow's remove_buffers runs right after this hook and took out 183 of them (the AHB
 # inputs and ring_tx_data among them), and sign-off wants a buffer at every port. They are
-# kept from it and from later repair, as the lane buffers are.
+# kept from it and from later repair, as the lane buffers are. Each also stands FIRM on
+# the row nearest its pin, just inside the core edge of the pin: left to global
+# placement, the ring_tx_data buffers of one netlist went up to 260 um from their pins,
+# and the wire from buffer to pin took 239 ps of a 480 ps output budget.
+set core [$block getCoreArea]
+set edge_margin [expr {round(2.0 * $dbu)}]
 set kept 0
+set placed_buffers 0
 foreach bterm [$block getBTerms] {
   set buffer [port_buffer $bterm]
-  if {$buffer ne "" && ![$buffer isDoNotTouch]} {
+  if {$buffer eq ""} continue
+  if {![$buffer isDoNotTouch]} {
     $buffer setDoNotTouch 1
     incr kept
   }
+  if {[$buffer getPlacementStatus] eq "FIRM"} continue
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # A pin on the west or east edge keeps its y, one on the south or north edge its x.
+  if {$x <= [$core xMin]} {
+    set x [expr {[$core xMin] + round(0.5 * $dbu)}]
+  } elseif {$x >= [$core xMax]} {
+    set x [expr {[$core xMax] - $edge_margin}]
+  } elseif {$y <= [$core yMin]} {
+    set y [$core yMin]
+  } else {
+    set y [expr {[$core yMax] - 1}]
+  }
+  place_on_row $buffer $x $y $rows taken
+  incr placed_buffers
 }
-puts "Port buffers: $kept more kept"
+puts "Port buffers: $kept more kept, $placed_buffers placed at their pins"
