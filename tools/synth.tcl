@@ -61,11 +61,14 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # Clock gates (plan, Power)
 # Each enable of 8 register bits or more becomes an ICGx1 of the kit in place of the bits'
-# hold multiplexers, with as many bits behind one gate as its drive allows. The receive
+# hold multiplexers, with up to 48 bits behind one gate. Left to the gate's drive, about
+# seven bits shared a gate and the tree builder put a buffer behind nearly every one of
+# the 2,076 gates, so the gates' own clock pins cost 1.3 mW. With 48, an enable's bits
+# mostly share one gate and one buffer layer, as deep as before. The receive
 # capture flops, the transmit launch flops and the forwarded-clock flops hold the lane
 # budgets and get none; none of them has an enable, and the list keeps it so. The gates'
 # test enable comes out tied low, and scripts/gate_test_enable.py joins it to test_mode.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 \
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 48 \
   -except {*u_lane_rx/capture_* *u_lane_tx/launch_* *u_lane_tx/fwd_*}
 
 # The inner stages, and the hints that follow each register to its clock gate, guide the
