@@ -1,6 +1,6 @@
 # Hand-off views of the routed slice, their manifest and their read-back
 
-.PHONY: handoff handoff-check handoff-untimed handoff-cases handoff-liberty handoff-liberty-cases worst-paths \
+.PHONY: handoff handoff-check handoff-untimed handoff-cases handoff-liberty handoff-liberty-cases worst-paths gate-enables sram-hold \
         integration-tables clean-handoff
 
 HANDOFF        = $(BUILD)/handoff
@@ -239,6 +239,48 @@ $(WORST_PATHS)/%.rst: $(HANDOFF_INPUTS) scripts/worst_paths.tcl scripts/read_tim
 	  > $(WORST_PATHS)/$*.log 2>&1 || (grep -E '^Error' $(WORST_PATHS)/$*.log; exit 1)
 	@mv $@.new $@
 
+# Setup and hold of every clock gate's enable, both modes at SS, TT and FF, as one RST
+# table for the run records. In func mode each enable must be timed, and any negative
+# slack fails.
+GATE_ENABLES = $(BUILD)/gate_enables
+GATE_RUNS    = $(foreach mode,$(HANDOFF_MODES),$(mode)-SS $(mode)-TT $(mode)-FF)
+
+gate-enables: $(addprefix $(GATE_ENABLES)/,$(addsuffix .rst,$(GATE_RUNS)))
+	@printf '%s\n' ".. list-table:: Clock gates' enables" "   :header-rows: 1" \
+	  "   :widths: 8 6 8 8 8 26 8 8 26" "" "   * - Mode" "     - Corner" "     - Gates" \
+	  "     - Setup timed" "     - Worst setup (ps)" "     - Gate" "     - Hold timed" \
+	  "     - Worst hold (ps)" "     - Gate"
+	@cat $^
+
+$(GATE_ENABLES)/%.rst: $(HANDOFF_INPUTS) scripts/gate_enables.tcl scripts/read_timing.tcl
+	@mkdir -p $(GATE_ENABLES)
+	@GATE_ENABLES_OUT=$@.new \
+	$(call timing_session,$(call check_mode,$*),$(call check_corner,$*),$(HANDOFF)/ttsw_slice_$(call check_mode,$*).sdc,scripts/gate_enables.tcl,) \
+	  > $(GATE_ENABLES)/$*.log 2>&1 || (grep -E '^Error' $(GATE_ENABLES)/$*.log; exit 1)
+	@mv $@.new $@
+
+# Hold at the SRAMs' inputs at FF in both modes, against the largest rise of a flop's hold
+# time from TT to FF in the kit, since the SRAMs have a typical view only
+SRAM_HOLD = $(BUILD)/sram_hold
+SRAM_HOLD_CELLS = DFFHQNx1 DFFHQNx2 SDFHx1 SDFHx2 SDFHx4
+
+sram-hold: $(HANDOFF_INPUTS) scripts/sram_hold.tcl scripts/hold_spread.py
+	@mkdir -p $(SRAM_HOLD)
+	@for vt in L R SL; do \
+	  $(PYTHON_EXE) scripts/hold_spread.py $(call kit_lib,SEQ,$${vt}VT,TT) $(call kit_lib,SEQ,$${vt}VT,FF) \
+	    $(addsuffix _ASAP7_75t_$$vt,$(SRAM_HOLD_CELLS)) | tail -1 || exit 1; \
+	done | tee $(SRAM_HOLD)/spread.txt
+	@margin=$$(sed -n 's/^largest rise: +\([0-9.]*\) ps.*/\1/p' $(SRAM_HOLD)/spread.txt | sort -g | tail -1); \
+	test -n "$$margin" || (echo "sram-hold: no spread"; exit 1); \
+	failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  SRAM_HOLD_MARGIN_PS=$$margin \
+	  $(call timing_session,$$mode,FF,$(HANDOFF)/ttsw_slice_$$mode.sdc,scripts/sram_hold.tcl,) \
+	    > $(SRAM_HOLD)/$$mode.log 2>&1 || failed=1; \
+	  grep -E '^(Error|sram hold)' $(SRAM_HOLD)/$$mode.log; \
+	done; \
+	[ $$failed = 0 ]
+
 # Tables of the integration notes
 # They need a sign-off run, make skew-table and make handoff-check on the same layout. Power
 # and drop come from POWER_REPORT, a whole sign-off run where SIGNOFF_OUT holds a timing-only
@@ -256,4 +298,4 @@ integration-tables: $(FINAL)/ttsw_slice.gds scripts/integration_tables.tcl scrip
 clean: clean-handoff
 
 clean-handoff:
-	rm -rf $(HANDOFF) $(HANDOFF_LOGS) $(WORST_PATHS) $(INTEGRATION) $(GATED_LIBERTY)
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS) $(WORST_PATHS) $(GATE_ENABLES) $(INTEGRATION) $(GATED_LIBERTY)

@@ -49,17 +49,26 @@ power-breakdown:
 ENABLE_DIR = $(BUILD)/enable
 UNGATED_POWER ?= $(POWER_DIR)/release-1.1-workload
 
+# ENABLE_TESTS names the bench's runs, or all of them; each run's log is sim_RUN.log.
+ENABLE_TESTS ?= workload
+ENABLE_RUNS   = $(if $(filter all,$(ENABLE_TESTS)),$(patsubst +test=%,%,$(shell $(PYTHON_EXE) -c \
+                  "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")),$(ENABLE_TESTS))
+
 enable-activity: $(NETLIST) $(SCAN_DIR)/cells.v
 	@mkdir -p $(ENABLE_DIR)
 	$(PYTHON_EXE) scripts/enable_probe.py $(NETLIST) $(BUILD)/synth/ttsw_slice.registers.tsv \
 	  $(ENABLE_DIR)/enable_probe.sv $(ENABLE_DIR)/gates.tsv
 	printf '%s\n' "-v $(abspath $(SCAN_DIR)/cells.v)" $(addprefix "-v ",$(abspath $(sort $(wildcard tb/models/*.v)))) \
 	  $(abspath $(NETLIST)) $(abspath $(BENCH_FILES)) $(abspath $(ENABLE_DIR)/enable_probe.sv) > $(ENABLE_DIR)/sim.f
-	$(call simulate,$(ENABLE_DIR)/sim.f,ttsw_tb,--top enable_probe -nospecify +test=workload) \
-	  > $(ENABLE_DIR)/sim.log 2>&1 || (tail -20 $(ENABLE_DIR)/sim.log; exit 1)
-	grep -q "BENCH PASS" $(ENABLE_DIR)/sim.log
-	@echo "enable-activity: $$(grep -c '^ENABLE ' $(ENABLE_DIR)/sim.log) gates reported"
+	@for run in $(ENABLE_RUNS); do \
+	  $(call simulate,$(ENABLE_DIR)/sim.f,ttsw_tb,--top enable_probe -nospecify +test=$$run) \
+	    > $(ENABLE_DIR)/sim_$$run.log 2>&1 && grep -q "BENCH PASS" $(ENABLE_DIR)/sim_$$run.log \
+	    || { tail -20 $(ENABLE_DIR)/sim_$$run.log; exit 1; }; \
+	  echo "enable-activity: $$run passed, $$(grep -c '^ENABLE ' $(ENABLE_DIR)/sim_$$run.log) gates reported"; \
+	done
+	@cat $(ENABLE_DIR)/sim_*.log | awk '/^ENABLE / {seen[$$2] = 1; if ($$4 > 0) open[$$2] = 1} \
+	  END {shut = 0; for (gate in seen) if (!(gate in open)) shut++; print "enable-activity: " shut " gates never open"}'
 
 gating-estimate:
 	$(PYTHON_EXE) scripts/gating_estimate.py $(UNGATED_POWER)/power/instances.tsv \
-	  $(BUILD)/synth/ttsw_slice.registers.tsv $(ENABLE_DIR)/gates.tsv $(ENABLE_DIR)/sim.log
+	  $(BUILD)/synth/ttsw_slice.registers.tsv $(ENABLE_DIR)/gates.tsv $(ENABLE_DIR)/sim_workload.log

@@ -50,3 +50,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_clock_uncertainty -from [get_clocks tx_clk] -to [get_clocks $forwarded] 0
   }
 }
+
+# SRAM inputs
+# The macros have a typical view only, and a flop's hold time in the kit rises by up to
+# 9.7 ps from TT to FF (make sram-hold). The layout therefore holds every macro input
+# 10 ps beyond the core clock's hold uncertainty, and sign-off's FF figure at these pins
+# is checked against that rise.
+set_clock_uncertainty -hold 20 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]

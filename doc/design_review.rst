@@ -246,7 +246,8 @@ bound was not met:
 Release 1.1
 -----------
 
-Release 1.1 is a functional ECO on release 1.0 (``eco/release_1_1.patch``). Its cases come
+Release 1.1 is a functional ECO on release 1.0 (commit 3e18891, whose patch the tree now
+holds folded into the sources). Its cases come
 from a reading of the 1.0 records as an integrator reads a block, and each was first made
 to fail at a run or an assertion where the design was at fault. The changed plan
 (Receive handshakes, Page admission, Releases, Policing) was then reviewed in the same way
@@ -372,3 +373,64 @@ as the first plan, before the RTL was changed, and its findings are E1 to E9.
 One limit was kept as planned: ``BANKS`` is 6 to 8, inside the accepted 6 to 10, because
 64-slot pages give 512 page ids at eight banks and the two page-list macros hold 512
 entries.
+
+Release 1.2
+-----------
+
+Release 1.2 gates the clocks of registers that hold their value (plan, Power). The
+changed plan was reviewed before the gated layout was judged, with the gated synthesis and
+trial layout of run r17 to hand. The review looked for failures at mode changes and
+limits: scan shift and ``test_mode``, reset, late enables, registers left stale by a
+gate, and gates on lane budget paths. It found the three cases below. It also checked
+the following and found them sound, reading the netlists of r17:
+
+- Every gate has its test enable on ``test_mode``, and no gate stands behind another.
+- No enable reads another clock domain, ``core_rst_n`` or a path with a timing exception.
+- The lane capture, launch and forwarding flops, the synchronizers and the FIFO storage
+  have no gate.
+- The register file's gates are open through reset.
+- Every flop keeps its gate and polarity from synthesis to the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan took each gate as a leaf of the tree, a single net to its flops. In the
+       r17 layout 2,083 of the 2,134 gates drive a BUFx4f or BUFx6f that the tree
+       builder put behind them, and the trees hold 3,285 buffers against 1,876 in
+       release 1.1. The expected fall of the tree's power from 14.0 to 7.6 mW had no
+       basis. It fell to 12.19 mW, and the gates themselves drew 1.30 mW.
+     - minor
+     - Up to 48 bits share a gate (596 gates in place of 2,076), one buffer layer deep
+       as before. The plan now gives the tree as built and the measured figures.
+     - power check of r17 and r18, ``make power-breakdown``
+   * - G2
+     - With the gates' test enable on ``test_mode``, every gate is open in a scan
+       capture, so a fault in an enable cone cannot be seen by scan. For example, a
+       stuck-at-0 enable of a compression master slot never writes the slot in
+       functional mode, but the capture cycle loads it anyway. Release 1.1 tested the
+       same logic through the hold multiplexers.
+     - minor
+     - None in 1.2. The architecture gives ``test_mode`` the gates' test enable, and the
+       modes hold no capture mode to time a ``scan_en`` path into 2,134 gates. It is a
+       test hole, listed in the verification and integration notes. The fix for a later
+       release is to drive SE from ``scan_en`` and add a capture mode.
+     - listed, no run
+   * - G3
+     - 528 of the 2,076 gates of r17 never open on the workload, and none of their
+       registers has a reset. On the workload alone no write through them is simulated
+       on the netlist (compression master slots, TT table entries, the RC queues).
+     - minor
+     - The bench's other eleven runs with the same probe open all but 204 of the 2,076.
+       The 204 hold the TT queue entries that no run reaches in the four lane egresses
+       (``tt_time``, ``tt_len``, ``tt_vl``, ``tt_first``) and three compression master
+       slots. Sign-off's gatesim runs every run on both netlists, and the equivalence
+       check covers the 204.
+     - ``make enable-activity ENABLE_TESTS=all`` (r17), sign-off's gatesim
+
