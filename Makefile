@@ -21,7 +21,7 @@ RESULTS = $(BUILD)/flow/results/asap7/ttsw_slice/base
 REPORTS = $(BUILD)/flow/reports/asap7/ttsw_slice/base
 NETLIST = $(BUILD)/synth/ttsw_slice.v
 
-.PHONY: all release-tree frozen-reference frozen-case drc-tally drc-rest synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route eco final signoff drc-draws lane-spread early picture picture-routed clean FORCE
+.PHONY: all release-tree frozen-reference frozen-case gate-test-enable-case drc-tally drc-rest synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route eco final signoff drc-draws lane-spread early picture picture-routed clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -119,6 +119,14 @@ $(NETLIST): $(BUILD)/keys/synth
 	$(PYTHON_EXE) scripts/gate_test_enable.py $(BUILD)/synth/ttsw_slice.synth.v $@
 	tclsh scripts/unit_cells.tcl $(NETLIST) > $(BUILD)/synth/unit_cells.txt
 	@cat $(BUILD)/synth/unit_cells.txt
+
+# The test enable script on a netlist whose gate has SE on a data net must fail.
+gate-test-enable-case:
+	@mkdir -p $(BUILD)/synth
+	@if $(PYTHON_EXE) scripts/gate_test_enable.py tests/cases/gate_se_on_data.v $(BUILD)/synth/case.v; then \
+	  echo "gate-test-enable-case: passed a gate with SE on a data net"; exit 1; \
+	fi; \
+	echo "gate-test-enable-case: failed as expected"
 
 # Floorplan: core size, pins, macros, taps, power grid and scan flops
 floorplan: $(RESULTS)/2_floorplan.odb

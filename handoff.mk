@@ -1,6 +1,6 @@
 # Hand-off views of the routed slice, their manifest and their read-back
 
-.PHONY: handoff handoff-check handoff-untimed handoff-cases handoff-liberty handoff-liberty-cases worst-paths gate-enables sram-hold \
+.PHONY: handoff handoff-check handoff-untimed handoff-cases handoff-liberty handoff-liberty-cases worst-paths gate-enables sram-hold gate-enables-case sram-hold-case \
         integration-tables clean-handoff
 
 HANDOFF        = $(BUILD)/handoff
@@ -259,19 +259,23 @@ $(GATE_ENABLES)/%.rst: $(HANDOFF_INPUTS) scripts/gate_enables.tcl scripts/read_t
 	  > $(GATE_ENABLES)/$*.log 2>&1 || (grep -E '^Error' $(GATE_ENABLES)/$*.log; exit 1)
 	@mv $@.new $@
 
-# Hold at the SRAMs' inputs at FF in both modes, against the largest rise of a flop's hold
-# time from TT to FF in the kit, since the SRAMs have a typical view only
+# Hold at the SRAMs' inputs at FF in both modes, against the largest rise of a flop's data
+# pin hold time from TT to FF in the kit, since the SRAMs have a typical view only
 SRAM_HOLD = $(BUILD)/sram_hold
 SRAM_HOLD_CELLS = DFFHQNx1 DFFHQNx2 SDFHx1 SDFHx2 SDFHx4
 
+vt_suffix = $(patsubst %VT,%,$(1))
+sram_spread = $(PYTHON_EXE) scripts/hold_spread.py $(call kit_lib,SEQ,$(1),TT) $(call kit_lib,SEQ,$(1),FF) D \
+                $(addsuffix _ASAP7_75t_$(call vt_suffix,$(1)),$(SRAM_HOLD_CELLS)) | tail -1
+
 sram-hold: $(HANDOFF_INPUTS) scripts/sram_hold.tcl scripts/hold_spread.py
 	@mkdir -p $(SRAM_HOLD)
-	@for vt in L R SL; do \
-	  $(PYTHON_EXE) scripts/hold_spread.py $(call kit_lib,SEQ,$${vt}VT,TT) $(call kit_lib,SEQ,$${vt}VT,FF) \
-	    $(addsuffix _ASAP7_75t_$$vt,$(SRAM_HOLD_CELLS)) | tail -1 || exit 1; \
-	done | tee $(SRAM_HOLD)/spread.txt
+	@{ $(call sram_spread,LVT) && $(call sram_spread,RVT) && $(call sram_spread,SLVT); } > $(SRAM_HOLD)/spread.txt
+	@cat $(SRAM_HOLD)/spread.txt
 	@margin=$$(sed -n 's/^largest rise: +\([0-9.]*\) ps.*/\1/p' $(SRAM_HOLD)/spread.txt | sort -g | tail -1); \
-	test -n "$$margin" || (echo "sram-hold: no spread"; exit 1); \
+	if [ -z "$$margin" ] || [ $$(grep -c '^largest rise' $(SRAM_HOLD)/spread.txt) != 3 ]; then \
+	  echo "sram-hold: the spread of hold times was not read"; exit 1; \
+	fi; \
 	failed=0; \
 	for mode in $(HANDOFF_MODES); do \
 	  SRAM_HOLD_MARGIN_PS=$$margin \
@@ -280,6 +284,26 @@ sram-hold: $(HANDOFF_INPUTS) scripts/sram_hold.tcl scripts/hold_spread.py
 	  grep -E '^(Error|sram hold)' $(SRAM_HOLD)/$$mode.log; \
 	done; \
 	[ $$failed = 0 ]
+
+# Broken cases: the enables without their checks must fail gate-enables, and a margin far
+# above any slack must fail sram-hold.
+gate-enables-case: $(HANDOFF_INPUTS) scripts/gate_enables.tcl tests/cases/gate_enables_untimed.sdc
+	@mkdir -p $(GATE_ENABLES)
+	@if GATE_ENABLES_OUT=$(GATE_ENABLES)/case.rst \
+	    $(call timing_session,func,TT,$(HANDOFF)/ttsw_slice_func.sdc tests/cases/gate_enables_untimed.sdc,scripts/gate_enables.tcl,) \
+	    > $(GATE_ENABLES)/case.log 2>&1; then \
+	  echo "gate-enables-case: passed with the enables untimed"; exit 1; \
+	fi; \
+	grep '^Error' $(GATE_ENABLES)/case.log; echo "gate-enables-case: failed as expected"
+
+sram-hold-case: $(HANDOFF_INPUTS) scripts/sram_hold.tcl
+	@mkdir -p $(SRAM_HOLD)
+	@if SRAM_HOLD_MARGIN_PS=1000 \
+	    $(call timing_session,func,FF,$(HANDOFF)/ttsw_slice_func.sdc,scripts/sram_hold.tcl,) \
+	    > $(SRAM_HOLD)/case.log 2>&1; then \
+	  echo "sram-hold-case: passed a margin of 1000 ps"; exit 1; \
+	fi; \
+	grep 'missed' $(SRAM_HOLD)/case.log | head -2; echo "sram-hold-case: failed as expected"
 
 # Tables of the integration notes
 # They need a sign-off run, make skew-table and make handoff-check on the same layout. Power

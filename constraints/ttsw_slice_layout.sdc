@@ -52,8 +52,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # SRAM inputs
-# The macros have a typical view only, and a flop's hold time in the kit rises by up to
-# 9.7 ps from TT to FF (make sram-hold). The layout therefore holds every macro input
-# 10 ps beyond the core clock's hold uncertainty, and sign-off's FF figure at these pins
-# is checked against that rise.
-set_clock_uncertainty -hold 20 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+# The macros have a typical view only, and the hold time of a flop's data pin in the kit
+# rises by up to 14.4 ps from TT to FF (make sram-hold). The layout therefore holds every
+# macro input 15 ps beyond the core clock's hold uncertainty, and sign-off's FF figure at
+# these pins is checked against that rise.
+set_clock_uncertainty -hold 25 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]

@@ -971,16 +971,19 @@ Gating plan
 ~~~~~~~~~~~
 
 Synthesis turns the enable of every set of 8 bits or more into the kit's clock gate
-``ICGx1_ASAP7_75t_L``. The 58 instantiated gates of the register file use the same cell. It
-removes those bits' hold multiplexers, and puts as many bits behind one gate as the gate
-drives, about seven. Synthesis is chosen over gates in the RTL because it needs no RTL
-change, finds every enable in every unit, and writes hints that let the equivalence check
-follow each register to its gate. The 2,076 gates become 2,076 gated branches in the
-trees. Each is a single net from the gate to its flops, which the tree builder takes as a
-leaf and balances through the gate, so each gate stands where a leaf buffer would stand.
-A larger limit on bits per gate would have given fewer gates with trees of their own
-behind them. That is more buffers to balance, and no less power, because a buffer behind
-a gate is shut with it.
+``ICGx1_ASAP7_75t_L``. The 58 instantiated gates of the register file use the same cell.
+The gate takes the place of those bits' hold multiplexers, and up to 48 bits share one
+gate. Synthesis is chosen over gates in the RTL because it needs no RTL change, finds
+every enable in every unit, and writes hints that let the equivalence check follow each
+register to its gate. The 465 enables of 8 bits or more (8 to 144 bits, 20 on the median)
+get 596 gates.
+
+The first trial (r17) let each gate's drive set its bits, about seven, and gave 2,076
+gates. The tree builder still put a BUFx4f or BUFx6f behind nearly every gate, so a gated
+branch is the gate and one buffer layer to its flops. The builder balances branches behind
+gates against the rest of the tree, and the skew table counts every register, gated or
+not. With up to 48 bits a gate still needs only that one layer, and the domain has a
+quarter of the gated branches to balance.
 
 The enable's activity was measured on the synthesized gated netlist by ``make
 enable-activity``. The locked bench's
@@ -989,6 +992,9 @@ workload ran in the simulator (BENCH PASS), with a probe written by
 ``make gating-estimate`` (``scripts/gating_estimate.py``) then takes each gated flop's
 power in release 1.1 (run r16). It expects the flop to keep its open share of that power, and charges each gate
 0.35 uW plus a flop's share for its open cycles.
+
+The table below was made before the gated layout was measured, from the 2,076-gate
+synthesis of r17. The 596 gates hold the same bits behind the same enables.
 
 .. list-table:: Gated registers and expected saving (gated synthesis of run r17; power of run r16)
    :header-rows: 1
@@ -1075,11 +1081,12 @@ power in release 1.1 (run r16). It expects the flop to keep its open share of th
      - 16.45
      - 13.32
 
-The flops are expected to save 13.3 mW. The clock tree should shrink with its sinks, from
-31,899 flop pins to 15,102 ungated flops and 2,134 gates, about 17,200 pins. If its power
-follows the count, it falls from 14.0 mW to about 7.6. Logic power on the workload is then
-expected near 48.9 - 13.3 - 6.4 = 29.2 mW, against the goal of 34.0. The hold multiplexers
-that go are part of 3.58 mW of logic, and no saving is counted for them.
+The flops were expected to save 13.3 mW. The tree was expected to shrink with its sinks,
+from 31,899 flop pins to 15,102 ungated flops and 2,134 gates, about 17,200 pins. If its
+power followed the count, it would fall from 14.0 mW to about 7.6. Logic power on the
+workload was then expected near 48.9 - 13.3 - 6.4 = 29.2 mW, against the goal of 34.0.
+The hold multiplexers that go are part of 3.58 mW of logic, and no saving was counted for
+them. The measured figures follow the list of what stays ungated.
 
 Ungated, and why:
 
@@ -1098,6 +1105,44 @@ Ungated, and why:
 - Enables that synthesis finds late: 5,896 bits (with the FIFOs) keep their multiplexer.
   So do 248 bits in sets of fewer than 8, where a gate costs about as much as it saves.
 - Counters and state that change in most cycles: a gate there saves nothing.
+
+Measured on the workload at TT, the gated trial layout of run r18 draws 31.29 mW of logic.
+Release 1.1 drew 48.91 mW. The record run adds hold buffers at the SRAM inputs to this
+layout.
+
+.. list-table:: Logic power by kind, mW
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind
+     - Release 1.1 (r16)
+     - Expected
+     - Release 1.2 (r18)
+   * - Flops
+     - 31.33
+     - 18.0
+     - 17.39
+   * - Clock tree
+     - 13.98
+     - 7.6
+     - 10.29
+   * - Clock gates
+     - 0.02
+     - (in the flops)
+     - 0.34
+   * - Gates and multiplexers
+     - 3.58
+     - 3.58
+     - 3.27
+   * - Logic
+     - 48.91
+     - 29.2
+     - 31.29
+
+The flops came out as expected. The tree kept more than its share of the sinks, because
+the buffers behind the gates are part of it and the top of the tree still spans the whole
+die for 15,102 ungated flops. The next candidates are the FIFO storage, which needs gates
+in the RTL, and the crossbar's bank data registers.
 
 Reset: every register resets synchronously, so a gated register must be clocked while
 its reset is low. A synchronous reset is a write, so the enable that synthesis gates

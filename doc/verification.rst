@@ -258,6 +258,22 @@ netlist. Runs r06, r08, r10 and r12 give their results.
 Run r12 also passed every bench run on the synthesized and on the final netlist, from
 three random starts and from all ones.
 
+Release 1.2 changes no RTL, bench or model file: the bench, the cell and memory models and
+the model are locked as release 1.1 left them. Its clock gates come from synthesis, so
+the bench meets them only in the netlists. Sign-off's gatesim runs all twelve runs on the
+synthesized and the final netlist. Before any layout, all twelve also passed on the gated
+synthesized netlist of run r17 in the four-state simulator, from X. The equivalence check
+compares each gated register with the RTL's register and its enable, with ``scan_en`` and
+``test_mode`` held at 0. ``make enable-activity ENABLE_TESTS=all`` counts the cycles in
+which each gate is open. In r17, 204 of the 2,076 inferred gates never opened in any run.
+They hold the TT queue entries that no run reaches in the four lane egresses and three
+compression master slots, so no write through those gates is simulated. The equivalence
+check alone covers them.
+
+The gates' test enable is ``test_mode``, so every gate is open in a scan capture, and a
+fault in an enable's logic cannot show in scan (review row G2). Release 1.1 tested the
+same logic through its hold multiplexers. The gates hold 15,073 bits behind 465 enables.
+
 Not covered by the bench:
 
 - Ring ingress disabled by ``CTRL[4]``, and the end of an RC or BE frame against the next

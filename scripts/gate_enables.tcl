@@ -21,14 +21,18 @@ set failed 0
 foreach delay {max min} {
   set paths [find_timing_paths -path_delay $delay -to $enables -group_path_count [llength $enables] \
     -endpoint_path_count 1 -sort_by_slack]
-  set timed [llength $paths]
+  set ends {}
+  foreach path $paths {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set timed [llength [lsort -unique $ends]]
   if {$timed == 0} {
     puts "Error: no $delay path reaches a clock gate's enable"
     exit 1
   }
   set worst [lindex $paths 0]
   set slack [get_property $worst slack]
-  set gate [get_full_name [get_property [get_property $worst endpoint] instance]]
+  set gate [get_full_name [get_cells -of_objects [get_property $worst endpoint]]]
   append row "\n     - $timed\n     - [format %+.1f $slack]\n     - ``$gate``"
   if {$mode eq "func" && $timed < [llength $enables]} {
     puts "Error: $delay checks time $timed of [llength $enables] enables in func mode"

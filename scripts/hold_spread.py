@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """How far the kit's flop hold times rise from TT to FF.
 
-Usage: hold_spread.py TT_LIB FF_LIB CELL...
+Usage: hold_spread.py TT_LIB FF_LIB PIN CELL...
 
-For each CELL, every hold_rising constraint table (rise and fall, every data pin) is read
+For each CELL, every hold_rising constraint table (rise and fall) of its pin PIN is read
 at TT and at FF, entry by entry, and the largest rise from TT to FF is printed with its
 cell, pin and table. The SRAMs have a typical view only, so this rise is the margin that
 hold at their pins must keep at FF. Fails on a cell or a table that it cannot find in
@@ -40,13 +40,15 @@ def block(text, start):
     fail("unbalanced braces")
 
 
-def hold_tables(text, cell):
+def hold_tables(text, cell, pin_name):
     match = re.search(r"\bcell\s*\(\s*\"?%s\"?\s*\)" % re.escape(cell), text)
     if not match:
         fail(f"no cell {cell}")
     body = block(text, match.end())
     tables = {}
     for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)", body):
+        if pin.group(1) != pin_name:
+            continue
         pin_body = block(body, pin.end())
         for timing in re.finditer(r"\btiming\s*\(\s*\)", pin_body):
             timing_body = block(pin_body, timing.end())
@@ -61,17 +63,18 @@ def hold_tables(text, cell):
                                                                  values.group(1))]
                 tables[(pin.group(1), edge)] = numbers
     if not tables:
-        fail(f"cell {cell} has no hold_rising table")
+        fail(f"cell {cell} has no hold_rising table on pin {pin_name}")
     return tables
 
 
 def main(argv):
-    if len(argv) < 4:
-        fail("usage: hold_spread.py TT_LIB FF_LIB CELL...")
+    if len(argv) < 5:
+        fail("usage: hold_spread.py TT_LIB FF_LIB PIN CELL...")
     typical, fast = read(argv[1]), read(argv[2])
+    pin = argv[3]
     worst = None
-    for cell in argv[3:]:
-        at_tt, at_ff = hold_tables(typical, cell), hold_tables(fast, cell)
+    for cell in argv[4:]:
+        at_tt, at_ff = hold_tables(typical, cell, pin), hold_tables(fast, cell, pin)
         if at_tt.keys() != at_ff.keys():
             fail(f"cell {cell}: the corners have other hold tables")
         for key, values in at_tt.items():
