@@ -63,7 +63,7 @@ frozen-case:
 	@test -f $(FINAL)/ttsw_slice.def -a -f $(FINAL)/ttsw_slice.gds || (echo "frozen-case: no final layout in $(FINAL)"; exit 1)
 	rm -rf $(FROZEN_CASE)
 	mkdir -p $(FROZEN_CASE)
-	$(PYTHON_EXE) scripts/move_pin.py 'ahb_haddr[0]' 456 $(FINAL)/ttsw_slice.def \
+	python3 scripts/move_pin.py 'ahb_haddr[0]' 456 $(FINAL)/ttsw_slice.def \
 	  > $(FROZEN_CASE)/ttsw_slice.def
 	ln -s $(abspath $(FINAL))/ttsw_slice.gds $(FROZEN_CASE)/ttsw_slice.gds
 	@if signoff run $(SIGNOFF_CONFIG) --only frozen -D layout=$(FROZEN_CASE) --out $(FROZEN_CASE)/signoff \
@@ -116,14 +116,14 @@ $(NETLIST): $(BUILD)/keys/synth
 	@mkdir -p $(BUILD)/synth
 	$(call synthesize,$(BUILD)/synth,$(SDC_FUNC),$(RTL_FILES)) > $(BUILD)/synth/synth.log 2>&1 \
 	  || (tail -20 $(BUILD)/synth/synth.log; exit 1)
-	$(PYTHON_EXE) scripts/gate_test_enable.py $(BUILD)/synth/ttsw_slice.synth.v $@
+	python3 scripts/gate_test_enable.py $(BUILD)/synth/ttsw_slice.synth.v $@
 	tclsh scripts/unit_cells.tcl $(NETLIST) > $(BUILD)/synth/unit_cells.txt
 	@cat $(BUILD)/synth/unit_cells.txt
 
 # The test enable script on a netlist whose gate has SE on a data net must fail.
 gate-test-enable-case:
 	@mkdir -p $(BUILD)/synth
-	@if $(PYTHON_EXE) scripts/gate_test_enable.py tests/cases/gate_se_on_data.v $(BUILD)/synth/case.v; then \
+	@if python3 scripts/gate_test_enable.py tests/cases/gate_se_on_data.v $(BUILD)/synth/case.v; then \
 	  echo "gate-test-enable-case: passed a gate with SE on a data net"; exit 1; \
 	fi; \
 	echo "gate-test-enable-case: failed as expected"

@@ -265,7 +265,7 @@ SRAM_HOLD = $(BUILD)/sram_hold
 SRAM_HOLD_CELLS = DFFHQNx1 DFFHQNx2 SDFHx1 SDFHx2 SDFHx4
 
 vt_suffix = $(patsubst %VT,%,$(1))
-sram_spread = $(PYTHON_EXE) scripts/hold_spread.py $(call kit_lib,SEQ,$(1),TT) $(call kit_lib,SEQ,$(1),FF) D \
+sram_spread = python3 scripts/hold_spread.py $(call kit_lib,SEQ,$(1),TT) $(call kit_lib,SEQ,$(1),FF) D \
                 $(addsuffix _ASAP7_75t_$(call vt_suffix,$(1)),$(SRAM_HOLD_CELLS)) | tail -1
 
 sram-hold: $(HANDOFF_INPUTS) scripts/sram_hold.tcl scripts/hold_spread.py

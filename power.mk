@@ -8,7 +8,7 @@ POWER_DIR = $(BUILD)/power
 # The workload runs in the simulator with a probe of the pins beside the bench, which
 # prints when frame traffic began and ended. signoff/ttsw_slice_idle.toml takes its window
 # from there, and idle-power runs sign-off's power check on that window alone.
-BENCH_FILES = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
 idle-window:
 	@mkdir -p $(POWER_DIR)
@@ -40,7 +40,7 @@ POWER_RUN ?= $(SIGNOFF_OUT)
 POWER_DEF ?= $(FINAL)/ttsw_slice.def
 
 power-breakdown:
-	$(PYTHON_EXE) scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_DEF)
+	python3 scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_DEF)
 
 # Clock gates' activity on the workload
 # The synthesized netlist runs the locked bench's workload with a probe of every gate's
@@ -51,12 +51,12 @@ UNGATED_POWER ?= $(POWER_DIR)/release-1.1-workload
 
 # ENABLE_TESTS names the bench's runs, or all of them; each run's log is sim_RUN.log.
 ENABLE_TESTS ?= workload
-ENABLE_RUNS   = $(if $(filter all,$(ENABLE_TESTS)),$(patsubst +test=%,%,$(shell $(PYTHON_EXE) -c \
+ENABLE_RUNS   = $(if $(filter all,$(ENABLE_TESTS)),$(patsubst +test=%,%,$(shell python3 -c \
                   "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")),$(ENABLE_TESTS))
 
 enable-activity: $(NETLIST) $(SCAN_DIR)/cells.v
 	@mkdir -p $(ENABLE_DIR)
-	$(PYTHON_EXE) scripts/enable_probe.py $(NETLIST) $(BUILD)/synth/ttsw_slice.registers.tsv \
+	python3 scripts/enable_probe.py $(NETLIST) $(BUILD)/synth/ttsw_slice.registers.tsv \
 	  $(ENABLE_DIR)/enable_probe.sv $(ENABLE_DIR)/gates.tsv
 	printf '%s\n' "-v $(abspath $(SCAN_DIR)/cells.v)" $(addprefix "-v ",$(abspath $(sort $(wildcard tb/models/*.v)))) \
 	  $(abspath $(NETLIST)) $(abspath $(BENCH_FILES)) $(abspath $(ENABLE_DIR)/enable_probe.sv) > $(ENABLE_DIR)/sim.f
@@ -70,5 +70,5 @@ enable-activity: $(NETLIST) $(SCAN_DIR)/cells.v
 	  END {shut = 0; for (gate in seen) if (!(gate in open)) shut++; print "enable-activity: " shut " gates never open"}'
 
 gating-estimate:
-	$(PYTHON_EXE) scripts/gating_estimate.py $(UNGATED_POWER)/power/instances.tsv \
+	python3 scripts/gating_estimate.py $(UNGATED_POWER)/power/instances.tsv \
 	  $(BUILD)/synth/ttsw_slice.registers.tsv $(ENABLE_DIR)/gates.tsv $(ENABLE_DIR)/sim_workload.log
