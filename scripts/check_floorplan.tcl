@@ -71,7 +71,23 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($synthesized_area + $macro_area) / ($core_width * $core_height)}]
-if {abs($utilization - 0.56) > 0.015} {
+
+# Since the RTL freeze the core is frozen (FROZEN_CORE), sized then for 56.0%. A later
+# netlist must then sit in exactly that core and may not crowd it beyond 57.5%. A smaller
+# one, such as the gated netlist of release 1.2, leaves it emptier, and that is reported.
+if {[info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne ""} {
+  lassign $::env(FROZEN_CORE) frozen_width frozen_height
+  if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
+    lappend failures [format "core is %.3f x %.3f um, not the frozen %.3f x %.3f" \
+      $core_width $core_height $frozen_width $frozen_height]
+  }
+  if {$utilization > 0.575} {
+    lappend failures [format "the netlist fills %.1f%% of the frozen core, over 57.5%%" [expr {100 * $utilization}]]
+  } elseif {$utilization < 0.545} {
+    puts [format "Note: the netlist fills %.1f%% of the frozen core, sized for 56%% at the RTL freeze" \
+      [expr {100 * $utilization}]]
+  }
+} elseif {abs($utilization - 0.56) > 0.015} {
   lappend failures [format "starting utilization is %.1f%%, not 56%%" [expr {100 * $utilization}]]
 }
 
@@ -414,7 +430,7 @@ if {$slvt_share > 28.0} {
   lappend failures [format "SLVT takes %.1f%% of the cells, above 28%%" $slvt_share]
 }
 
-puts [format "Floorplan: core %.2f x %.2f um, starting utilization %.1f%%" $core_width $core_height [expr {100 * $utilization}]]
+puts [format "Floorplan: core %.2f x %.2f um, filled %.1f%% by the synthesized netlist and macros" $core_width $core_height [expr {100 * $utilization}]]
 if {[llength $failures]} {
   foreach failure $failures { puts "FAIL: $failure" }
   error "floorplan check failed: [llength $failures] problems"
