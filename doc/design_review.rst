@@ -432,5 +432,5 @@ the following and found them sound, reading the netlists of r17:
        (``tt_time``, ``tt_len``, ``tt_vl``, ``tt_first``) and three compression master
        slots. Sign-off's gatesim runs every run on both netlists, and the equivalence
        check covers the 204.
-     - ``make enable-activity ENABLE_TESTS=all`` (r17), sign-off's gatesim
+     - the probe on all twelve runs in r17, now ``make enable-activity ENABLE_TESTS=all``, and sign-off's gatesim
 

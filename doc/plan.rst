@@ -1107,8 +1107,9 @@ Ungated, and why:
 - Counters and state that change in most cycles: a gate there saves nothing.
 
 Measured on the workload at TT, the gated trial layout of run r18 draws 31.29 mW of logic.
-Release 1.1 drew 48.91 mW. The record run adds hold buffers at the SRAM inputs to this
-layout.
+Release 1.1 drew 48.91 mW. The record run r20 added hold buffers at the SRAM inputs to
+this layout and measured 31.44 mW, with 28.11 mW on the idle stretch (46.17 in release
+1.1).
 
 .. list-table:: Logic power by kind, mW
    :header-rows: 1

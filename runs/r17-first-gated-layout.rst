@@ -19,7 +19,7 @@ Synthesis
 
 Release 1.1's RTL gave 124,811 cells without gates. The locked bench passed all twelve
 runs on the synthesized gated netlist in the four-state simulator, from X, with the enable
-probe beside it (``make enable-activity ENABLE_TESTS=all``). On the workload the enables
+probe beside it. ``make enable-activity ENABLE_TESTS=all`` now runs the same. On the workload the enables
 were open in 13.4% of the cycles, weighted by bits. 528 gates never opened on the
 workload, and 204 never opened in any run. Those 204 hold the TT queue entries that no
 run reaches and three compression master slots. The placed netlist is equivalent to the

@@ -157,6 +157,53 @@ draws. Area is the standard-cell area with macros.
      - not routed again
      - 0
      - 38,829
+   * - r16
+     - Power of release 1.1 on the workload and idle (r15 layout)
+     - power only
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - 38,829
+   * - r17
+     - First gated layout, 2,076 gates; port buffers at their pins
+     - sign-off, power and slack
+     - +170
+     - 0
+     - +8.6
+     - not read
+     - not run
+     - not read
+   * - r18
+     - Gates of up to 48 bits (596), SRAM hold 10 ps in layout
+     - sign-off, power
+     - +23 (flow)
+     - 0
+     - +2.7 (flow)
+     - not read
+     - not run
+     - not read
+   * - r19
+     - Record run on 5b270a8, stopped: SRAM hold margin too small
+     - sign-off, 11 checks
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+   * - r20
+     - Record run of release 1.2, clean checkout of e83d3d1
+     - sign-off, record
+     - +54
+     - 0
+     - +10.5
+     - not read
+     - 0
+     - 37,484
 
-``signoff.csv`` holds the main figures of r10 (``ttsw_slice``) and of r12 (``ttsw_slice_eco``), written by ``signoff run --record``. Each
-later sign-off run compares its figures with it.
+``signoff.csv`` holds the main figures of the recorded runs, written by ``signoff run
+--record``: r12 for release 1.1 (``ttsw_slice_eco``) and r20 for release 1.2
+(``ttsw_slice``, which replaced r10's rows of release 1.0). Each later sign-off run of a
+configuration compares its figures with its rows.
