@@ -1,10 +1,10 @@
-// Dual-clock FIFO with Gray pointers. Storage is written in the write domain and read
-// through a mux selected by the read pointer. A reset of either side holds both sides
-// empty: each side raises a request on its own reset, and the faster side keeps it up
-// until the slower side has seen it, because a short reset of a fast clock can fall
-// between two edges of a slow one. The slower side's reset always outlasts two edges of
-// the faster clock, so it drops its request as soon as its own reset ends and takes data
-// from its first cycle.
+// Dual-clock FIFO with Gray pointers, written in the write domain and read through a mux
+// selected by the read pointer. A reset of either side empties it from both sides. The side
+// in reset raises a request and keeps its pointer, and the other side holds while it sees
+// the request, clears its own pointer and answers with a grant. The requesting side clears
+// its pointer as its request falls, which is after the acknowledge on a side that waits for
+// one and two cycles after the reset on the slower side, so a pointer steps back to 0 only
+// while the other side holds its copy of it cleared.
 module cdc_fifo #(
   parameter WIDTH           = 37,
   parameter ADDR_BITS       = 3,
@@ -29,40 +29,104 @@ module cdc_fifo #(
   localparam DEPTH = 1 << ADDR_BITS;
 
   // reset handshake, write side
-  reg  w_request;
-  wire w_ack;
-  wire w_sees_r;
-  wire w_hold;
+  reg  [1:0] w_settle;
+  reg        w_pending;
+  reg        w_request;
+  reg        w_grant;
+  wire       w_ack;
+  wire       w_sees_r;
+  wire       w_raise;
+  wire       w_release;
+  wire       w_clear;
+  wire       w_hold;
+
+  // A waiting side raises a new request only once the acknowledge of the last one has
+  // fallen, so an acknowledge always answers the request that is up. The request then
+  // stays up for two cycles after the reset, so that u_w_sees_r shows the read side's
+  // request again before the hold can end.
+  assign w_raise   = (~wrst_n | w_pending) & (~w_ack | (WRITE_WAITS_ACK == 0));
+  assign w_release = w_request & w_settle[1] & (w_ack | (WRITE_WAITS_ACK == 0));
 
   always @(posedge wclk) begin
     if (!wrst_n) begin
+      w_settle <= 2'b00;
+      w_grant  <= 1'b0;
+    end else begin
+      w_settle <= {w_settle[0], 1'b1};
+      w_grant  <= w_sees_r;
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (w_raise) begin
+      w_pending <= 1'b0;
       w_request <= 1'b1;
-    end else if (w_ack || WRITE_WAITS_ACK == 0) begin
-      w_request <= 1'b0;
+    end else begin
+      if (!wrst_n) begin
+        w_pending <= 1'b1;
+      end
+      if (w_release) begin
+        w_request <= 1'b0;
+      end
     end
   end
 
   // reset handshake, read side
-  reg  r_request;
-  wire r_ack;
-  wire r_sees_w;
-  wire r_hold;
+  reg  [1:0] r_settle;
+  reg        r_pending;
+  reg        r_request;
+  reg        r_grant;
+  wire       r_ack;
+  wire       r_sees_w;
+  wire       r_raise;
+  wire       r_release;
+  wire       r_clear;
+  wire       r_hold;
+
+  assign r_raise   = (~rrst_n | r_pending) & (~r_ack | (READ_WAITS_ACK == 0));
+  assign r_release = r_request & r_settle[1] & (r_ack | (READ_WAITS_ACK == 0));
 
   always @(posedge rclk) begin
     if (!rrst_n) begin
-      r_request <= 1'b1;
-    end else if (r_ack || READ_WAITS_ACK == 0) begin
-      r_request <= 1'b0;
+      r_settle <= 2'b00;
+      r_grant  <= 1'b0;
+    end else begin
+      r_settle <= {r_settle[0], 1'b1};
+      r_grant  <= r_sees_w;
     end
   end
 
-  sync_2ff #(.WIDTH(1)) u_w_sees_r (.clk(wclk), .rst_n(wrst_n), .d(r_request), .q(w_sees_r));
-  sync_2ff #(.WIDTH(1)) u_r_ack    (.clk(rclk), .rst_n(rrst_n), .d(w_sees_r),  .q(r_ack));
-  sync_2ff #(.WIDTH(1)) u_r_sees_w (.clk(rclk), .rst_n(rrst_n), .d(w_request), .q(r_sees_w));
-  sync_2ff #(.WIDTH(1)) u_w_ack    (.clk(wclk), .rst_n(wrst_n), .d(r_sees_w),  .q(w_ack));
+  always @(posedge rclk) begin
+    if (r_raise) begin
+      r_pending <= 1'b0;
+      r_request <= 1'b1;
+    end else begin
+      if (!rrst_n) begin
+        r_pending <= 1'b1;
+      end
+      if (r_release) begin
+        r_request <= 1'b0;
+      end
+    end
+  end
 
-  assign w_hold = ~wrst_n | (w_request & (WRITE_WAITS_ACK != 0)) | w_sees_r;
-  assign r_hold = ~rrst_n | (r_request & (READ_WAITS_ACK != 0)) | r_sees_w;
+  // The acknowledge synchronizers are not cleared by their own side's reset, because a
+  // waiting side must see a real low before it raises its next request.
+  sync_2ff #(.WIDTH(1)) u_w_sees_r (.clk(wclk), .rst_n(wrst_n), .d(r_request), .q(w_sees_r));
+  sync_2ff #(.WIDTH(1)) u_r_ack    (.clk(rclk), .rst_n(1'b1),   .d(w_grant),   .q(r_ack));
+  sync_2ff #(.WIDTH(1)) u_r_sees_w (.clk(rclk), .rst_n(rrst_n), .d(w_request), .q(r_sees_w));
+  sync_2ff #(.WIDTH(1)) u_w_ack    (.clk(wclk), .rst_n(1'b1),   .d(r_grant),   .q(w_ack));
+
+  // Pointer clear
+  // A side keeps its pointer while it requests and clears it as its request falls, or
+  // while it sees the other side's request. The grant goes out a cycle after that request
+  // is seen, together with the clear, so an acknowledge never arrives ahead of the cleared
+  // pointer. A waiting side holds until its acknowledge has fallen again.
+  assign w_clear = w_sees_r | w_release;
+  assign r_clear = r_sees_w | r_release;
+
+  assign w_hold = ~wrst_n | w_request | w_sees_r | ((w_pending | w_ack) & (WRITE_WAITS_ACK != 0));
+  assign r_hold = ~rrst_n | r_request | r_sees_w | ((r_pending | r_ack) & (READ_WAITS_ACK != 0));
 
   assign wr_peer_reset = w_sees_r;
   assign rd_peer_reset = r_sees_w;
@@ -84,7 +148,7 @@ module cdc_fifo #(
   assign w_gray_next = (w_bin_next >> 1) ^ w_bin_next;
 
   always @(posedge wclk) begin
-    if (w_hold) begin
+    if (w_clear) begin
       w_bin  <= {(ADDR_BITS+1){1'b0}};
       w_gray <= {(ADDR_BITS+1){1'b0}};
     end else begin
@@ -119,7 +183,7 @@ module cdc_fifo #(
   assign r_gray_next = (r_bin_next >> 1) ^ r_bin_next;
 
   always @(posedge rclk) begin
-    if (r_hold) begin
+    if (r_clear) begin
       r_bin  <= {(ADDR_BITS+1){1'b0}};
       r_gray <= {(ADDR_BITS+1){1'b0}};
     end else begin
@@ -133,7 +197,8 @@ module cdc_fifo #(
 
   // read side level
   // Entries written and not yet read, as the read side sees them. The write pointer
-  // reaches this side two cycles late, so the level never exceeds the true one.
+  // reaches this side two or three cycles late, and its step back to 0 only while this
+  // side holds, so the level never exceeds the true one.
   reg  [ADDR_BITS:0] r_wbin;
   integer            bit_index;
 

@@ -73,7 +73,6 @@ module lane_rx (
   wire too_long;
   wire frame_end;
   wire good_end;
-  wire have_newer;
   wire have_older;
 
   assign in_data    = (state == DATA) & ~fifo_peer_reset;
@@ -81,7 +80,6 @@ module lane_rx (
   assign full_word  = in_data & is_data & ~too_long;
   assign frame_end  = in_data & ~full_word;
   assign good_end   = frame_end & ~is_data & (first_control_byte == 8'hFD);
-  assign have_newer = (word_count != 9'd0);
   assign have_older = (word_count[8:1] != 8'd0);
 
   assign crc_last_byte = is_data ? 2'd3 : first_control - 2'd1;
@@ -231,19 +229,20 @@ module lane_rx (
   end
 
   // end of frame
-  wire end_keeps_entry;
+  // Every end that is not cut writes a closing entry, even when no data word has gone
+  // out yet. Such a frame is under 16 words, so its entry carries err and the receive
+  // port counts it in rx_errors.
   wire end_too_short;
   wire end_too_long;
 
-  assign end_keeps_entry = partial_end ? have_newer : have_older;
-  assign end_too_short   = (word_count < 9'd16);
-  assign end_too_long    = too_long & (first_control == 2'd3);
+  assign end_too_short = (word_count < 9'd16);
+  assign end_too_long  = too_long & (first_control == 2'd3);
 
   always @(posedge clk) begin
     if (!rst_n || fifo_peer_reset) begin
       flush_pending <= 1'b0;
     end else begin
-      flush_pending <= frame_end & end_keeps_entry & ~frame_cut & ~(offer_data & offer_lost);
+      flush_pending <= frame_end & ~frame_cut & ~(offer_data & offer_lost);
     end
   end
 

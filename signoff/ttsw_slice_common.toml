@@ -27,17 +27,17 @@ names = ["ahb_htrans[0]"]
 reason = "htrans[1] alone separates transfers from IDLE and BUSY, and SEQ is served like NONSEQ"
 
 # Clock-domain crossings
-# Handshake levels and FIFO reset requests, each through a two-flop synchronizer
+# Handshake levels, FIFO reset requests and their grants, each through a two-flop synchronizer
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.u_bus.request_level", "u_ahb_regs.u_core.acknowledge_q", "g_lane[*].u_rx_fifo.r_request", "g_lane[*].u_rx_fifo.u_w_sees_r.stage2", "g_lane[*].u_tx_fifo.w_request", "g_lane[*].u_tx_fifo.u_r_sees_w.stage2"]
-reason = "request and acknowledge levels of the register handshake, and each FIFO side's reset request to the other side"
+from = ["u_ahb_regs.u_bus.request_level", "u_ahb_regs.u_core.acknowledge_q", "g_lane[*].u_rx_fifo.r_request", "g_lane[*].u_rx_fifo.w_grant", "g_lane[*].u_tx_fifo.w_request", "g_lane[*].u_tx_fifo.r_grant"]
+reason = "request and acknowledge levels of the register handshake, each FIFO side's reset request to the other side, and the grant with which the lane side answers the core side's request"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_rx_fifo.w_gray", "g_lane[*].u_rx_fifo.r_gray", "g_lane[*].u_tx_fifo.w_gray", "g_lane[*].u_tx_fifo.r_gray"]
-gated_by = ["g_lane[*].u_rx_fifo.w_request", "g_lane[*].u_rx_fifo.r_request", "g_lane[*].u_rx_fifo.u_w_sees_r.stage2", "g_lane[*].u_rx_fifo.u_r_sees_w.stage2", "g_lane[*].u_tx_fifo.w_request", "g_lane[*].u_tx_fifo.r_request", "g_lane[*].u_tx_fifo.u_w_sees_r.stage2", "g_lane[*].u_tx_fifo.u_r_sees_w.stage2"]
-reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through its own two-flop synchronizer, which either side's reset request clears"
+gated_by = ["g_lane[*].u_rx_fifo.w_request", "g_lane[*].u_rx_fifo.r_request", "g_lane[*].u_rx_fifo.r_pending", "g_lane[*].u_rx_fifo.u_w_sees_r.stage2", "g_lane[*].u_rx_fifo.u_r_sees_w.stage2", "g_lane[*].u_rx_fifo.u_r_ack.stage2", "g_lane[*].u_tx_fifo.w_request", "g_lane[*].u_tx_fifo.w_pending", "g_lane[*].u_tx_fifo.r_request", "g_lane[*].u_tx_fifo.u_w_sees_r.stage2", "g_lane[*].u_tx_fifo.u_r_sees_w.stage2", "g_lane[*].u_tx_fifo.u_w_ack.stage2"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through its own two-flop synchronizer, which the reading side clears while it holds for a reset. A side keeps its pointer when its request rises and steps it back to 0 only while the other side holds, either as its request falls (after the grant has come back on the core side, or two lane cycles after the reset on the lane side, when the core side has long seen the request) or while it sees the other side's request, which stays up until the grant sent with that step has come back or, from the lane side, for at least four lane cycles"
 
 [[crossing]]
 scheme = "qualified"
