@@ -48,10 +48,17 @@ module egress_port #(
   output         ev_queue_drop
 );
 
-  // A frame may start this many cycles before its first byte could reach the wire: read and
-  // FIFO latency plus the age of the window distance when the decision is taken (40), and
-  // the 18 cycles of preamble and gap that lane_time leaves out.
-  localparam [16:0] START_MARGIN = 17'd58;
+  // The gate asks for the backlog, lane_time, GUARD and this margin before the next opening.
+  // The margin is the 21 cycles that lane_time leaves out and one for the phase of tx_clk.
+  // The window distance is as old when the gate compares it as the opening is when the
+  // walker reports it, and the TT frame of the opening takes the same read and FIFO path,
+  // so neither needs a margin.
+  localparam [16:0] START_MARGIN = 17'd22;
+
+  // A frame may start only this long after every frame but the newest one has left the
+  // lane by the backlog count. This covers the read and FIFO latency by which the lane runs
+  // behind that count, so a transmit reset finds at most two frames past the queues.
+  localparam [12:0] LEAVE_MARGIN = 13'd40;
 
   // Reader and age releases wait below RELEASE_LIMIT, so only bus drops reach RELEASE_HOLD.
   // From there on the page allocator admits no frame, and the at most ten frames already
@@ -80,20 +87,19 @@ module egress_port #(
     end
   endfunction
 
-  // ceil(0.75 * len), the lane time of a frame less its fixed 18 cycles
+  // Lane time of a frame less its fixed 21 cycles, from its whole lane words (len / 4).
+  // The lane takes up to 3 cycles more than 0.75 * (len + 24), because it sends three whole
+  // Idle words after the word that holds the Terminate.
   function [10:0] lane_time;
-    input [10:0] length;
+    input [8:0] words;
     begin
-      lane_time = length - {2'b00, length[10:2]};
+      lane_time = {1'b0, words, 1'b0} + {2'b00, words};
     end
   endfunction
 
   // local copies of time and settings
-  // sync_time is registered twice, for the schedule and for the TT table with its age check,
-  // so each copy can sit beside its own subtract. The settings are static and are registered
-  // on arrival from the register block.
+  // The settings are static and are registered on arrival from the register block.
   reg [31:0] sync_q;
-  reg [31:0] sync_age;
   reg [31:0] cycle_len_q;
   reg [31:0] max_age_q;
   reg [8:0]  sched_len_q;
@@ -101,7 +107,6 @@ module egress_port #(
 
   always @(posedge clk) begin
     sync_q      <= sync_time;
-    sync_age    <= sync_time;
     cycle_len_q <= cycle_len;
     max_age_q   <= tt_max_age;
     sched_len_q <= sched_len;
@@ -131,6 +136,19 @@ module egress_port #(
       bus_tt <= bus_mine & (bus_class == 2'd0);
       bus_rc <= bus_mine & bus_class[0];
       bus_be <= bus_mine & (bus_class == 2'd2);
+    end
+  end
+
+  // TT age clock
+  // sync_time wraps at the schedule cycle, so TT entries are stamped with a free-running
+  // count of core cycles instead.
+  reg [31:0] core_time;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_time <= 32'd0;
+    end else begin
+      core_time <= core_time + 32'd1;
     end
   end
 
@@ -229,7 +247,7 @@ module egress_port #(
       tt_vl[tt_free]    <= bus_vl_q;
       tt_first[tt_free] <= bus_first_q;
       tt_len[tt_free]   <= bus_len_q;
-      tt_time[tt_free]  <= sync_age;
+      tt_time[tt_free]  <= core_time;
     end
   end
 
@@ -293,6 +311,9 @@ module egress_port #(
   // Only the oldest matching entry is kept, so match_q has at most one bit set. The take
   // of this cycle is left out of the choice to keep start_tt off this path. After a take
   // match_q is empty for one cycle, which is never seen because served is set by then.
+  // The frame is chosen in the first cycle of the window. An empty match there sets served,
+  // so an entry stored later waits for the next window of its VL. So does the chosen entry
+  // ageing out before it starts.
   reg  [7:0] match_q;
   reg        served;
   wire [7:0] match_now;
@@ -322,7 +343,7 @@ module egress_port #(
       served <= 1'b0;
     end else if (!window_open) begin
       served <= 1'b0;
-    end else if (start_tt) begin
+    end else if (start_tt || match_live == 8'd0) begin
       served <= 1'b1;
     end
   end
@@ -369,8 +390,8 @@ module egress_port #(
   end
 
   // RC and BE gates
-  reg  [10:0] rc_len;
-  reg  [10:0] be_len;
+  reg  [8:0]  rc_words;
+  reg  [8:0]  be_words;
   reg  [10:0] rc_wire;
   reg  [10:0] be_wire;
   reg         rc_settle1;
@@ -393,12 +414,12 @@ module egress_port #(
   assign slack2_wide = slack2_far | (~slack2[18] & (slack2[17:11] != 7'd0));
 
   always @(posedge clk) begin
-    rc_len  <= rc_head[10:0];
-    be_len  <= be_head[10:0];
-    rc_wire <= lane_time(rc_len);
-    be_wire <= lane_time(be_len);
-    rc_fit  <= slack2_ok & (slack2_wide | (~slack2[18] & (rc_wire < slack2[10:0])));
-    be_fit  <= slack2_ok & (slack2_wide | (~slack2[18] & (be_wire < slack2[10:0])));
+    rc_words <= rc_head[10:2];
+    be_words <= be_head[10:2];
+    rc_wire  <= lane_time(rc_words);
+    be_wire  <= lane_time(be_words);
+    rc_fit   <= slack2_ok & (slack2_wide | (~slack2[18] & (rc_wire < slack2[10:0])));
+    be_fit   <= slack2_ok & (slack2_wide | (~slack2[18] & (be_wire < slack2[10:0])));
   end
 
   // A new queue head is eligible once its fit has gone through the three stages above.
@@ -423,13 +444,32 @@ module egress_port #(
   assign rc_go = ~window_open & rc_settle3 & ~rc_empty & (no_schedule | rc_fit);
   assign be_go = ~window_open & be_settle3 & ~be_empty & (no_schedule | be_fit);
 
+  // frames ahead of the newest one
+  // The count starts from the backlog that the newest frame found.
+  reg [12:0] earlier_left;
+  reg        earlier_gone;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      earlier_left <= 13'd0;
+      earlier_gone <= 1'b1;
+    end else begin
+      if (wire_valid) begin
+        earlier_left <= backlog + LEAVE_MARGIN;
+      end else begin
+        earlier_left <= earlier_left - {12'd0, earlier_left != 13'd0};
+      end
+      earlier_gone <= ~wire_valid & (earlier_left <= 13'd1);
+    end
+  end
+
   // frame start
   wire        can_start;
   wire        start_any;
   wire [8:0]  start_first;
   wire [10:0] start_len;
 
-  assign start_any   = can_start & (tt_go | rc_go | be_go);
+  assign start_any   = can_start & earlier_gone & (tt_go | rc_go | be_go);
   assign start_tt    = start_any & tt_go;
   assign start_rc    = start_any & ~tt_go & rc_go;
   assign start_be    = start_any & ~tt_go & ~rc_go;
@@ -474,18 +514,16 @@ module egress_port #(
   // TT age check, one entry at a time
   localparam AGE_IDLE    = 3'd0;
   localparam AGE_DIFF    = 3'd1;
-  localparam AGE_WRAP    = 3'd2;
-  localparam AGE_COMPARE = 3'd3;
-  localparam AGE_DECIDE  = 3'd4;
+  localparam AGE_COMPARE = 3'd2;
+  localparam AGE_DECIDE  = 3'd3;
 
   reg  [2:0]  age_state;
   reg  [2:0]  age_next;
   reg         age_cancel;
   reg  [31:0] age_arrival;
   reg  [8:0]  age_first;
-  reg  [32:0] age_diff;
+  reg  [31:0] age_diff;
   reg  [4:0]  age_pages;
-  reg  [31:0] age_value;
   reg         age_over;
   reg         age_half;
   wire        age_expired;
@@ -496,17 +534,17 @@ module egress_port #(
 
   // age difference, upper half selected by the borrow of the lower half
   wire [16:0] age_low;
-  wire [16:0] age_high_0;
-  wire [16:0] age_high_1;
-  wire [16:0] age_high;
+  wire [15:0] age_high_0;
+  wire [15:0] age_high_1;
+  wire [15:0] age_high;
 
-  assign age_low    = {1'b0, sync_age[15:0]} - {1'b0, age_arrival[15:0]};
-  assign age_high_0 = {1'b0, sync_age[31:16]} - {1'b0, age_arrival[31:16]};
-  assign age_high_1 = {1'b0, sync_age[31:16]} + {1'b1, ~age_arrival[31:16]};
+  assign age_low    = {1'b0, core_time[15:0]} - {1'b0, age_arrival[15:0]};
+  assign age_high_0 = core_time[31:16] - age_arrival[31:16];
+  assign age_high_1 = core_time[31:16] + ~age_arrival[31:16];
   assign age_high   = age_low[16] ? age_high_1 : age_high_0;
 
-  // An entry that was past half a cycle and is now below it has waited a whole cycle,
-  // which the modulo age alone cannot show when tt_max_age is not below cycle_len.
+  // An entry that was past half the counter range and is now below it has waited 2^32
+  // cycles, which the 32-bit age alone cannot show.
   assign age_expired = age_over | (tt_half[age_index] & ~age_half);
 
   always @(posedge clk) begin
@@ -529,11 +567,6 @@ module egress_port #(
         end
 
         AGE_DIFF: begin
-          age_state  <= AGE_WRAP;
-          age_cancel <= age_touched;
-        end
-
-        AGE_WRAP: begin
           age_state  <= AGE_COMPARE;
           age_cancel <= age_touched;
         end
@@ -562,9 +595,8 @@ module egress_port #(
       age_arrival <= tt_time[age_next];
     end
     age_diff  <= {age_high, age_low[15:0]};
-    age_value <= age_diff[32] ? age_diff[31:0] + cycle_len_q : age_diff[31:0];
-    age_over  <= (age_value > max_age_q);
-    age_half  <= (age_value >= {1'b0, cycle_len_q[31:1]});
+    age_over  <= (age_diff > max_age_q);
+    age_half  <= age_diff[31];
   end
 
   // Any change to the entry under check cancels it, so its release values are simply

@@ -52,7 +52,7 @@ module egress_port_reader (
   assign frame_words = frame_len[10:4] + {6'd0, frame_len[3:0] != 4'd0};
   assign frame_pages = frame_len[10:6] + 5'd1 + {4'd0, frame_len[5:0] > 6'd48};
   assign last_byte   = frame_len[3:0] - 4'd1;
-  assign frame_wire  = frame_len - {2'b00, frame_len[10:2]} + 11'd18;
+  assign frame_wire  = {frame_len[10:2], 1'b0} + {2'b00, frame_len[10:2]} + 11'd21;
 
   always @(posedge clk) begin
     if (!rst_n) begin
