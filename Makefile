@@ -21,7 +21,7 @@ RESULTS = $(BUILD)/flow/results/asap7/ttsw_slice/base
 REPORTS = $(BUILD)/flow/reports/asap7/ttsw_slice/base
 NETLIST = $(BUILD)/synth/ttsw_slice.v
 
-.PHONY: all release-tree frozen-reference frozen-case gate-test-enable-case drc-tally drc-rest synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route eco final signoff drc-draws lane-spread early picture picture-routed clean FORCE
+.PHONY: all fifo-reset-sim release-tree frozen-reference frozen-case gate-test-enable-case drc-tally drc-rest synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route eco final signoff drc-draws lane-spread early picture picture-routed clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -340,9 +340,32 @@ picture-routed: $(FINAL)/ttsw_slice.gds flow/picture.tcl
 	convert $(BUILD)/layout_routed_full.png -resize 480x -colors 64 doc/layout_routed.png
 	echo "Routed design of RTL $$(git log -1 --format=%h -- rtl tools/synth.tcl)$$(git diff --quiet HEAD -- rtl tools/synth.tcl || echo ' with uncommitted changes'), BANKS=$(or $(BANKS),$$(sed -n 's/^ *parameter BANKS = \([0-9]*\).*/\1/p' rtl/ttsw_slice.v)), run $(RUN_NAME)." > doc/routed_run.txt
 
+# Crossing FIFO against resets
+# The FIFO runs alone in both of its uses, with a synchronizer model whose bits arrive
+# after random delays below one core period, and with resets of either side at random
+# phases between bursts of tagged words. The bench of the slice has no delays, so it cannot
+# show a pointer that crosses ahead of its side's reset request. A seed passes only with
+# exit status 0 and its closing line.
+FIFO_RESET_DIR   = $(BUILD)/fifo_reset
+FIFO_RESET_SEEDS ?= 1 2 3
+
+fifo-reset-sim: rtl/cdc_fifo.v tb/cdc_fifo_reset_tb.sv
+	@mkdir -p $(FIFO_RESET_DIR)
+	printf '%s\n' $(abspath rtl/cdc_fifo.v tb/cdc_fifo_reset_tb.sv) > $(FIFO_RESET_DIR)/fifo_reset.f
+	@failed=0; \
+	for seed in $(FIFO_RESET_SEEDS); do \
+	  log=$(FIFO_RESET_DIR)/seed$$seed.log; \
+	  $(call simulate,$(FIFO_RESET_DIR)/fifo_reset.f,cdc_fifo_reset_tb,+seed=$$seed) > $$log 2>&1; status=$$?; \
+	  grep -E "^FAULT|FIFO:|^CDC FIFO" $$log | tail -12; \
+	  if [ $$status != 0 ] || [ "$$(grep -E '^CDC FIFO (PASS|FAIL)' $$log)" != "CDC FIFO PASS" ]; then \
+	    echo "fifo-reset-sim: seed $$seed failed, see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed = 0 ]
+
 # Continuous integration
 # Each step counts once. A step whose placed design is missing fails without running.
-CI_STEPS = lock bench place equiv early floorplan-check
+CI_STEPS = lock bench fifo-reset-sim place equiv early floorplan-check
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 ci:
@@ -368,6 +391,8 @@ ci-lock:
 # Mutants and coverage run with the bench.
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8
+
+ci-fifo-reset-sim: fifo-reset-sim
 
 ci-place: synth place
 

@@ -124,14 +124,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=congestion",
-      "+test=schedule",
+      "+test=congestion,window_gate",
+      "+test=schedule,tt_ageing,tt_open_window",
       "+test=compression",
       "+test=ring",
       "+test=policing",
       "+test=reset_core",
-      "+test=reset_domains",
-      "+test=frames",
+      "+test=reset_domains,tx_reset_burst",
+      "+test=frames,short_bad_frames",
       "+test=registers",
       "+test=tables",
       "+test=worst_case"

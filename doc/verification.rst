@@ -129,6 +129,59 @@ Runs
        each lane's deepest fill beside the plan's bound (5 entries, or 9 on a lane with an
        admission drop) as ``FIGURE rx_fifo_peak``, and fails above the bound.
 
+Sign-off takes at most twelve runs, so a run can name several parts, such as
+``+test=schedule,tt_ageing,tt_open_window``. Each part after the first starts from a core
+reset with the configuration at its reset values, and each part ends with its own page
+count and account. A part also runs alone under its own name (``+test=tt_ageing``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Part
+     - In run
+     - What it checks
+   * - ``tt_ageing``
+     - ``schedule``
+     - ``TT_MAX_AGE`` above ``CYCLE_LEN`` (23,381 against 16,000). A TT frame for a port
+       without windows must be counted in ``tt_drops``, read every 200 core cycles, no
+       earlier than ``TT_MAX_AGE`` after its Terminate and no later than the table entry
+       and age check bounds allow. Of two frames of one VL waiting for the same window,
+       the newer must be sent in the next cycle's window, about 18,600 cycles after its
+       Terminate. A limit of 3,000 runs first as a control.
+   * - ``tt_open_window``
+     - ``schedule``
+     - Windows of VL a at 4,000 and VL b at 5,300, each 1,300 cycles, with ``GUARD`` 0. A
+       frame of VL b waits from 1,000 on and a 1,514-byte frame of VL a ends at 4,485,
+       after its window opened. The frame of VL a must wait for the next window of its
+       VL. Each frame must start within the TT start spread of the delay seen on an idle
+       lane in the cycle before: a frame of a third VL in a window at 1,500 for VL a, and
+       a frame of VL b after an empty window of VL a for VL b.
+   * - ``short_bad_frames``
+     - ``frames``
+     - On a quiet lane, a 66-byte frame with Error in byte k (k = 0 to 8), 1 to 5 bytes
+       between the SFD and Terminate, and a Start after one or two data words, each
+       followed by a good frame. After each pair ``rx_errors`` and ``rx_frames`` have risen
+       by exactly one, the other ingress counters have not moved, and the good frame has
+       arrived. Error in byte 8, five bytes and two data words are the controls.
+   * - ``window_gate``
+     - ``congestion``
+     - 24 windows of 100 cycles of an unused VL with gaps of the need plus 24, and one BE
+       frame queued while a window is open: 60 bytes with ``GUARD`` 161, 192 and 1,514
+       bytes with ``GUARD`` 101. The frame must leave in the gap after that window. Then a
+       427-byte and a 376-byte BE frame are queued in a window before each of seven TT
+       windows, with the gap between their needs together less 16 and plus 40. The
+       427-byte frame must leave in that gap, the TT frame of each window must start within
+       the TT start spread of its idle-lane delay, and every BE frame, taken back by that
+       delay, must have started with no window open and its need before the next opening.
+   * - ``tx_reset_burst``
+     - ``reset_domains``
+     - Twelve BE frames of 60 to 70 bytes per lane, held by the gate (a window of an
+       unused VL and ``GUARD`` 65,535) and then let go back to back. ``tx_rst_n`` falls 100
+       to 170 core cycles into one lane's burst for 1 to 8 ``tx_clk`` cycles, eight times.
+       No lane may lose more than two frames, only the two oldest that had not ended at
+       the pins, and every other frame must arrive.
+
 Every check was seen to fail on a bad input in a scratch copy of the bench (a corrupted
 expected byte, a wrong floor in the model, a changed ``slice_id``, an AHB access one edge
 early, and others). The tolerances that the specification leaves open were set as
@@ -136,9 +189,44 @@ follows: a TT frame starts at most 150 core cycles after its window opens, a rec
 timestamp lies within 80 cycles of its Start at the pins, a frame counts as waiting for
 the line-rate figure 300 cycles after its end at the receive pins, and a TT frame
 reaches its table within 60 cycles of its end at the pins and is dropped within 20
-cycles of passing ``TT_MAX_AGE``. The page count, the drop counts and the two races were
+cycles of passing ``TT_MAX_AGE``. The interface has a port send the TT frame of a window
+when the window opens, and frames of the other classes must be off the lane by then, so
+the delay from an opening to the Start at the pins is fixed but for the phase of
+``tx_clk``. The new parts measure that delay on an idle lane and allow 4 core cycles
+either way, which is one ``tx_clk`` period of three core cycles and one for the bench's
+sampling. A window that opens as the one before it closes shows a longer delay (35
+cycles against 26 after a gap), so such a window is compared with itself in an earlier
+cycle. The page count, the drop counts and the two races were
 also seen to fail, on a page count one frame short of a full buffer, a wrong expected
 drop count, and the RTL with the age check's cancel or the police length mutated.
+
+Crossing FIFO
+-------------
+
+The testbench has no delays, so it cannot show a Gray pointer that reaches the other side
+of ``cdc_fifo`` ahead of the reset request raised with it. ``tb/cdc_fifo_reset_tb.sv``
+runs the FIFO alone in both of its uses: the receive FIFO from a lane clock 60 ppm slow
+into the core clock, and the transmit FIFO from the core clock into a ``tx_clk`` 20 ppm
+fast, with the parameters of the top. It compiles its own ``sync_2ff`` in place of the
+RTL's. There every change of every input bit reaches the first stage after a random delay
+of up to one core period, so bits that change together, such as a request and a cleared
+pointer, can be taken a cycle apart, while the one-bit steps of a pointer keep their
+order.
+
+Each trial sends 1 to 40 tagged words at random rates on both sides, then leaves the FIFO
+idle with the reader on, idle with the reader off, or with up to 14 words unread, and
+resets the write side, the read side or both. Every reset starts at a random phase and
+lasts 2 to 12 periods of its own clock, as a reset through the slice's synchronizers
+does. The reader must take exactly the next word written since the last reset, so a
+stale, repeated, lost or never written entry fails, and an idle FIFO must stay empty once
+both sides are back. ``rd_level`` must never exceed the words written and not read since
+the reset. On the receive side, whose level feeds ``RX_FIFO_PEAK``, it must also stay
+within two of that count during traffic. The transmit lane reads at a third of the
+writer's rate, so its level lags further and only the upper bound applies.
+
+``make fifo-reset-sim`` runs 400 trials a FIFO for seeds 1, 2 and 3 in the four-state
+simulator, in about a second each. A seed passes only with exit status 0 and the closing
+line ``CDC FIFO PASS``. CI runs it after the bench.
 
 Results
 -------
@@ -154,7 +242,30 @@ in its TT room part: two of the four TT frames were refused at admission.
    TT room: 5 BE frames refused, then 2 of 4 largest TT frames started in one lane cycle
    stored and sent in their windows
 
-On the release 1.1 RTL all four are stored and sent in their windows. The ``worst_case``
+On the release 1.1 RTL all four are stored and sent in their windows.
+
+The five parts at the pins and ``make fifo-reset-sim`` were first run on the RTL of
+release 1.2, where each failed on its case, in Verilator and in the four-state simulator
+alike. Some of the lines:
+
+.. code-block:: text
+
+   TT ageing: TT frame 2 of VL 201 was dropped at lane 1 within 16235 cycles of its
+   Terminate, before TT_MAX_AGE of 23381
+   TT open window: TT frame 3 of VL 211 started 390 cycles after its window opened at
+   sync_time 5300, against 35 in the cycle before on an idle lane (4 either way allowed)
+   short bad frames: a 66-byte frame with Error in byte 0 followed by a good frame moved
+   lane 2 rx_errors by 0, expected 1
+   window gate: 1514 bytes, GUARD 101, gaps of 1279: BE frame 4, queued in the window at
+   1379, was held through the gap after it, which is 1279 cycles for a need of 1255
+   tx reset burst: the transmit reset lost 3 frames of lane 1, more than the two it may
+   be reading
+   FAULT receive FIFO: took word 174 while no word was written since the reset
+   (next would be 192)
+
+On the mended RTL every run passes in both simulators, and the crossing FIFO bench passes
+for seeds 1 to 3, and for seeds 4 to 10 with 1,000 trials each. The twelve runs then took
+17.4 s in the sign-off command. The ``worst_case``
 run reads the receive FIFO peaks below, against the plan's bound of 5 entries, or 9 on a
 lane with an admission drop. Lane 0's copies for the ring and the long ring frames lost
 4 of 98 frames at the ring egress's full RC queue, all counted in its ``queue_drops``.
@@ -276,8 +387,8 @@ same logic through its hold multiplexers. The gates hold 15,073 bits behind 465 
 
 Not covered by the bench:
 
-- Ring ingress disabled by ``CTRL[4]``, and the end of an RC or BE frame against the next
-  window other than through the TT start bound.
+- Ring ingress disabled by ``CTRL[4]``, and the end of an RC frame against the next window
+  other than through the TT start bound (``window_gate`` places BE frames only).
 - The order of the round-robin arbiters of the VL engines and the page allocator, which
   the interface leaves free.
 - Two receive paths that no run reaches at the pins: a frame that waits for its first page

@@ -1005,6 +1005,9 @@ module ttsw_tb;
   bit [63:0] sched[4][256];
   int        sched_len[4];
 
+  // Windows of its VL that a TT frame must let pass, because older frames of the VL take them
+  int        tt_windows_behind[int];
+
   function automatic void check_tt_window(frame_rec f, int port);
     longint start;
     longint best;
@@ -1026,7 +1029,8 @@ module ttsw_tb;
       return;
     end
     if (best > tt_latency_max && f.end_sync_abs < start - best) tt_latency_max = best;
-    if (start - best - f.end_sync_abs > cycle_len) fail($sformatf("lane %0d: TT frame %0d waited past a window of its VL", port, f.id));
+    if (start - best - f.end_sync_abs > cycle_len * (1 + (tt_windows_behind.exists(f.id) ? tt_windows_behind[f.id] : 0)))
+      fail($sformatf("lane %0d: TT frame %0d waited past a window of its VL", port, f.id));
   endfunction
 
   // AHB tasks
@@ -4261,6 +4265,520 @@ module ttsw_tb;
     show_rx_fill();
   endtask
 
+  // Parts at the pins: TT ageing, TT frames in an open window, short bad frames, the
+  // window gate and transmit resets in a burst
+
+  // A TT frame starts a fixed time after its window opens. The lane sends words on tx_clk,
+  // three core cycles, so that time changes with the opening's phase by up to one word.
+  localparam int TT_TAKE_SPREAD = 4;
+
+  // Queues a frame on an idle lane so that its Terminate reaches the pins at about the
+  // absolute sync time target
+  task automatic send_lane_ending(frame_rec f, int lane, longint target, int error_at = -1);
+    longint lead;
+    lead = longint'($ceil(real'((12 + f.data.size()) / 4) * lane_period(lane) / core_period));
+    if (sync_now_abs > target - lead) fail($sformatf("bench: frame %0d on lane %0d queued %0d cycles too late for its end", f.id, lane, sync_now_abs - target + lead));
+    wait_sync(target - lead);
+    void'(queue_lane(f, lane, 0, 0, error_at));
+  endtask
+
+  function automatic longint start_after(frame_rec f, int port, longint open_abs);
+    if (!f.seen(port)) return -1;
+    return f.tx_start_sync_abs[port] - open_abs;
+  endfunction
+
+  // Reads tt_drops of the port every 200 core cycles from the frame's Terminate on. The
+  // frame must be counted once it has waited TT_MAX_AGE in the table, and not before.
+  task automatic watch_tt_age(frame_rec f, int port, longint max_age);
+    bit [31:0] count_before;
+    bit [31:0] count;
+    longint read_from;
+    longint read_to;
+    longint kept;
+    longint limit;
+    reg_read(16'(32'h118 + 32'h20 * port), count_before);
+    while (!f.sent) @(posedge core_clk);
+    limit = max_age + TABLE_ENTRY_BOUND + AGE_CHECK_BOUND;
+    kept = 0;
+    forever begin
+      longint next_read;
+      next_read = core_cycle + 200;
+      read_from = core_cycle;
+      reg_read(16'(32'h118 + 32'h20 * port), count);
+      read_to = core_cycle;
+      if (count != count_before) break;
+      kept = read_from - f.end_cycle;
+      if (kept > limit) break;
+      while (core_cycle < next_read) @(posedge core_clk);
+    end
+    if (count == count_before) begin
+      fail($sformatf("TT ageing: TT frame %0d of VL %0d still held at lane %0d %0d cycles after its Terminate, past TT_MAX_AGE of %0d",
+                     f.id, f.vl, port, kept, max_age));
+      return;
+    end
+    if (count - count_before != 1) fail($sformatf("TT ageing: lane %0d tt_drops rose by %0d for one frame", port, count - count_before));
+    expect_tt_drops[port] += count - count_before;
+    $display("TT ageing: frame %0d of VL %0d counted in tt_drops of lane %0d between %0d and %0d cycles after its Terminate, TT_MAX_AGE %0d",
+             f.id, f.vl, port, kept, read_to - f.end_cycle, max_age);
+    if (read_to - f.end_cycle < max_age)
+      fail($sformatf("TT ageing: TT frame %0d of VL %0d was dropped at lane %0d within %0d cycles of its Terminate, before TT_MAX_AGE of %0d",
+                     f.id, f.vl, port, read_to - f.end_cycle, max_age));
+  endtask
+
+  // TT_MAX_AGE beyond CYCLE_LEN. With no window at lane 1 a frame is dropped at its age
+  // limit, and of two frames of one VL for lane 3 the newer waits a whole cycle and more
+  // for the next window and must still be sent. A short limit first, as a control.
+  task automatic run_tt_ageing();
+    frame_rec control;
+    frame_rec lone;
+    frame_rec pair[2];
+    longint base;
+    configure_time(16000);
+    write_desc(200, port_bit(0), CLASS_TT);
+    write_desc(201, port_bit(1), CLASS_TT);
+    write_desc(202, port_bit(3), CLASS_TT);
+    reg_write(16'h0034, 32'd3000);
+    control = send_lane(3, 100, 1, 200);
+    control.lanes = 4'h0;
+    watch_tt_age(control, 0, 3000);
+
+    reg_write(16'h0034, 32'd23381);
+    write_sched(3, 0, 3000, 400, 202);
+    set_sched_len(3, 1);
+    base = ((sync_now_abs + 1000) / 16000 + 1) * 16000;
+    wait_sync(base + 200);
+    fork
+      begin
+        lone = send_lane(0, 100, 1, 201);
+        lone.lanes = 4'h0;
+        watch_tt_age(lone, 1, 23381);
+      end
+      begin
+        bit [31:0] drops;
+        longint delay;
+        pair[0] = send_lane(2, 100, 1, 202);
+        pair[1] = send_lane(2, 120, 1, 202);
+        tt_windows_behind[pair[1].id] = 1;
+        wait_sync(base + 16000 + 3000 + 400 + 200);
+        delay = start_after(pair[0], 3, base + 3000);
+        if (!pair[0].seen(3))
+          fail($sformatf("TT ageing: TT frame %0d, the older of two of VL 202, was never sent", pair[0].id));
+        else if (delay < 0 || delay > TT_START_BOUND)
+          fail($sformatf("TT ageing: TT frame %0d, the older of two of VL 202, started %0d cycles after the window at sync_time 3000 opened",
+                         pair[0].id, delay));
+        delay = start_after(pair[1], 3, base + 16000 + 3000);
+        if (!pair[1].seen(3)) begin
+          reg_read(16'h0178, drops);
+          fail($sformatf("TT ageing: TT frame %0d of VL 202, the newer of two, was not sent in the next cycle's window, %0d cycles after its Terminate and below TT_MAX_AGE of 23381; lane 3 tt_drops %0d",
+                         pair[1].id, base + 16000 + 3000 - pair[1].end_sync_abs, drops));
+          if (drops != 0) begin
+            pair[1].lanes = 4'h0;
+            expect_tt_drops[3] += drops;
+          end
+        end else if (delay < 0 || delay > TT_START_BOUND) begin
+          fail($sformatf("TT ageing: TT frame %0d of VL 202, the newer of two, started %0d cycles after the next cycle's window opened",
+                         pair[1].id, delay));
+        end else begin
+          $display("TT ageing: the newer frame %0d of VL 202 left %0d cycles after its Terminate, %0d after the next cycle's window opened",
+                   pair[1].id, pair[1].tx_start_sync_abs[3] - pair[1].end_sync_abs, delay);
+        end
+      end
+    join
+  endtask
+
+  // Windows of VL 210 at 4000 and of VL 211 at 5300, 1300 cycles each, at lane 1. A frame
+  // of VL 211 waits from 1000 on, and a 1514-byte frame of VL 210 ends at 4485, after its
+  // window opened. It must wait for the next window of VL 210, and the frame of VL 211
+  // must start on time. The cycle before gives both times on an idle lane: a frame of
+  // VL 212 in a window at 1500, and one of VL 211 after an empty window of VL 210.
+  task automatic run_tt_open_window();
+    frame_rec idle_probe;
+    frame_rec idle_b;
+    frame_rec a;
+    frame_rec b;
+    longint base;
+    longint reference_a;
+    longint reference_b;
+    longint delay;
+    configure_time(16000);
+    reg_write(16'h0030, 32'd0);
+    write_desc(210, port_bit(1), CLASS_TT);
+    write_desc(211, port_bit(1), CLASS_TT);
+    write_desc(212, port_bit(1), CLASS_TT);
+    write_sched(1, 0, 1500, 500, 212);
+    write_sched(1, 1, 4000, 1300, 210);
+    write_sched(1, 2, 5300, 1300, 211);
+    set_sched_len(1, 3);
+    base = ((sync_now_abs + 1000) / 16000 + 1) * 16000;
+    idle_probe = new_lane_frame(3, 200, 1, 212);
+    send_lane_ending(idle_probe, 3, base + 800);
+    idle_b = new_lane_frame(0, 200, 1, 211);
+    send_lane_ending(idle_b, 0, base + 1000);
+    base += 16000;
+    b = new_lane_frame(0, 200, 1, 211);
+    send_lane_ending(b, 0, base + 1000);
+    a = new_lane_frame(2, 1514, 1, 210);
+    send_lane_ending(a, 2, base + 4485);
+    wait_sync(base + 16000 + 4000 + 1300 + 100);
+
+    reference_a = start_after(idle_probe, 1, base - 16000 + 1500);
+    reference_b = start_after(idle_b, 1, base - 16000 + 5300);
+    $display("TT open window: on an idle lane frame %0d of VL 212 started %0d cycles after its window opened, and frame %0d of VL 211 %0d cycles after its own",
+             idle_probe.id, reference_a, idle_b.id, reference_b);
+    if (reference_a < 0 || reference_a > TT_START_BOUND) begin
+      fail($sformatf("TT open window: TT frame %0d of VL 212 started %0d cycles after its window at sync_time 1500", idle_probe.id, reference_a));
+      reference_a = 25;
+    end
+    if (reference_b < 0 || reference_b > TT_START_BOUND) begin
+      fail($sformatf("TT open window: TT frame %0d of VL 211 started %0d cycles after its window at sync_time 5300", idle_b.id, reference_b));
+      reference_b = 25;
+    end
+    $display("TT open window: frame %0d of VL 210 ended at sync_time %0d, %0d cycles after its window opened", a.id, wrap(a.end_sync_abs), a.end_sync_abs - base - 4000);
+    if (a.end_sync_abs < base + 4000 + TABLE_ENTRY_BOUND) fail("bench: the frame of VL 210 ended before its window opened");
+
+    if (!a.seen(1)) begin
+      fail($sformatf("TT open window: TT frame %0d of VL 210 was never sent", a.id));
+    end else if (a.tx_start_sync_abs[1] < base + 16000) begin
+      fail($sformatf("TT open window: TT frame %0d of VL 210 ended at sync_time %0d, %0d cycles after its window opened, and was sent in that window at sync_time %0d; it must wait for the next window of its VL",
+                     a.id, wrap(a.end_sync_abs), a.end_sync_abs - base - 4000, wrap(a.tx_start_sync_abs[1])));
+    end else begin
+      delay = start_after(a, 1, base + 16000 + 4000);
+      $display("TT open window: frame %0d of VL 210 started %0d cycles after the next window of its VL opened", a.id, delay);
+      if (delay < reference_a - TT_TAKE_SPREAD || delay > reference_a + TT_TAKE_SPREAD)
+        fail($sformatf("TT open window: TT frame %0d of VL 210 started %0d cycles after the next window of its VL opened, against %0d on an idle lane (%0d either way allowed)",
+                       a.id, delay, reference_a, TT_TAKE_SPREAD));
+    end
+
+    delay = start_after(b, 1, base + 5300);
+    $display("TT open window: frame %0d of VL 211 started %0d cycles after its window opened at sync_time 5300", b.id, delay);
+    if (delay < reference_b - TT_TAKE_SPREAD || delay > reference_b + TT_TAKE_SPREAD)
+      fail($sformatf("TT open window: TT frame %0d of VL 211 started %0d cycles after its window opened at sync_time 5300, against %0d in the cycle before on an idle lane (%0d either way allowed)",
+                     b.id, delay, reference_b, TT_TAKE_SPREAD));
+  endtask
+
+  // Frames that turn bad within their first 8 bytes, each followed by a good frame, on a
+  // quiet lane 2. Every bad frame counts once in rx_errors and the good one is stored.
+  // Error in byte 8, five bytes and a Start after two data words are the controls.
+  task automatic run_short_bad_frames();
+    configure_time(20000);
+    set_be_mask(2, port_bit(1));
+    wait_core(100);
+    for (int k = 0; k <= 8; k++) short_bad_pair(0, k);
+    for (int n = 1; n <= 5; n++) short_bad_pair(1, n);
+    for (int w = 1; w <= 2; w++) short_bad_pair(2, w);
+  endtask
+
+  task automatic short_bad_pair(int kind, int size);
+    string names[5];
+    frame_rec bad;
+    frame_rec good;
+    bit [31:0] count_before[5];
+    bit [31:0] count_after[5];
+    int expected[5];
+    string what;
+    names = '{"rx_frames", "rx_errors", "police_drops", "admission_drops", "unknown_vl_drops"};
+    for (int k = 0; k < 5; k++) reg_read(16'(32'h140 + 4 * k), count_before[k]);
+    case (kind)
+      0: begin
+        bad = new_lane_frame(2, 62, 0, 0);
+        void'(queue_lane(bad, 2, 0, 0, size));
+        what = $sformatf("a 66-byte frame with Error in byte %0d", size);
+      end
+      1: begin
+        byte unsigned d[$];
+        for (int i = 0; i < size; i++) d.push_back(8'(rng.next()));
+        d[0] = 8'h02;
+        bad = model.new_frame(2, d);
+        bad.epoch = epoch;
+        // The model reads a header of 14 bytes, so a runt this short is classified here
+        bad.cls = CLASS_BE;
+        bad.fate = FATE_RX_ERROR;
+        lane_in[2].items.push_back(build_lane_item(bad, d, -1, 1'b1, 0));
+        what = size == 1 ? "1 byte between the SFD and Terminate" : $sformatf("%0d bytes between the SFD and Terminate", size);
+      end
+      default: begin
+        lane_item item;
+        bad = new_lane_frame(2, 62, 0, 0);
+        model.classify_lane(bad, 2, 1);
+        item = build_lane_item(bad, wire_bytes_of(bad, 0), -1, 1'b1, 0);
+        item.words[2 + size] = {4'h1, 32'h5555_55FB};
+        lane_in[2].items.push_back(item);
+        what = size == 1 ? "a 66-byte frame cut by a Start after 1 data word" : $sformatf("a 66-byte frame cut by a Start after %0d data words", size);
+      end
+    endcase
+    if (bad.fate != FATE_RX_ERROR) fail($sformatf("short bad frames: the model does not drop %s", what));
+    good = send_lane(2, 100, 0, 0);
+    wait_lanes_idle();
+    drain(200, 5000);
+    for (int k = 0; k < 5; k++) begin
+      reg_read(16'(32'h140 + 4 * k), count_after[k]);
+      expected[k] = k < 2 ? 1 : 0;
+    end
+    $display("short bad frames: %s, then a good frame: rx_errors +%0d, rx_frames +%0d", what, count_after[1] - count_before[1], count_after[0] - count_before[0]);
+    for (int k = 0; k < 5; k++) if (count_after[k] - count_before[k] != 32'(expected[k]))
+      fail($sformatf("short bad frames: %s followed by a good frame moved lane 2 %s by %0d, expected %0d",
+                     what, names[k], count_after[k] - count_before[k], expected[k]));
+    if (!good.lane_seen[1]) fail($sformatf("short bad frames: good frame %0d behind %s never reached lane 1", good.id, what));
+  endtask
+
+  // The gate at lane 1. A frame that starts on an idle lane reaches the pins as long after
+  // the gate let it go as a TT frame after its window opened, so each BE frame is placed
+  // by its Start less that delay. It must have been let go while no window was open, with
+  // its need (0.75 * (L + 24) + GUARD) before the next opening.
+  longint gate_open[$];
+  longint gate_length[$];
+  int     gate_vl[$];
+
+  function automatic void gate_window(longint open, longint length, int vl);
+    gate_open.push_back(open);
+    gate_length.push_back(length);
+    gate_vl.push_back(vl);
+  endfunction
+
+  function automatic void check_gate_start(frame_rec f, int port, int guard, longint base, longint tt_delay, string label);
+    longint sent;
+    longint need;
+    int w;
+    sent = f.tx_start_sync_abs[port] - tt_delay - base;
+    need = (3 * (f.data.size() + 24) + 3) / 4 + guard;
+    w = -1;
+    foreach (gate_open[i]) if (gate_open[i] <= sent + TT_TAKE_SPREAD) w = i;
+    if (w < 0 || w + 1 >= gate_open.size()) begin
+      fail($sformatf("window gate: %s: BE frame %0d started at %0d, outside the windows the bench follows", label, f.id, sent));
+      return;
+    end
+    if (sent < gate_open[w] + gate_length[w] - TT_TAKE_SPREAD)
+      fail($sformatf("window gate: %s: BE frame %0d went %0d cycles after the window at %0d opened, while it was open",
+                     label, f.id, sent - gate_open[w], gate_open[w]));
+    if (sent + need > gate_open[w + 1] + TT_TAKE_SPREAD)
+      fail($sformatf("window gate: %s: BE frame %0d of %0d bytes went %0d cycles before the window at %0d opened, but needs %0d",
+                     label, f.id, f.data.size(), gate_open[w + 1] - sent, gate_open[w + 1], need));
+  endfunction
+
+  task automatic gate_schedule(longint length_of_cycle, int guard);
+    set_sched_len(1, 0);
+    wait_core(40);
+    configure_time(length_of_cycle);
+    reg_write(16'h0030, 32'(guard));
+    foreach (gate_open[e]) write_sched(1, e, gate_open[e], int'(gate_length[e]), gate_vl[e]);
+    set_sched_len(1, gate_open.size());
+    // the first window of the next cycle, for frames sent in the last gap
+    gate_window(length_of_cycle + gate_open[0], gate_length[0], gate_vl[0]);
+  endtask
+
+  // Reference: a TT frame at lane 1 on an idle lane
+  task automatic gate_reference(output longint tt_delay);
+    frame_rec f;
+    longint base;
+    set_sched_len(1, 0);
+    wait_core(40);
+    configure_time(4000);
+    reg_write(16'h0030, 32'd0);
+    write_sched(1, 0, 1000, 200, 232);
+    set_sched_len(1, 1);
+    base = ((sync_now_abs + 500) / 4000 + 1) * 4000;
+    wait_sync(base + 100);
+    f = send_lane(3, 60, 1, 232);
+    wait_sync(base + 1500);
+    tt_delay = start_after(f, 1, base + 1000);
+    $display("window gate: TT frame %0d on an idle lane started %0d cycles after its window opened", f.id, tt_delay);
+    if (tt_delay < 0 || tt_delay > TT_START_BOUND) begin
+      fail($sformatf("window gate: TT frame %0d started %0d cycles after its window opened", f.id, tt_delay));
+      tt_delay = 25;
+    end
+  endtask
+
+  // 24 windows of 100 cycles of an unused VL, gaps of the need plus 24, and one BE frame
+  // that reaches the queue while a window is open. It must leave in the gap after it.
+  task automatic gate_single(int length, int guard, longint tt_delay);
+    frame_rec f;
+    longint need;
+    longint period;
+    longint base;
+    int k;
+    string label;
+    need = (3 * (length + 24) + 3) / 4 + guard;
+    period = 100 + need + 24;
+    gate_open.delete();
+    gate_length.delete();
+    gate_vl.delete();
+    for (int e = 0; e < 24; e++) gate_window(e * period, 100, 250);
+    gate_schedule(24 * period, guard);
+    // The walk starts at entry 0, so the first windows open after the next wrap
+    base = ((sync_now_abs + 1600 + 2 * length) / cycle_len + 1) * cycle_len;
+    k = 1;
+    label = $sformatf("%0d bytes, GUARD %0d, gaps of %0d", length, guard, need + 24);
+    f = new_lane_frame(0, length, 0, 0);
+    send_lane_ending(f, 0, base + k * period + 10);
+    wait_sync(base + (k + 1) * period + 300);
+    if (!f.seen(1)) begin
+      fail($sformatf("window gate: %s: BE frame %0d, queued in the window at %0d, was held through the gap after it, which is %0d cycles for a need of %0d",
+                     label, f.id, wrap(base + k * period), need + 24, need));
+      set_sched_len(1, 0);
+      wait_delivered(f);
+      return;
+    end
+    $display("window gate: %s: BE frame %0d queued in the window at %0d left %0d cycles after the window closed",
+             label, f.id, wrap(base + k * period), f.tx_start_sync_abs[1] - tt_delay - base - k * period - 100);
+    if (f.tx_start_sync_abs[1] - tt_delay >= base + (k + 1) * period)
+      fail($sformatf("window gate: %s: BE frame %0d, queued in the window at %0d, did not leave in the gap after it", label, f.id, wrap(base + k * period)));
+    check_gate_start(f, 1, guard, base, tt_delay, label);
+  endtask
+
+  // Eight TT windows of 200 cycles, each after a window of 150 cycles of an unused VL. A
+  // 427-byte and a 376-byte BE frame reach the queue in the unused window, and the gap
+  // after it is their need together (740 with GUARD 101) plus a step from -16 to 40. The
+  // first must leave in the gap, the second in it or later, and the TT frame of the next
+  // window on time. The first pair is left out, so its TT frame shows the idle delay.
+  task automatic gate_pairs(longint tt_delay);
+    int steps[7];
+    frame_rec tt[8];
+    frame_rec first_frames[8];
+    frame_rec second_frames[8];
+    longint t;
+    longint base;
+    steps = '{-16, -8, 0, 8, 16, 24, 40};
+    gate_open.delete();
+    gate_length.delete();
+    gate_vl.delete();
+    t = 0;
+    for (int j = 0; j < 8; j++) begin
+      gate_window(t, 150, 250);
+      t += 150 + 740 + (j == 0 ? 0 : steps[j - 1]);
+      gate_window(t, 200, 232 + j);
+      t += 800;
+    end
+    for (int j = 0; j < 8; j++) write_desc(232 + j, port_bit(1), CLASS_TT);
+    gate_schedule(14000, 101);
+    base = ((sync_now_abs + 1500) / 14000 + 1) * 14000;
+    wait_sync(base - 14000 + gate_open[15] + 220);
+    for (int j = 0; j < 8; j++) tt[j] = send_lane(3, 60, 1, 232 + j);
+    fork
+      for (int j = 1; j < 8; j++) begin
+        first_frames[j] = new_lane_frame(0, 427, 0, 0);
+        send_lane_ending(first_frames[j], 0, base + gate_open[2 * j] + 20);
+      end
+      for (int j = 1; j < 8; j++) begin
+        second_frames[j] = new_lane_frame(2, 376, 0, 0);
+        send_lane_ending(second_frames[j], 2, base + gate_open[2 * j] + 40);
+      end
+    join
+    wait_sync(base + 14000 + 300);
+    for (int j = 0; j < 8; j++) begin
+      longint delay;
+      string label;
+      label = j == 0 ? "no BE frames" : $sformatf("gap of the need and %0d", steps[j - 1]);
+      delay = start_after(tt[j], 1, base + gate_open[2 * j + 1]);
+      if (delay < tt_delay - TT_TAKE_SPREAD || delay > tt_delay + TT_TAKE_SPREAD)
+        fail($sformatf("window gate: %s: TT frame %0d of the window at %0d started %0d cycles after it opened, against %0d on an idle lane",
+                       label, tt[j].id, gate_open[2 * j + 1], delay, tt_delay));
+      if (j == 0) continue;
+      if (!first_frames[j].seen(1) || !second_frames[j].seen(1)) begin
+        fail($sformatf("window gate: %s: BE frames %0d and %0d were not both sent within a cycle", label, first_frames[j].id, second_frames[j].id));
+        continue;
+      end
+      check_gate_start(first_frames[j], 1, 101, base, tt_delay, label);
+      check_gate_start(second_frames[j], 1, 101, base, tt_delay, label);
+      if (first_frames[j].tx_start_sync_abs[1] - tt_delay >= base + gate_open[2 * j + 1])
+        fail($sformatf("window gate: %s: BE frame %0d of 427 bytes was held through the gap after the window at %0d", label, first_frames[j].id, gate_open[2 * j]));
+      if (second_frames[j].tx_start_sync_abs[1] - tt_delay < base + gate_open[2 * j + 1])
+        $display("window gate: %s: TT frame %0d started %0d cycles after its window opened, the 376-byte frame went in the same gap", label, tt[j].id, delay);
+      else
+        $display("window gate: %s: TT frame %0d started %0d cycles after its window opened, the 376-byte frame waited for the next gap", label, tt[j].id, delay);
+    end
+  endtask
+
+  task automatic run_window_gate();
+    longint tt_delay;
+    set_be_mask(0, port_bit(1));
+    set_be_mask(2, port_bit(1));
+    write_desc(232, port_bit(1), CLASS_TT);
+    gate_reference(tt_delay);
+    gate_single(60, 161, tt_delay);
+    gate_single(192, 101, tt_delay);
+    gate_single(1514, 101, tt_delay);
+    gate_pairs(tt_delay);
+    set_sched_len(1, 0);
+  endtask
+
+  // Twelve BE frames of 60 to 70 bytes wait for each lane behind its gate (an unused VL's
+  // window at 100 for 10 cycles with GUARD 65,535), then leave back to back. tx_rst_n falls
+  // 100 to 170 core cycles into lane p's burst for 1 to 8 tx_clk cycles. Each lane may
+  // lose the frame it sends and the next one, and must send every other frame.
+  task automatic run_tx_reset_burst();
+    configure_time(20000);
+    for (int l = 0; l < 4; l++) begin
+      set_be_mask(l, port_bit((l + 1) % 4));
+      write_sched(l, 0, 100, 10, 253);
+    end
+    for (int round = 0; round < 8; round++) tx_burst_round(round % 4, 100 + 10 * round, 1 + round);
+  endtask
+
+  task automatic tx_burst_round(int watched, int offset, int width);
+    frame_rec burst[4][$];
+    int pending_at_reset[4][$];
+    longint started_before;
+    longint first_start;
+    longint tx_from;
+    string line;
+    reg_write(16'h0030, 32'd65535);
+    for (int p = 0; p < 4; p++) set_sched_len(p, 1);
+    for (int l = 0; l < 4; l++) for (int n = 0; n < 12; n++) burst[(l + 1) % 4].push_back(send_lane(l, rng.range(60, 70), 0, 0));
+    wait_lanes_idle();
+    wait_core(300);
+    for (int p = 0; p < 4; p++) foreach (burst[p][i]) if (burst[p][i].seen(p))
+      fail($sformatf("tx reset burst: frame %0d left lane %0d while its gate held it", burst[p][i].id, p));
+    started_before = lane_out[watched].frames_started;
+    fork
+      begin
+        for (int p = 0; p < 4; p++) set_sched_len(p, 0);
+        reg_write(16'h0030, 32'd0);
+      end
+      begin
+        while (lane_out[watched].frames_started == started_before) @(posedge core_clk);
+        first_start = core_cycle;
+        wait_core(offset);
+        for (int l = 0; l < 4; l++) begin
+          abort_ok_from[l] = core_cycle;
+          abort_ok_until[l] = core_cycle + 3000;
+        end
+        for (int p = 0; p < 4; p++) foreach (burst[p][i]) if (!burst[p][i].seen(p)) begin
+          pending_at_reset[p].push_back(i);
+          burst[p][i].set_may_drop_all();
+          burst[p][i].uncertain = 1;
+          burst[p][i].reset_loss = 1;
+        end
+        fwd_check_on = 0;
+        #0.1;
+        tx_from = core_cycle;
+        tx_rst_n = 1'b0;
+        #(width * 3.2);
+        tx_rst_n = 1'b1;
+      end
+    join
+    while (tx_up_edges < 3) @(posedge tx_clk);
+    fwd_check_on = 1;
+    drain(300, 8000);
+    line = "";
+    for (int p = 0; p < 4; p++) begin
+      int lost;
+      lost = 0;
+      foreach (pending_at_reset[p][n]) begin
+        int i;
+        i = pending_at_reset[p][n];
+        if (burst[p][i].seen(p)) continue;
+        lost++;
+        $display("tx reset burst: lane %0d lost frame %0d of %0d bytes, number %0d of its 12 and number %0d of those unsent at the reset",
+                 p, burst[p][i].id, burst[p][i].data.size(), i + 1, n + 1);
+        if (n >= 2) fail($sformatf("tx reset burst: lane %0d lost frame %0d, %0d frames behind the one it was sending", p, burst[p][i].id, n));
+      end
+      if (lost > 2) fail($sformatf("tx reset burst: the transmit reset lost %0d frames of lane %0d, more than the two it may be reading", lost, p));
+      line = {line, $sformatf(" %0d", lost)};
+    end
+    $display("tx reset burst: tx_rst_n low %0d core cycles into lane %0d's burst for %0d tx_clk cycles, frames lost on lanes 0 to 3:%s",
+             tx_from - first_start, watched, width, line);
+  endtask
+
   // Main
 
   // Each run has its own process, which keeps the simulator's code for each one small
@@ -4272,101 +4790,200 @@ module ttsw_tb;
     run_done = 0;
   end
 
-  initial begin
+  initial forever begin
     wait (run_go);
     if (test_name == "workload") begin
       run_workload();
       run_done = 1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go);
     if (test_name == "congestion") begin
       run_congestion();
       run_done = 1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go);
     if (test_name == "schedule") begin
       run_schedule();
       run_done = 1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go);
     if (test_name == "compression") begin
       run_compression();
       run_done = 1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go);
     if (test_name == "ring") begin
       run_ring();
       run_done = 1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go);
     if (test_name == "policing") begin
       run_policing();
       run_done = 1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go);
     if (test_name == "reset_core") begin
       run_reset_core();
       run_done = 1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go);
     if (test_name == "reset_domains") begin
       run_reset_domains();
       run_done = 1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go);
     if (test_name == "frames") begin
       run_frames();
       run_done = 1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go);
     if (test_name == "tables") begin
       run_tables();
       run_done = 1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go);
     if (test_name == "worst_case") begin
       run_worst_case();
       run_done = 1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go);
     if (test_name == "registers") begin
       run_registers();
       run_done = 1;
     end
+    wait (!run_go);
   end
+
+  initial forever begin
+    wait (run_go);
+    if (test_name == "tt_ageing") begin
+      run_tt_ageing();
+      run_done = 1;
+    end
+    wait (!run_go);
+  end
+
+  initial forever begin
+    wait (run_go);
+    if (test_name == "tt_open_window") begin
+      run_tt_open_window();
+      run_done = 1;
+    end
+    wait (!run_go);
+  end
+
+  initial forever begin
+    wait (run_go);
+    if (test_name == "short_bad_frames") begin
+      run_short_bad_frames();
+      run_done = 1;
+    end
+    wait (!run_go);
+  end
+
+  initial forever begin
+    wait (run_go);
+    if (test_name == "window_gate") begin
+      run_window_gate();
+      run_done = 1;
+    end
+    wait (!run_go);
+  end
+
+  initial forever begin
+    wait (run_go);
+    if (test_name == "tx_reset_burst") begin
+      run_tx_reset_burst();
+      run_done = 1;
+    end
+    wait (!run_go);
+  end
+
+  // A run may name several parts (+test=schedule,tt_ageing), because sign-off takes at
+  // most twelve runs. Each part after the first starts from a core reset and ends with
+  // its own page count and account.
+  string test_list;
+  string parts[$];
+
+  function automatic void split_parts(string text);
+    string part;
+    part = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == ",") begin
+        parts.push_back(part);
+        part = "";
+      end else begin
+        part = {part, text.substr(i, i)};
+      end
+    end
+    parts.push_back(part);
+  endfunction
+
+  function automatic longint part_limit_ns(string name);
+    case (name)
+      "policing": return 320000;
+      "tt_ageing", "tt_open_window", "short_bad_frames", "tx_reset_burst": return 100000;
+      "window_gate": return 200000;
+      default: return 200000;
+    endcase
+  endfunction
+
+  task automatic next_part();
+    background_on = 0;
+    wait_lanes_idle();
+    drain(300, 20000);
+    core_reset(300, 0);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_core(40);
+    ring_src_interval = 1;
+    ring_sink_interval = 1;
+    ring_sink_block = 0;
+  endtask
 
   initial begin
     longint limit_ns;
@@ -4392,35 +5009,48 @@ module ttsw_tb;
       sched_len[l] = 0;
     end
     for (int p = 0; p < 4; p++) for (int e = 0; e < 256; e++) sched[p][e] = '0;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    split_parts(test_list);
+    test_name = parts[0];
     rng = new(seed);
     // The core reset run sits at position 2 on the ring, the others at 1
     slice_number = test_name == "reset_core" ? 2 : 1;
     slice_id = 2'(slice_number);
     model = new(slice_number);
     cm = new();
-    limit_ns = test_name == "policing" ? 320000 : 200000;
-    $display("run %s, seed %0d, core period %f ns", test_name, seed, core_period);
+    limit_ns = 0;
+    foreach (parts[i]) limit_ns += part_limit_ns(parts[i]);
+    $display("run %s, seed %0d, core period %f ns", test_list, seed, core_period);
     fork
       begin
         #(limit_ns * 1ns);
-        fail($sformatf("watchdog: run %s still going at %0d ns", test_name, limit_ns));
+        fail($sformatf("watchdog: run %s still going at %0d ns, in %s", test_list, limit_ns, test_name));
         $display("BENCH FAIL");
         $finish;
       end
     join_none
     #20;
     release_all_resets();
-    if (!(test_name inside {"workload", "congestion", "schedule", "compression", "ring", "policing",
-                            "reset_core", "reset_domains", "frames", "registers", "tables", "worst_case"})) begin
-      fail($sformatf("unknown run %s", test_name));
-      run_done = 1;
+    foreach (parts[i]) begin
+      test_name = parts[i];
+      if (i > 0) begin
+        $display("part %s", test_name);
+        next_part();
+      end
+      if (!(test_name inside {"workload", "congestion", "schedule", "compression", "ring", "policing",
+                              "reset_core", "reset_domains", "frames", "registers", "tables", "worst_case",
+                              "tt_ageing", "tt_open_window", "short_bad_frames", "window_gate", "tx_reset_burst"})) begin
+        fail($sformatf("unknown run %s", test_name));
+      end else begin
+        run_done = 0;
+        run_go = 1;
+        wait (run_done);
+        run_go = 0;
+      end
+      if (test_name != "worst_case") check_pages_home(parts.size() > 1 ? $sformatf("at the end of %s", test_name) : "at the end of the run");
+      frame_account(test_name inside {"workload", "worst_case"});
     end
-    run_go = 1;
-    wait (run_done);
-    if (test_name != "worst_case") check_pages_home("at the end of the run");
-    frame_account(test_name inside {"workload", "worst_case"});
     check_table_wait();
     if (errors == 0) $display("BENCH PASS");
     else begin
