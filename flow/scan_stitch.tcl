@@ -44,8 +44,10 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# A synchronizer's first stage takes its D straight from a flop of another clock.
+# A synchronizer's first stage takes its D straight from a flop of another clock. One that
+# samples a flop off the chains, such as a reset synchronizer's, is known by its name.
 proc is_first_stage {inst root_of} {
+  if {[string match {*.stage1$*} [$inst getName]]} { return 1 }
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} { return 0 }
   foreach iterm [$net getITerms] {
@@ -104,13 +106,12 @@ foreach domain [lsort -unique $chain_domains] {
     }
     set order [concat $falling_flops $rising_flops]
 
-    # Move a synchronizer's first stage away from the end of the chain.
-    set end [expr {[llength $order] - 1}]
-    while {$end > 0 && [is_first_stage [lindex $order $end] $root_of]} {
-      set order [concat [lrange $order 0 [expr {$end - 2}]] [list [lindex $order $end] [lindex $order [expr {$end - 1}]]] \
-        [lrange $order [expr {$end + 1}] end]]
-      incr end -1
+    # The chain ends on its last flop that is not a synchronizer's first stage.
+    set last_index [expr {[llength $order] - 1}]
+    while {$last_index > 0 && [is_first_stage [lindex $order $last_index] $root_of]} {
+      incr last_index -1
     }
+    set order [concat [lreplace $order $last_index $last_index] [list [lindex $order $last_index]]]
     dict set chains [lindex $indexes $part] $order
   }
 }
