@@ -32,7 +32,8 @@ Time base
 cycle, the value written to ``CYCLE_LEN`` in every slice. A slice takes the schedule phase
 from ``sync_time`` alone, so a slice that was reset finds its windows again without
 software. ``sync_corr`` is the compression master's correction in signed core cycles. The
-chip's clock synchronization applies it to ``sync_time``.
+chip's clock synchronization applies it to ``sync_time``. While a schedule runs, each step must
+stay within the limits that the interface document gives under Egress and schedule.
 
 Clocks and resets
 -----------------

@@ -122,16 +122,23 @@ half a period after the data changes.
 
 A received frame is dropped and counted in ``rx_errors`` when its FCS is wrong, when it
 contains an Error character, when a Start appears inside it, or when it is shorter than
-64 bytes or longer than 1518 bytes including the FCS. A dropped frame is counted once,
-under the first reason found: ``unknown_vl_drops`` or ``admission_drops`` at its header,
-otherwise ``rx_errors`` or ``police_drops`` at its end. A frame with no destination at all,
-such as a BE frame on a lane whose ``BE_MASKi`` is 0, is refused at its header and counted
-in ``admission_drops``, even if it is also bad.
+64 bytes or longer than 1518 bytes including the FCS. The frame that such a Start begins
+is received normally.
+
+A dropped frame is counted once. Frame byte 0 is the first byte after the SFD. A frame
+that carries an Error character or a Start within its first 16 bytes, or that is no
+longer than 12 bytes including the FCS, never reaches a header decision and is counted in
+``rx_errors``. Any other frame is counted under the first reason found:
+``unknown_vl_drops`` or ``admission_drops`` at its header, otherwise ``rx_errors`` or
+``police_drops`` at its end. A frame with no destination at all, such as a BE frame on a
+lane whose ``BE_MASKi`` is 0, is refused at its header and counted in
+``admission_drops``, even if it turns out bad later.
 
 Frame classes
 -------------
 
-A frame whose first four bytes equal ``CT_MARKER`` is critical traffic. Bytes 4 and 5 hold
+A frame whose first four bytes equal ``CT_MARKER`` is critical traffic, with frame byte 0
+compared with ``CT_MARKER[31:24]``. Bytes 4 and 5 hold
 the CT ID, big-endian, and the VL index is ``CT ID[9:0]``. The VL descriptor gives the
 class, the destination ports and the policing figures. Any other frame is best effort and
 goes to the ports in ``BE_MASKi`` of its lane.
@@ -148,7 +155,8 @@ goes to the ports in ``BE_MASKi`` of its lane.
      - Held in the egress port's TT table and sent only in a window of its VL
    * - RC
      - 1
-     - Policed per VL, queued behind the windows, ahead of BE
+     - Policed per VL at the slice whose lane received it, queued behind the windows,
+       ahead of BE
    * - BE
      - 2
      - Queued behind the windows and behind RC
@@ -199,7 +207,8 @@ bytes of the last word are zero.
      - VL index (0 for BE)
    * - 74:43
      - rx_time
-     - ``sync_time`` when the first slice took in the frame
+     - ``sync_time`` when the first slice took in the frame from its lane, 20 or 21 more
+       than at the rising edge of ``laneI_rx_clk`` that sampled the frame's Start word
    * - 106:75
      - tc_cycles
      - Transparent clock in core cycles (SYNC only)
@@ -213,6 +222,9 @@ bytes of the last word are zero.
      - zero
      -
 
+A lane frame's rx_time is later than that only while the receive port of its lane is
+behind after a dropped frame or a refused page.
+
 Each slice clears its own four bits from ``dest_mask`` on ingress, delivers the frame to
 those of its lanes whose bits were set, and forwards the frame if any bit remains. The
 slice that first takes a frame from a lane clears its own bits too, so a frame never
@@ -223,13 +235,17 @@ its header length, and a frame cut by a new ``first`` before its ``last``. A ``f
 middle of a frame starts the new frame, which is then taken normally. After its own core
 reset, the slice discards ring words up to the next ``first``. Ring ingress never holds
 ``ring_rx_ready`` low for lack of pages or queue entries: such a frame is dropped and
-counted. ``ring_rx_ready`` is low while the core is in reset and for short stalls of the
-buffer write path.
+counted. ``ring_rx_ready`` is low while the core is in reset, and otherwise only while ring
+ingress waits for the buffer, between two frames or for a bank or a page inside a frame.
+Outside a reset it stays low for at most 95 core cycles at a time. After a frame that ring
+ingress dropped for its word count or a cut, the next such drop can hold it low longer,
+until the buffer has begun to return the pages of the one before.
 
 Ring egress serves TT frames first, then RC and sync frames, then BE frames, one frame at
 a time and without windows. Besides its three 8-entry queues it holds the frame it is
-sending and the next one it has started to read, so up to two more frames than the queues
-hold can wait for ``ring_tx_ready``.
+sending, the next one it has started to read and one more that it has taken from a queue,
+so up to three more frames than the queues hold can wait for ``ring_tx_ready``. These
+three leave in the order they were taken, whatever their class.
 
 Buffer admission
 ----------------
@@ -287,13 +303,37 @@ counted in ``queue_drops``. The ring egress has three 8-entry queues.
 The schedule cycle is ``CYCLE_LEN`` core cycles, and ``sync_time`` counts from 0 to
 ``CYCLE_LEN - 1``. The chip must wrap ``sync_time`` at the schedule cycle. Entry e of
 port i opens a window of its VL at ``open_time`` for ``length`` core cycles. Entries 0 to
-``SCHED_LENi - 1`` are used, in ascending ``open_time``.
+``SCHED_LENi - 1`` are used, in ascending ``open_time``. A schedule starts when
+``SCHED_LENi`` is written from 0, and windows follow it from the first schedule cycle that
+begins at least 5 core cycles after that write. In the cycle of the write they are free.
+To replace a running schedule, ``SCHED_LENi`` is written to 0 first. A window opens on time
+when the window before it at the port ends at least 8 core cycles before it opens. Otherwise
+it opens late by the difference, and a window that has ended by then is missed.
 
-When a window opens, the port sends the TT frame of that VL from its table, or nothing.
-A TT frame that stays in the table longer than ``TT_MAX_AGE`` core cycles is dropped and
-counted in ``tt_drops``. RC, sync and BE frames are sent only when no window is open and
-when the frame can finish before the next window opens. The time a frame needs is
-``0.75 * (L + 24)`` core cycles plus ``GUARD``.
+When a window opens, the port sends the TT frame of that VL from its table, or nothing. The
+frame is chosen in the first cycle of the window, so a TT frame stored later waits for the
+next window of its VL. A TT frame that stays in the table longer than ``TT_MAX_AGE`` core
+cycles is dropped and counted in ``tt_drops``. Its age is counted in core cycles, whatever
+``sync_time`` and ``CYCLE_LEN`` do.
+
+RC, sync and BE frames are sent only when no window is open and when the frame can finish
+before the next window opens. The time a frame needs is its time on the lane,
+``3 * (floor(L/4) + 7)`` core cycles for its preamble, data, FCS, Terminate and three Idle
+words, plus ``GUARD``. A frame starts only if it then ends on the lane, after the frames
+started before it, at least ``GUARD`` core cycles before the TT frame of the next window
+would start there. A frame waits at the head of its queue for a gap that fits it, and the
+frames behind it in that queue wait too. A gap fits a frame when it is at least the
+frame's need plus 11 core cycles long, and the window before it is at least 32 core cycles
+long and no shorter than its TT frame's time on the lane. Every schedule cycle must
+therefore have a gap that fits the longest RC, sync and BE frame of the port.
+
+Windows and the gate follow ``sync_time`` as it is, steps included. While a schedule runs,
+``sync_time`` may step back by any amount, and forward by at most ``GUARD`` core cycles and
+by at most the shortest window of the port less 8 core cycles. A window that such a step
+enters then opens at once and sends its TT frame that much later, a window that a step
+leaves closes, no window opens twice in a schedule cycle, and RC, sync and BE frames keep
+clear of the TT frames. After a larger forward step, windows and gate are free for the rest
+of that schedule cycle and the next one.
 
 When two TT frames of one VL wait in the table, the older one is sent first. Frames of one
 class from one source port to one destination leave in the order they arrived.
@@ -302,10 +342,11 @@ Policing
 --------
 
 Each VL has a bucket of credit, kept as time in ticks of 32 core cycles. A frame of an
-RC VL passes when the credit is at least ``cost * L`` ticks, and that much is then taken
-from the credit. Credit grows by one per tick up to ``cost * cap_bytes``. A frame of 1,000
-bytes on a VL with a bandwidth allocation gap of 1 ms and ``cap_bytes`` of 1,000 has a
-``cost`` of 29, because 1 ms is 29,297 ticks. TT, sync and BE frames are not policed.
+RC VL passes when the credit is at least ``cost * L`` ticks, where L is the frame length in
+bytes without FCS, and that much is then taken from the credit. Credit grows by one per
+tick up to ``cost * cap_bytes``. A frame of 1,000 bytes on a VL with a bandwidth
+allocation gap of 1 ms and ``cap_bytes`` of 1,000 has a ``cost`` of 29, because 1 ms is
+29,297 ticks. TT, sync and BE frames are not policed.
 Policing uses a free-running counter of the slice, so a step of ``sync_time`` has no
 effect on it. Every bucket is refreshed at least every 1,600 core cycles, so the 8-bit
 update time never wraps between two updates. A frame of one VL sees the credit that the
@@ -333,6 +374,9 @@ infinity and saturated to 16 bits. It appears on ``sync_corr`` with a one-cycle
 ``sync_corr_valid`` no later than 11 core cycles after the close. A window with no frame
 gives no correction.
 
+Compression follows its windows from the second schedule cycle that begins after
+``CM_CTRL[0]`` is set. Before that its counts and corrections are free.
+
 Resets
 ------
 
@@ -358,15 +402,22 @@ Resets
        lane (the frame on the lane and the next one already fetched), and sends the frames
        still queued after the reset.
    * - ``laneI_rx_rst_n``
-     - Resets receive lane I. Its frame in flight is dropped and its pages returned, and
-       frames arriving during the reset are discarded.
+     - Resets receive lane I. Its frame in flight is dropped, counted nowhere, and its
+       pages returned, and frames arriving during the reset are discarded. The frame in
+       flight is one that the core has not yet read whole from the receive FIFO: a frame
+       still arriving, one whose Terminate was sampled at one of the three rising edges
+       of ``laneI_rx_clk`` before the reset, and an earlier one only while the receive
+       port is behind after a dropped frame or a refused page.
 
 Every reset is asserted asynchronously and released through a two-flop synchronizer in
 its own domain, so the slice leaves a reset on the second rising edge of that domain's
 clock after the reset input rises. A port accepts nothing while the logic behind it is in
 reset. The first access, word or frame that starts after that second edge is taken
-normally. An AHB access must not start before it, as AHB-Lite requires of any transfer
-during reset.
+normally, except on the receive lanes after ``core_rst_n``. There lane I takes every frame
+whose Start word is sampled from the 17th rising edge of ``laneI_rx_clk`` after the core
+leaves reset, and an earlier frame may be discarded and counted nowhere. That holds for a
+core reset that starts at least 64 ns after the core left the one before. An AHB access
+must not start before the second edge, as AHB-Lite requires of any transfer during reset.
 
 Registers
 ---------
@@ -481,8 +532,14 @@ registers and any access while the core is in reset get an ERROR response.
      - +0 low word, +4 high word
 
 Counters wrap at 2^32, and a write of any value clears a counter. ``rx_frames`` counts
-frames stored for forwarding, and ``tx_frames`` counts frames fully handed to the lane or
-the ring.
+frames stored for forwarding. A lane counts a frame in ``tx_frames`` once all of it is in
+the transmit FIFO, so a frame cut by a transmit reset may be counted, and the ring counts
+a frame when its last word is taken.
+
+``CTRL`` is applied to each frame at its start. A frame that starts while its lane or ring
+ingress is disabled is discarded and counted nowhere, and ``ring_rx_ready`` stays high.
+Only a ring header that is bad in itself, with a length outside 60 to 1514 or marked
+``last``, is still counted in ``ring rx_drops``.
 
 A 64-bit table entry is written low word first: the write of the low word is held in a
 staging register and the write of the high word writes the whole entry. Reading the low

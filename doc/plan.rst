@@ -67,6 +67,63 @@ transmit reset spans fewer than three core edges and the read side can take entr
 that were never written, and above it the write side can overfill the FIFO after a core
 reset. The proofs are described in the verification notes.
 
+A core reset holds every receive lane a while after the core has left it, because the
+receive FIFO empties from both sides. The core side raises its reset request and keeps
+its pointer, the lane side holds while it sees the request, clears its pointer and answers
+with a grant, and the core side drops the request on the acknowledge, at the earliest two
+cycles after its reset. The lane takes a frame when it no longer sees the request at the
+edge that samples the Start word. When the acknowledge already arrives during the reset,
+the core side keeps a pending request and raises it once more after the reset, when that
+acknowledge has fallen. A long core reset therefore takes two rounds, and that is the
+longest case. Each crossing takes at most the constraints' maximum delay, one core cycle,
+and three cycles of its destination: up to the first edge, one more for metastability,
+and the second flop. Counting from the core's second reset edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Core cycles
+     - Lane cycles
+   * - Request dropped, after two cycles of settling
+     - 3
+     -
+   * - Lane sees the drop
+     - 1
+     - 3
+   * - Grant falls
+     -
+     - 1
+   * - Core sees the acknowledge fall, and raises the pending request
+     - 5
+     -
+   * - Lane sees the request, and holds again
+     - 1
+     - 3
+   * - Grant rises
+     -
+     - 1
+   * - Core sees the acknowledge, and drops the request
+     - 5
+     -
+   * - Lane sees the drop
+     - 1
+     - 3
+   * - Total
+     - 16
+     - 11
+
+A core cycle is a third of a lane cycle, so the lane is free for good within 16.3 lane
+cycles, at the 17th rising edge of ``laneI_rx_clk`` at the latest, with room for the lane
+clock's 100 ppm. A frame whose Start is sampled from that edge on is taken. An earlier one
+may be taken or discarded, and a frame that starts between the two rounds is cut before
+its first entry and reaches no counter. A reset too short for the acknowledge takes one
+round, from the request at the first reset edge to the lane seeing its drop, which ends
+at most 7 lane and 6 core cycles, 9 lane cycles, after the core's second edge. This assumes
+that the handshake of the previous core reset had ended, which it has 20 lane cycles after
+that reset.
+
 Data flow
 ---------
 
@@ -373,6 +430,127 @@ cycle, with every RC VL on one engine, the ring taking pages and AHB reading tha
 It checks in every run that the lane never offers an entry to a full FIFO, and it prints
 the deepest fill of each lane's FIFO beside the 5 entries derived here.
 
+Lane timing
+~~~~~~~~~~~
+
+All of the above counts from the cycle in which the intake reads an entry, and the lane
+adds a fixed delay in front of it. ``lane_rx`` holds back the last two data words it has
+received, so that it can drop the FCS once the Terminate shows where the frame ends, and
+it writes every entry through an output register. In rising edges of ``laneI_rx_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Lane edge
+     - Step
+   * - 0
+     - Start word sampled at the pins
+   * - 1
+     - SFD sampled
+   * - 2, 3
+     - Words 0 and 1 of the frame sampled
+   * - 4
+     - Word 2 sampled, and word 0 offered as entry 0
+   * - 5
+     - Entry 0 in the output register
+   * - 6
+     - Entry 0 written into the FIFO, and the write pointer moves
+
+At the other end, the word that carries the Terminate is sampled at edge 0, the last entry
+is offered after edge 1 and written at edge 3. When the Terminate is not in byte 0, the
+entry before the last one goes a cycle earlier.
+
+The write pointer reaches the core through two flops. The first samples it at the first
+core edge after the write, or one edge later when that edge falls inside its setup window,
+and the second passes it on a cycle later. An idle intake reads the entry in the next
+cycle. A lane cycle is exactly three core cycles, so edge 6 comes 18 core cycles after
+edge 0, and entry 0 is read in the 21st or 22nd core cycle after the Start word was
+sampled. The intake takes ``sync_time`` into ``rx_time`` at the end of that cycle, so
+``rx_time`` is 20 or 21 more than ``sync_time`` at the lane edge that sampled the Start.
+In the same way the last entry, written 9 core cycles after its Terminate was sampled, is
+read in the 12th or 13th core cycle after it.
+
+This needs the intake to be idle when entry 0 arrives, and in normal traffic it is.
+Consecutive frames end at least 60 core cycles apart, so the finishing stage is done with
+the frame before 65 cycles after that frame's last entry, at most 5 cycles after the last
+entry of the current one. The intake then hands the current frame off once its last word
+is in the write register, within the 10 cycles of a buffer write. The next frame's entry 0
+is written at least 5 lane edges after the last entry of the frame before (Terminate word,
+one Idle word, Start word), 15 core cycles. Only two things can hold the intake longer.
+The close of a dropped frame waits while the lane's previous drop is parked for the chain
+walk, and a frame that waits for its first page after a refused one leaves up to 9
+entries in the FIFO, which the intake works off only slowly.
+
+The same timing decides which frame a receive reset drops. ``laneI_rx_rst_n`` clears the
+lane's reset synchronizer at once, and from then on the FIFO's write side takes no entry.
+The reset request rises at the next lane edge and reaches the core through two flops, and
+the receive port then drops a frame whose last entry it has not read. A reset that falls
+at or before lane edge 3 after the Terminate keeps the last entry out of the FIFO, so the
+frame is dropped. One that falls later raises the request at lane edge 4 at the earliest,
+12 core cycles after the Terminate, and the core sees it in the 15th core cycle or later,
+when an idle intake has read the last entry two cycles before. A receive reset therefore
+drops the frames whose Terminate came at one of the three lane edges before it, and any
+frame whose last entry the intake had not read yet because it was behind its lane.
+
+The intake decides on a frame's header when it reads entry 1, which holds the CT ID. A
+frame whose last entry is entry 0 or 1 goes from there straight to its end without a
+lookup or an admission, and the finishing stage counts it in ``rx_errors``, because it
+holds no reservation. The lane keeps a frame's data bytes without the FCS, and before an
+Error character or a Start it also drops the last whole word, as it would drop an FCS. A
+frame therefore ends at entry 1 or earlier when it has at most 8 data bytes, which is 12
+with the FCS, or when an Error character or a Start comes in one of its first four words,
+that is within its first 16 bytes. A frame that ends later finds the header decision
+under way, and is counted at its header when the header refuses it.
+
+Ring ingress stalls
+~~~~~~~~~~~~~~~~~~~
+
+Ring ingress pops a word from its skid buffer only when it can pass it on, and
+``ring_rx_ready`` falls once the buffer holds what the neighbour may still send. It is
+low for short waits inside a frame, for a bank or for the next page, and for the longest
+stretch between two frames. Take the cycle in which ingress loads the last data word of a
+frame as cycle 0, with every wait at its longest and every lane asking once in each wait:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Ring ingress
+   * - 0
+     - Last data word loaded, so the write queue holds at most two words
+   * - 36
+     - Both words taken by the crossbar. Ring ingress gets a bank at least every 18
+       cycles, because the ring egress takes its turn in between, and after each ring
+       access the lanes it pushed aside are served first, within 9 cycles
+   * - 37
+     - Frame handed off and its close asked for
+   * - 39
+     - Next header checked
+   * - 62
+     - Close acknowledged, behind the close in flight and one close of each lane, at
+       most 4 cycles each. The 20-cycle spacing of sync frames ends inside this wait
+   * - 70
+     - Admitted, 6 cycles after the request
+   * - 93
+     - First page granted, behind the allocation in flight and one of each lane, at most
+       3 cycles each, and once the prefetch holds two pages (two pops and a chain push,
+       7 cycles)
+   * - 96
+     - Page in hand, and the header word loaded from the skid buffer
+
+So no word leaves the skid buffer in cycles 1 to 95, and ``ring_rx_ready``, which follows
+the buffer's fill a cycle late, is low for at most 95 cycles. The waits inside a frame
+are shorter: 18 cycles for a bank turn and 26 for a page. Without waits the stretch
+between frames is about 15 cycles, and a second sync frame within 20 cycles of the first
+makes it about 28.
+
+One case falls outside this bound. A frame dropped for its word count or a cut is closed
+as a discard, and like a lane's drop it waits while the ring's previous discard is still
+parked for the chain walk. The next frame's admission waits for that close, so two such
+frames in a row can hold ``ring_rx_ready`` low for as long as the walk takes.
+
 Page admission
 --------------
 
@@ -560,12 +738,76 @@ TT egress
 ---------
 
 A TT frame's descriptor waits in its port's 8-entry TT table. When a window opens, the
-gate sends the entry whose VL matches the schedule entry, or nothing, so TT frames leave
-in schedule order whatever order they arrived in. An entry older than ``TT_MAX_AGE`` is
-dropped and counted. RC and BE frames are held when they cannot finish before the next
-window opens. The chip wraps ``sync_time`` at the schedule cycle ``CYCLE_LEN``, and every
-difference of times is taken modulo that length, so a core reset after any number of
-schedule cycles finds the schedule phase again from ``sync_time`` alone.
+port takes the oldest entry whose VL matches the schedule entry in the window's first
+cycle, or nothing, so TT frames leave in schedule order whatever order they arrived in,
+and an entry stored later waits for the next window of its VL. Each entry is stamped with
+a free-running 32-bit count of core cycles and is dropped and counted once it is older
+than ``TT_MAX_AGE``, so its age does not depend on ``sync_time`` or ``CYCLE_LEN``. The chip
+wraps ``sync_time`` at the schedule cycle ``CYCLE_LEN``, and the schedule walk takes every
+distance modulo that length, so a core reset after any number of schedule cycles finds the
+schedule phase again from ``sync_time`` alone.
+
+The walk loads one entry at a time from its table macro and compares it with ``sync_time``
+in a pipeline: the port registers ``sync_time``, and the difference, the distance and the
+in-window flag take a cycle each. The walk therefore sees ``sync_time`` 4 cycles late,
+opens a window on the next edge and starts its TT frame in the cycle after, 5 cycles after
+``sync_time`` reached the opening. When a window ends, the walk needs 8 cycles to read,
+load and arm the next entry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Walk, counted from the edge at which the in-window flag falls
+   * - 1
+     - Read the next entry
+   * - 2, 3
+     - Macro and its read register
+   * - 4
+     - Entry loaded
+   * - 5 to 8
+     - Armed, while the distance and the flag of the new entry settle
+   * - 9
+     - Window opens if the flag shows ``sync_time`` inside it
+
+The flag of cycle 8 shows ``sync_time`` 8 cycles after the end of the window before, so
+the next window opens on time when it opens at least 8 cycles after that end, and late by
+the difference otherwise. A window that has already ended then is missed, and the walk
+waits for its next opening a schedule cycle later. When ``SCHED_LENi`` is written from 0,
+the port registers it, the walk leaves its idle state and reads entry 0 through the same
+steps, so it looks at ``sync_time`` from 5 cycles after the register changes. That is
+before the AHB write completes, so windows follow the schedule from the first schedule
+cycle that begins 5 cycles after the write. In the cycle of the write the walk waits for
+entry 0's next opening, or opens it at once when ``sync_time`` is inside it.
+
+RC and BE frames are held when they cannot finish before the next window opens. A frame
+of L bytes occupies the lane for ``3 * (floor(L/4) + 7)`` cycles: two words of preamble,
+``floor(L/4) + 1`` words of data, FCS and Terminate, and three Idle words. The gate
+compares that lane time, ``GUARD``, a margin of 22 cycles and the lane time still owed to
+frames already started with the distance to the next opening. Through its three stages
+that distance is 6 cycles old when the frame starts, so the frame starts only with at
+least ``3 * floor(L/4) + 17 + GUARD`` cycles and the owed lane time left before
+``sync_time`` reaches the opening. The TT frame of the opening starts 5 cycles after that
+and takes the same read and FIFO path, so the frame leaves the lane at least ``GUARD + 1``
+cycles before the TT frame would start. After a window ends, the walk arms the next entry
+in 8 cycles and the gate's stages add 7, so the earliest start is 15 cycles after the end,
+and a frame fits a gap when the gap is its need plus 11 cycles. The window's own TT frame
+counts as owed lane time, which is 0 by then when it is no longer than its window. A new
+frame may also start only 40 cycles after every frame but the newest one has left the
+lane by the count, about 42 cycles after the TT frame's start, which binds only for
+windows shorter than 32 cycles.
+
+A step of ``sync_time`` moves all of this with it. A forward step of d cycles shortens the
+distance to the next opening by d, so a frame that has started can end up to d cycles
+later against that opening, which ``GUARD`` covers when d is at most ``GUARD``. A step that
+lands inside a window opens it within the 4 cycles of the pipeline, or 8 more when the walk
+is still loading the entry, so a step of at most the window length less 8 never passes a
+window unseen. A backward step only lengthens the distance, and the walk moves on from a
+window it has left, so no window opens twice. A forward step over a whole window leaves the
+walk waiting for that entry a schedule cycle later, so the windows before it in the next
+cycle are missed too, and from the cycle after that everything follows again. The TT
+choice and the TT age do not depend on ``sync_time`` after the opening.
 
 Compression
 -----------
@@ -599,6 +841,19 @@ an odd-even merge network of six layers, one layer a cycle, with invalid slots l
      - Saturated and registered at the outputs
 
 This gives the result within 10 cycles of close, inside the 11-cycle bound.
+
+When ``CM_CTRL[0]`` rises, the master takes the window that opens at ``CM_OPEN`` as its
+current one and starts taking sync frames 9 cycles later, wherever ``sync_time`` stands.
+Frames that came before are lost. If that window's close point lies less than half an
+integration cycle behind ``sync_time``, the window closes at once and the master moves on
+to the next. If it lies further behind, the master waits for that close in the next
+schedule cycle. Frames of the windows in between then fall into the next window or outside
+both, and are counted in ``late`` or ``out_of_window`` or kept in the next bank. Such a
+kept value belongs to the window after the one at ``CM_OPEN`` of the cycle of the set, and
+it stays in the slot of its master until that window closes in the following cycle, where
+a master that sends nothing would leave it in the vote. So the windows of the first
+schedule cycle after the set can miss frames or hold old ones, and from the second one on
+every window sees exactly its own frames.
 
 Memories
 --------
