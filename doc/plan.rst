@@ -783,7 +783,7 @@ entry 0's next opening, or opens it at once when ``sync_time`` is inside it.
 
 RC and BE frames are held when they cannot finish before the next window opens. A frame
 of L bytes occupies the lane for ``3 * (floor(L/4) + 7)`` cycles: two words of preamble,
-``floor(L/4) + 1`` words of data, FCS and Terminate, and three Idle words. The gate
+``floor(L/4) + 2`` words of data, FCS and Terminate, and three Idle words. The gate
 compares that lane time, ``GUARD``, a margin of 22 cycles and the lane time still owed to
 frames already started with the distance to the next opening. Through its three stages
 that distance is 6 cycles old when the frame starts, so the frame starts only with at
