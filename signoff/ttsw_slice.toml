@@ -18,7 +18,7 @@ gds = "$layout/ttsw_slice.gds"
 [frozen]
 start = "build/release-1.1/build/final/ttsw_slice.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.2 changes the registers' clocks, and is placed and routed again in the outline, pin shapes and pin order of release 1.1"
+reason = "release 1.2 changes the registers' clocks and mends six faults at the pins, and is placed and routed again in the outline, pin shapes and pin order of release 1.1"
 
 # The deepest receive FIFO level that the worst-case run reads stays within the plan's
 # bound (Receive handshakes: 9 entries on a lane whose hand a refused page emptied).
