@@ -62,10 +62,14 @@ one in each lane receive domain, one in ``tx_clk`` and one in ``hclk``. The rese
 synchronizer flops are not on chains.
 
 The transmit FIFOs' reset handshake counts on the ratio of the two clocks. It is proven
-for a ``core_clk`` of 1.5 to 4 times ``tx_clk`` (3 at the nominal clocks). Below that, a
-transmit reset spans fewer than three core edges and the read side can take entries
-that were never written, and above it the write side can overfill the FIFO after a core
-reset. The proofs are described in the verification notes.
+for a ``core_clk`` of more than 1.5 and at most 4 times ``tx_clk`` (3 at the nominal
+clocks), where the upper end is only the proof's assumption. After a core reset the write
+side holds until the read side has cleared its pointer, so a faster core clock cannot
+overfill the FIFO. The lower end comes from the reset synchronizer, which holds the read
+side in reset for at least two ``tx_clk`` edges and so spans three core edges above 1.5,
+and this step is argued, not proven. With a transmit reset of two core edges the read side
+can leave its hold before the write side has cleared its pointer, and take entries that
+were never written. The proofs are described in the verification notes.
 
 A core reset holds every receive lane a while after the core has left it, because the
 receive FIFO empties from both sides. The core side raises its reset request and keeps

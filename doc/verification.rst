@@ -334,7 +334,7 @@ within a bound, and a writer held to what the first proof shows. It proves that 
 then reads whole frames between its resets and peer resets. The bound is at most four
 core clock edges per ``tx_clk`` period (three at the nominal clocks), and a transmit reset
 that spans at least three core clock edges (the reset synchronizer holds it for two
-``tx_clk`` periods, five or six core edges). It runs in about 100 s. Both proofs take each
+``tx_clk`` periods, five or six core edges). It runs in about two minutes. Both proofs take each
 synchronizer as two plain flops, so bits that resolve a cycle apart are not covered, and
 the order of the data through the FIFO is shown only for the start and end marks (a
 proof of the full order did not finish in 27 minutes). Each proof was seen to fail on a
@@ -342,18 +342,21 @@ broken copy of the RTL in ``tests/cases`` (``make proof-cases``: the end mark dr
 cut frame kept in the reader, the FIFO's read side deaf to the peer reset) and on a
 transmit reset of two core edges.
 
-The proofs found two limits of the FIFO's reset handshake, which the slice meets at its
-specified clocks and which an integrator must keep:
+The proofs found one limit of the FIFO's reset handshake, which the slice meets at its
+specified clocks and which an integrator must keep. A transmit reset that spans only two
+core clock edges lets the read side leave its hold while the write side has not yet
+cleared its pointer. In the counterexample both sides start in reset and the core clock
+stops after two edges, so the write side neither sees the read side's request nor raises
+its own, and the lane takes entries that were never written from the write pointer's
+power-up value. This needs ``core_clk`` at or below 1.5 times ``tx_clk`` (about
+469 MHz), or a raw reset through the test mode bypass.
 
-- A transmit reset that spans only two core clock edges lets the read side sample the old
-  write pointer, and the FIFO then hands the lane entries that were never written. This
-  needs ``core_clk`` below 1.5 times ``tx_clk`` (about 469 MHz), or a raw reset through
-  the test mode bypass.
-- After a core reset the write side leaves its hold before the read side has cleared its
-  pointer, so with five or more core edges per ``tx_clk`` period (core above about
-  1.56 GHz) the write side can write past the FIFO's depth.
+The bound of four core edges per ``tx_clk`` period is an assumption of the proof, not a
+limit that it found. After a core reset the write side holds until its acknowledge has
+fallen, which the read side allows only after it has cleared its own pointer, so a faster
+core clock cannot write past the FIFO's depth.
 
-Whether either case reaches the surviving mutant at the pins was not decided: a
+Whether this case reaches the surviving mutant at the pins was not decided: a
 comparison of the lane with and without it ran 20 minutes without a result.
 
 The runs together cover 97.1% and 95.8% of the RTL's lines and branches (run r12), against the
