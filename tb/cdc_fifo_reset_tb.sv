@@ -68,10 +68,10 @@ module sync_2ff #(
 endmodule
 
 // One use of the FIFO with its two clocks. Each trial sends tagged words, then leaves
-// the FIFO idle or with words unread, and resets the write side, the read side or both at
-// random phases and lengths. Every word the reader takes must be the next one written
-// since the last reset, and the read side's level must never exceed the words written and
-// not yet read.
+// the FIFO idle, with words unread or with the writer running, and resets the write side,
+// the read side or both at random phases and lengths. Every word the reader takes must be
+// the next one written since the last reset, and the read side's level must never exceed
+// the words written and not yet read.
 module cdc_fifo_crossing #(
   parameter string NAME            = "receive",
   parameter        WRITE_WAITS_ACK = 0,
@@ -147,6 +147,13 @@ module cdc_fifo_crossing #(
   longint words_read;
   int     resets;
   int     deepest;
+  bit     loss_possible;
+  bit     peer_seen;
+  bit     write_started;
+  bit     read_raise_due;
+  int     at_risk[$];
+  bit     may_lose[int];
+  int     dropped;
   string  reset_sides;
   realtime reset_time;
 
@@ -172,6 +179,11 @@ module cdc_fifo_crossing #(
     words_read = 0;
     resets = 0;
     deepest = 0;
+    loss_possible = 0;
+    peer_seen = 0;
+    write_started = 0;
+    read_raise_due = 0;
+    dropped = 0;
     reset_sides = "neither side";
     reset_time = 0;
     wr_en = 1'b0;
@@ -183,7 +195,21 @@ module cdc_fifo_crossing #(
 
   // Writer: a word counts as written at the edge that takes it
   always @(posedge wclk) begin
+    if (!wrst_n) begin
+      peer_seen = 0;
+    end else begin
+      write_started = 1;
+      if (wr_peer_reset === 1'b1) begin
+        foreach (at_risk[i]) may_lose[at_risk[i]] = 1;
+        at_risk.delete();
+        peer_seen = 1;
+      end else if (peer_seen) begin
+        loss_possible = 1;
+        peer_seen = 0;
+      end
+    end
     if (wr_en && !wr_full) begin
+      if (loss_possible) at_risk.push_back(next_tag);
       next_tag++;
       unread++;
       to_write--;
@@ -195,6 +221,10 @@ module cdc_fifo_crossing #(
   // Reader, with the level read before this edge's pop
   always @(posedge rclk) begin
     int bound;
+    if (read_raise_due && !rrst_n) begin
+      loss_possible = loss_possible | write_started;
+      read_raise_due = 0;
+    end
     bound = unread + (reset_grace ? unread_at_reset : 0);
     if ($isunknown(rd_level)) begin
       if (rrst_n) fault($sformatf("rd_level is %b", rd_level));
@@ -212,6 +242,10 @@ module cdc_fifo_crossing #(
       tag = int'(rd_data[31:0]);
       if ($isunknown(rd_data)) begin
         fault($sformatf("took an entry that was never written (%h), next expected word %0d", rd_data, expected_tag));
+      end else if (tag > expected_tag && tag < next_tag && all_may_lose(expected_tag, tag)) begin
+        dropped += tag - expected_tag;
+        unread -= tag + 1 - expected_tag;
+        expected_tag = tag + 1;
       end else if (tag != expected_tag) begin
         if (expected_tag == next_tag)
           fault($sformatf("took word %0d while no word was written since the reset (next would be %0d)", tag, next_tag));
@@ -232,27 +266,76 @@ module cdc_fifo_crossing #(
     rd_en <= reading && cdc_fifo_random::range(1, 100) <= read_chance;
   end
 
+  // Words that may be lost
+  // The write side cannot know of a read side reset before wr_peer_reset shows it, so a
+  // word taken after that reset has begun is lost if wr_peer_reset follows it. So is a
+  // word taken between the two requests that the read side raises when its reset outlasts
+  // the first acknowledge. A read side request raised before the write side's first edge
+  // out of its own reset is the exception, because the write side must see it before it
+  // takes any word. The read side raises its request at its first edge in reset.
+  function automatic bit all_may_lose(int first, int last);
+    for (int tag = first; tag < last; tag++)
+      if (!may_lose.exists(tag)) return 0;
+    return 1;
+  endfunction
+
   // Resets
   // A reset of the slice reaches the FIFO through its domain's synchronizer, so it lasts
   // at least two edges of that side's clock. Both edges of each pulse fall at random.
-  function automatic void reset_seen();
+  function automatic void reset_seen(bit write_side);
     resets++;
     unread_at_reset = unread;
     reset_grace = 1;
     unread = 0;
     expected_tag = next_tag;
+    at_risk.delete();
+    may_lose.delete();
+    if (write_side) begin
+      loss_possible = 0;
+      write_started = 0;
+    end else if (write_started) begin
+      loss_possible = 1;
+    end else begin
+      read_raise_due = 1;
+    end
   endfunction
 
   task automatic pulse(bit write_side);
     real period;
     period = write_side ? WRITE_PERIOD : READ_PERIOD;
     #((WRITE_PERIOD + READ_PERIOD) * cdc_fifo_random::range(0, 1999) / 1000.0);
-    reset_seen();
+    reset_seen(write_side);
     if (write_side) wrst_n = 1'b0;
     else rrst_n = 1'b0;
     #(period * cdc_fifo_random::range(2000, 12000) / 1000.0);
     if (write_side) wrst_n = 1'b1;
     else rrst_n = 1'b1;
+  endtask
+
+  // Read side reset that begins up to three read periods before the write side's ends, so
+  // that its request can reach the write side on either side of that side's first edge
+  task automatic pulse_at_write_end();
+    real write_length;
+    real lead;
+    #((WRITE_PERIOD + READ_PERIOD) * cdc_fifo_random::range(0, 1999) / 1000.0);
+    write_length = WRITE_PERIOD * cdc_fifo_random::range(2000, 12000) / 1000.0;
+    lead = READ_PERIOD * cdc_fifo_random::range(0, 2999) / 1000.0;
+    if (lead > write_length) lead = write_length;
+    reset_seen(1'b1);
+    wrst_n = 1'b0;
+    fork
+      begin
+        #(write_length);
+        wrst_n = 1'b1;
+      end
+      begin
+        #(write_length - lead);
+        reset_seen(1'b0);
+        rrst_n = 1'b0;
+        #(READ_PERIOD * cdc_fifo_random::range(2000, 12000) / 1000.0);
+        rrst_n = 1'b1;
+      end
+    join
   endtask
 
   task automatic wait_read_edges(int n);
@@ -297,8 +380,9 @@ module cdc_fifo_crossing #(
       to_write = 0;
       wait_both(6);
 
-      // idle with the reader on, idle with it off, or words left unread
-      mode = cdc_fifo_random::range(0, 2);
+      // idle with the reader on, idle with it off, words left unread, or the writer
+      // running through the resets with the reader off
+      mode = cdc_fifo_random::range(0, 3);
       if (mode != 0) reading = 0;
       if (mode == 2) begin
         to_write = cdc_fifo_random::range(1, 14);
@@ -313,32 +397,53 @@ module cdc_fifo_crossing #(
         to_write = 0;
         wait_both(6);
       end
+      if (mode == 3) begin
+        to_write = 1000;
+        write_chance = cdc_fifo_random::range(50, 100);
+        writing = 1;
+      end
       wait_read_edges(cdc_fifo_random::range(0, 20));
 
-      // write side, read side or both, in either order
-      side = cdc_fifo_random::range(0, 2);
-      reset_sides = side == 0 ? "the write side" : (side == 1 ? "the read side" : "both sides");
+      // write side, read side or both, in either order, or the read side as the write
+      // side leaves its reset
+      side = cdc_fifo_random::range(0, 3);
+      reset_sides = side == 0 ? "the write side" : (side == 1 ? "the read side" :
+                    (side == 2 ? "both sides" : "the read side at the end of the write side's"));
       reset_time = $realtime;
       if (side == 0) pulse(1'b1);
       else if (side == 1) pulse(1'b0);
-      else fork
+      else if (side == 2) fork
         pulse(1'b1);
         begin
           #(READ_PERIOD * cdc_fifo_random::range(0, 8000) / 1000.0);
           pulse(1'b0);
         end
       join
+      else pulse_at_write_end();
 
-      // The FIFO must stay empty once both sides are back, with the reader on
+      // The FIFO must stay empty once both sides are back, with the reader on. A running
+      // writer stops first, and the reader then takes its words.
       wait_both(40);
+      writing = 0;
+      to_write = 0;
+      loss_possible = 0;
+      at_risk.delete();
+      wait_both(2);
       read_chance = 100;
       reading = 1;
       wait_read_edges(20);
+
+      // lost words that no later word showed
+      while (unread > 0 && may_lose.exists(expected_tag)) begin
+        dropped++;
+        unread--;
+        expected_tag++;
+      end
     end
     reading = 0;
     wait_both(10);
-    $display("%s FIFO: %0d trials, %0d words read, %0d resets, deepest level read %0d, %0d faults",
-             NAME, trials, words_read, resets, deepest, faults);
+    $display("%s FIFO: %0d trials, %0d words read, %0d lost to resets, %0d resets, deepest level read %0d, %0d faults",
+             NAME, trials, words_read, dropped, resets, deepest, faults);
     done = 1;
   end
 
