@@ -21,7 +21,7 @@ RESULTS = $(BUILD)/flow/results/asap7/ttsw_slice/base
 REPORTS = $(BUILD)/flow/reports/asap7/ttsw_slice/base
 NETLIST = $(BUILD)/synth/ttsw_slice.v
 
-.PHONY: all fifo-reset-sim release-tree frozen-reference frozen-case gate-test-enable-case drc-tally drc-rest synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route eco final signoff drc-draws lane-spread early picture picture-routed clean FORCE
+.PHONY: all fifo-reset-sim fifo-reset-cases release-tree frozen-reference frozen-case gate-test-enable-case drc-tally drc-rest synth floorplan place floorplan-check equiv groute cts clock-report cts-groute route eco final signoff drc-draws lane-spread early picture picture-routed clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -362,6 +362,40 @@ fifo-reset-sim: rtl/cdc_fifo.v tb/cdc_fifo_reset_tb.sv
 	  fi; \
 	done; \
 	[ $$failed = 0 ]
+
+# Bad inputs
+# Each case runs the bench on a patched copy of the RTL, and every seed must fail it on
+# faults of the receive FIFO. A compile error, a crash or the watchdog is not that failure,
+# so it stops make, as does a seed that passes. The cases run more trials than the plain
+# simulation, because the short settle shows only in the few trials where a read side
+# request crosses the write side's first edge out of its own reset.
+FIFO_RESET_CASES        = fifo_short_settle
+FIFO_RESET_CASE_SEEDS  ?= 1 2 3
+FIFO_RESET_CASE_TRIALS ?= 2000
+
+fifo-reset-cases: $(addprefix $(FIFO_RESET_DIR)/cases/,$(addsuffix .log,$(FIFO_RESET_CASES)))
+
+$(FIFO_RESET_DIR)/cases/%.log: tests/cases/%.patch rtl/cdc_fifo.v tb/cdc_fifo_reset_tb.sv
+	rm -rf $(basename $@)
+	mkdir -p $(basename $@)
+	cp -r rtl $(basename $@)/
+	patch -s -p1 -d $(basename $@) < $<
+	printf '%s\n' $(abspath $(basename $@)/rtl/cdc_fifo.v tb/cdc_fifo_reset_tb.sv) > $(basename $@)/fifo_reset.f
+	@rm -f $@.tmp; \
+	for seed in $(FIFO_RESET_CASE_SEEDS); do \
+	  log=$(basename $@)/seed$$seed.log; \
+	  $(call simulate,$(basename $@)/fifo_reset.f,cdc_fifo_reset_tb,+seed=$$seed +trials=$(FIFO_RESET_CASE_TRIALS)) > $$log 2>&1; status=$$?; \
+	  if ! grep -qE '^receive FIFO: .* faults$$' $$log || ! grep -qE '^transmit FIFO: .* faults$$' $$log \
+	     || ! grep -qE '^CDC FIFO (PASS|FAIL)$$' $$log || grep -q 'at the watchdog' $$log; then \
+	    tail -20 $$log; echo "fifo-reset-cases: $*, seed $$seed did not run to its end, see $$log"; exit 1; \
+	  fi; \
+	  if [ $$status = 0 ] || ! grep -q '^CDC FIFO FAIL' $$log || ! grep -qE '^receive FIFO: .* [1-9][0-9]* faults$$' $$log; then \
+	    grep -E "FIFO:|^CDC FIFO" $$log; echo "fifo-reset-cases: $*, seed $$seed did not fail on the receive FIFO"; exit 1; \
+	  fi; \
+	  { echo "seed $$seed"; grep -m1 '^FAULT receive' $$log; grep -E '^receive FIFO:' $$log; } >> $@.tmp; \
+	done
+	mv $@.tmp $@
+	@cat $@
 
 # Continuous integration
 # Each step counts once. A step whose placed design is missing fails without running.

@@ -317,7 +317,14 @@ instead (the receive FIFO peak and the RTL's wait assertions) hold with them. Th
 changes the transmit lane's drain of a frame without an end entry. It differs from the
 design only when an entry with a start mark reaches the lane while it drains a frame
 whose end entry it has not yet read, and two formal proofs (``make proofs``, outside CI)
-show that this does not happen at the slice's clocks.
+show that this does not happen at the slice's clocks. Run r21's draw has one more control
+survivor, ``w_settle[0]`` of lane 3's receive FIFO stuck at 1, with which the lane side's
+request falls one lane cycle after its reset instead of two. The slice's bench cannot see
+it, because its synchronizers have no delay and a lane writes nothing in its first four
+cycles after a reset. The crossing FIFO bench now also keeps the writer running through
+resets and starts core side resets just before a lane reset ends, and there the mutant
+lets the lane take a word before it sees the core side's request, which then clears the
+word (``make fifo-reset-cases`` on ``tests/cases/fifo_short_settle.patch``, outside CI).
 
 The first proves, for every input sequence and without a bound, that
 ``egress_port_reader`` writes whole frames into the transmit FIFO. After an entry with
