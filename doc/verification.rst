@@ -215,14 +215,23 @@ order.
 
 Each trial sends 1 to 40 tagged words at random rates on both sides, then leaves the FIFO
 idle with the reader on, idle with the reader off, or with up to 14 words unread, and
-resets the write side, the read side or both. Every reset starts at a random phase and
-lasts 2 to 12 periods of its own clock, as a reset through the slice's synchronizers
-does. The reader must take exactly the next word written since the last reset, so a
-stale, repeated, lost or never written entry fails, and an idle FIFO must stay empty once
-both sides are back. ``rd_level`` must never exceed the words written and not read since
-the reset. On the receive side, whose level feeds ``RX_FIFO_PEAK``, it must also stay
-within two of that count during traffic. The transmit lane reads at a third of the
-writer's rate, so its level lags further and only the upper bound applies.
+resets the write side, the read side or both. In a quarter of the trials the writer keeps
+writing through the resets with the reader off, and a quarter of the resets start the
+read side's up to three read periods before the write side's ends. Every reset starts at
+a random phase and lasts 2 to 12 periods of its own clock, as a reset through the slice's
+synchronizers does.
+
+The reader must take the words written since the last reset in order, so a stale,
+repeated or never written entry fails. A word may be lost only in two cases, which the
+interface allows at a reset: the write side took it after a read side reset began and
+then showed ``wr_peer_reset``, or took it between the two requests that a read side
+raises when its reset outlasts the first acknowledge. A read side request raised before
+the write side's first edge out of its own reset must hold that side before it takes any
+word. An idle FIFO must stay empty once both sides are back. ``rd_level`` must never
+exceed the words written and not read since the reset. On the receive side, whose level
+feeds ``RX_FIFO_PEAK``, it must also stay within two of that count during traffic. The
+transmit lane reads at a third of the writer's rate, so its level lags further and only
+the upper bound applies.
 
 ``make fifo-reset-sim`` runs 400 trials a FIFO for seeds 1, 2 and 3 in the four-state
 simulator, in about a second each. A seed passes only with exit status 0 and the closing
@@ -317,14 +326,7 @@ instead (the receive FIFO peak and the RTL's wait assertions) hold with them. Th
 changes the transmit lane's drain of a frame without an end entry. It differs from the
 design only when an entry with a start mark reaches the lane while it drains a frame
 whose end entry it has not yet read, and two formal proofs (``make proofs``, outside CI)
-show that this does not happen at the slice's clocks. Run r21's draw has one more control
-survivor, ``w_settle[0]`` of lane 3's receive FIFO stuck at 1, with which the lane side's
-request falls one lane cycle after its reset instead of two. The slice's bench cannot see
-it, because its synchronizers have no delay and a lane writes nothing in its first four
-cycles after a reset. The crossing FIFO bench now also keeps the writer running through
-resets and starts core side resets just before a lane reset ends, and there the mutant
-lets the lane take a word before it sees the core side's request, which then clears the
-word (``make fifo-reset-cases`` on ``tests/cases/fifo_short_settle.patch``, outside CI).
+show that this does not happen at the slice's clocks.
 
 The first proves, for every input sequence and without a bound, that
 ``egress_port_reader`` writes whole frames into the transmit FIFO. After an entry with
@@ -366,8 +368,18 @@ core clock cannot write past the FIFO's depth.
 Whether this case reaches the surviving mutant at the pins was not decided: a
 comparison of the lane with and without it ran 20 minutes without a result.
 
-The runs together cover 97.1% and 95.8% of the RTL's lines and branches (run r12), against the
-90% that the sign-off command asks for.
+Run r21's draw has one more control survivor, ``w_settle[0]`` of lane 3's receive FIFO
+stuck at 1, with which the lane side's request falls one lane cycle after its reset
+instead of two. The slice's bench cannot see it, because its synchronizers have no delay,
+and we argue that it changes nothing at the pins, because a lane writes nothing in its
+first four cycles after a reset. The crossing FIFO bench catches it where a core side
+request reaches the lane side just after the lane's first edge out of reset: the lane
+then takes a word before it holds, and the clear that follows loses the word (``make
+fifo-reset-cases`` on ``tests/cases/fifo_short_settle.patch``, outside CI, 4, 3 and 12
+faults on seeds 1 to 3).
+
+The runs together cover 97.1% and 95.9% of the RTL's lines and branches (run r21), against
+the 90% that the sign-off command asks for.
 
 Two short checks of our own sit beside the bench. ``make xcheck`` runs the RTL in the
 four-state simulator with every reset released alone and fails if a control output is
