@@ -202,8 +202,17 @@ draws. Area is the standard-cell area with macros.
      - not read
      - 0
      - 37,484
+   * - r21
+     - Record run of release 1.2 with the mends at the pins, clean checkout of 6d3602e
+     - sign-off, record
+     - +49
+     - 0
+     - +7.2
+     - 63
+     - 0
+     - 37,400
 
 ``signoff.csv`` holds the main figures of the recorded runs, written by ``signoff run
---record``: r12 for release 1.1 (``ttsw_slice_eco``) and r20 for release 1.2
-(``ttsw_slice``, which replaced r10's rows of release 1.0). Each later sign-off run of a
+--record``: r12 for release 1.1 (``ttsw_slice_eco``) and r21 for release 1.2
+(``ttsw_slice``, which replaced r20's rows). Each later sign-off run of a
 configuration compares its figures with its rows.
