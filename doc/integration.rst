@@ -6,9 +6,9 @@ its own quad PHY to the west, and share the core clock, the AHB fabric and the c
 base. This page lists what the chip around a slice must provide, and what it gets from
 the hand-off.
 
-The figures come from run r14, the release run of 1.1, with
+The figures come from run r21, the record run of release 1.2, with
 sign-off's extracted parasitics. Every table names its run. ``make integration-tables
-RUN_NAME=r14`` prints the clock, lane, scan, power, drop and read-back tables from the
+RUN_NAME=r21`` prints the clock, lane, scan, power, drop and read-back tables from the
 sign-off output, ``make skew-table`` and ``make handoff-check`` on the same layout, so they
 can be pasted again when the run changes. Where the sign-off output holds a timing-only
 run, ``POWER_REPORT`` names the ``report.json`` of a whole run for power and drop.
@@ -66,7 +66,7 @@ without the SRAMs, and it is the point that the ring, time base and AHB budgets 
 from. The chip's tree must allow for this insertion when it balances the slices against
 each other and against its own flops.
 
-.. list-table:: Clock insertion delay from the clock pin, run r14
+.. list-table:: Clock insertion delay from the clock pin, run r21
    :header-rows: 1
    :widths: 28 12 20 20 20
 
@@ -77,109 +77,109 @@ each other and against its own flops.
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 242.2
-     - 288.6
-     - 39.7
+     - 282.3
+     - 336.9
+     - 53.3
    * - ``core_clk``
      - TT
-     - 186.3
-     - 219.7
-     - 29.3
+     - 214.0
+     - 251.5
+     - 35.2
    * - ``core_clk``
      - FF
-     - 157.0
-     - 183.3
-     - 25.6
+     - 177.9
+     - 205.2
+     - 26.4
    * - ``lane0_rx_clk``
      - SS
-     - 160.4
-     - 175.4
-     - 7.0
+     - 134.5
+     - 149.5
+     - 6.5
    * - ``lane0_rx_clk``
      - TT
-     - 122.7
-     - 133.6
+     - 102.4
+     - 111.9
      - 5.0
    * - ``lane0_rx_clk``
      - FF
-     - 102.7
-     - 112.6
-     - 5.3
+     - 85.4
+     - 93.5
+     - 7.5
    * - ``lane1_rx_clk``
      - SS
-     - 172.1
-     - 185.9
-     - 5.2
+     - 105.0
+     - 116.5
+     - 4.8
    * - ``lane1_rx_clk``
      - TT
-     - 133.5
-     - 144.3
-     - 6.1
+     - 77.2
+     - 84.6
+     - 2.9
    * - ``lane1_rx_clk``
      - FF
-     - 112.8
-     - 122.2
-     - 7.0
+     - 61.8
+     - 67.9
+     - 3.6
    * - ``lane2_rx_clk``
      - SS
-     - 153.4
-     - 166.3
-     - 5.1
+     - 112.0
+     - 125.5
+     - 5.7
    * - ``lane2_rx_clk``
      - TT
-     - 115.9
+     - 83.9
+     - 92.3
+     - 4.8
+   * - ``lane2_rx_clk``
+     - FF
+     - 68.7
+     - 75.6
+     - 6.8
+   * - ``lane3_rx_clk``
+     - SS
+     - 118.5
+     - 130.8
+     - 4.4
+   * - ``lane3_rx_clk``
+     - TT
+     - 88.7
+     - 97.7
+     - 5.4
+   * - ``lane3_rx_clk``
+     - FF
+     - 72.9
+     - 80.8
+     - 8.1
+   * - ``tx_clk``
+     - SS
      - 126.5
-     - 5.5
-   * - ``lane2_rx_clk``
-     - FF
-     - 95.9
-     - 105.3
-     - 5.8
-   * - ``lane3_rx_clk``
-     - SS
-     - 180.1
-     - 193.9
-     - 6.4
-   * - ``lane3_rx_clk``
-     - TT
-     - 138.0
-     - 148.7
-     - 5.0
-   * - ``lane3_rx_clk``
-     - FF
-     - 115.8
-     - 125.2
-     - 4.6
-   * - ``tx_clk``
-     - SS
-     - 139.7
-     - 155.3
-     - 11.4
+     - 139.9
+     - 9.8
    * - ``tx_clk``
      - TT
-     - 104.8
-     - 117.5
-     - 8.5
+     - 94.8
+     - 106.5
+     - 11.1
    * - ``tx_clk``
      - FF
-     - 86.3
-     - 97.4
-     - 8.8
+     - 77.6
+     - 88.4
+     - 12.0
    * - ``hclk``
      - SS
-     - 81.2
-     - 88.6
-     - 3.2
+     - 98.2
+     - 111.2
+     - 10.6
    * - ``hclk``
      - TT
-     - 60.3
-     - 65.8
-     - 2.8
+     - 71.0
+     - 80.8
+     - 9.7
    * - ``hclk``
      - FF
-     - 49.0
-     - 53.5
-     - 2.6
+     - 56.2
+     - 64.3
+     - 9.1
 
 Port timing
 -----------
@@ -189,8 +189,8 @@ time after the clock edge at which the chip's data arrives at the pin, and outpu
 are the time before the next edge that the chip needs the data. Where a budget counts from
 the mean arrival, the hand-off SDC names the register nearest that mean at all three
 corners as ``-reference_pin``, so the timer adds the slice's own insertion delay. For
-example, the mean arrival of ``core_clk`` at SS is 241.5 ps, so a ring input must reach
-its pin within about 671.5 ps of the clock edge at the ``core_clk`` pin.
+example, the mean arrival of ``core_clk`` at SS is 282.3 ps in run r21, so a ring input
+must reach its pin within about 712.3 ps of the clock edge at the ``core_clk`` pin.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -270,7 +270,7 @@ PHY. The table gives the spread of each lane against its budget. Receive is the 
 data-minus-clock delay from the pins to the capture flops across a lane's 36 bits, and
 transmit is the spread among a lane's 36 bits and its forwarded clock at the pins.
 
-.. list-table:: Lane skew, run r14
+.. list-table:: Lane skew, run r21
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -283,51 +283,51 @@ transmit is the spread among a lane's 36 bits and its forwarded clock at the pin
    * - 0
      - Receive
      - 60
-     - 20.5
-     - 13.2
-     - 9.2
+     - 30.3
+     - 19.4
+     - 13.6
    * - 0
      - Transmit
      - 80
-     - 19.9
-     - 16.9
-     - 15.2
+     - 21.9
+     - 19.0
+     - 18.0
    * - 1
      - Receive
      - 60
-     - 2.2
-     - 1.5
-     - 1.5
+     - 14.4
+     - 8.8
+     - 5.9
    * - 1
      - Transmit
      - 80
-     - 19.5
-     - 16.2
-     - 14.9
+     - 21.2
+     - 18.3
+     - 17.1
    * - 2
      - Receive
      - 60
-     - 30.5
-     - 19.4
-     - 13.5
+     - 13.0
+     - 8.0
+     - 5.4
    * - 2
      - Transmit
      - 80
      - 20.1
-     - 16.0
-     - 14.5
+     - 17.5
+     - 16.5
    * - 3
      - Receive
      - 60
-     - 3.5
-     - 2.5
-     - 2.2
+     - 12.8
+     - 8.1
+     - 5.6
    * - 3
      - Transmit
      - 80
-     - 23.9
-     - 14.2
-     - 13.0
+     - 22.1
+     - 19.0
+     - 17.8
 
 Scan
 ----
@@ -338,7 +338,7 @@ chain stays in one clock domain and runs from ``scan_in[N]`` to ``scan_out[N]``.
 flops have only an inverted output, so the data of a chain comes out true or inverted as
 the table says. The reset synchronizer flops are not on chains.
 
-.. list-table:: Scan chains, run r14
+.. list-table:: Scan chains, run r21
    :header-rows: 1
    :widths: 10 22 34 14 20
 
@@ -350,27 +350,27 @@ the table says. The reset synchronizer flops are not on chains.
    * - 0
      - ``lane0_rx_clk``
      - ``scan_in[0]``, ``scan_out[0]``
-     - 805
+     - 809
      - Inverted
    * - 1
      - ``lane1_rx_clk``
      - ``scan_in[1]``, ``scan_out[1]``
-     - 805
+     - 809
      - Inverted
    * - 2
      - ``lane2_rx_clk``
      - ``scan_in[2]``, ``scan_out[2]``
-     - 805
+     - 809
      - Inverted
    * - 3
      - ``lane3_rx_clk``
      - ``scan_in[3]``, ``scan_out[3]``
-     - 805
+     - 809
      - Inverted
    * - 4
      - ``tx_clk``
      - ``scan_in[4]``, ``scan_out[4]``
-     - 556
+     - 572
      - True
    * - 5
      - ``hclk``
@@ -380,53 +380,53 @@ the table says. The reset synchronizer flops are not on chains.
    * - 6
      - ``core_clk``
      - ``scan_in[6]``, ``scan_out[6]``
-     - 2801
+     - 2795
      - Inverted
    * - 7
      - ``core_clk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 2802
-     - True
+     - 2795
+     - Inverted
    * - 8
      - ``core_clk``
      - ``scan_in[8]``, ``scan_out[8]``
-     - 2802
-     - True
+     - 2795
+     - Inverted
    * - 9
      - ``core_clk``
      - ``scan_in[9]``, ``scan_out[9]``
-     - 2802
-     - True
+     - 2795
+     - Inverted
    * - 10
      - ``core_clk``
      - ``scan_in[10]``, ``scan_out[10]``
-     - 2802
-     - True
+     - 2795
+     - Inverted
    * - 11
      - ``core_clk``
      - ``scan_in[11]``, ``scan_out[11]``
-     - 2801
+     - 2795
      - Inverted
    * - 12
      - ``core_clk``
      - ``scan_in[12]``, ``scan_out[12]``
-     - 2802
-     - True
+     - 2795
+     - Inverted
    * - 13
      - ``core_clk``
      - ``scan_in[13]``, ``scan_out[13]``
-     - 2802
-     - True
+     - 2795
+     - Inverted
    * - 14
      - ``core_clk``
      - ``scan_in[14]``, ``scan_out[14]``
-     - 2802
-     - True
+     - 2795
+     - Inverted
    * - 15
      - ``core_clk``
      - ``scan_in[15]``, ``scan_out[15]``
-     - 2802
-     - True
+     - 2795
+     - Inverted
 
 Power and supply
 ----------------
@@ -438,7 +438,7 @@ Sign-off counts the drop from bumps of VDD at x 12.3 + 40k and y 12.3 + 40j in t
 and of VSS 20 um further in both directions. The drop inside the slice is held within 2%
 of the supply, and the chip must budget its own share on top of it.
 
-.. list-table:: Power on the workload at TT, run r14
+.. list-table:: Power on the workload at TT, run r21
    :header-rows: 1
    :widths: 60 40
 
@@ -447,17 +447,17 @@ of the supply, and the chip must budget its own share on top of it.
    * - SRAMs, from their Liberty and the specified power
      - 106.2
    * - Registers
-     - 31.3
+     - 17.3
    * - Clock network
-     - 14.0
+     - 10.6
    * - Combinational logic
-     - 3.6
+     - 3.3
    * - Total
-     - 155.1
+     - 137.3
    * - Leakage, within the parts above
      - 2.7
 
-.. list-table:: Static drop inside the slice, run r14
+.. list-table:: Static drop inside the slice, run r21
    :header-rows: 1
    :widths: 34 33 33
 
@@ -465,11 +465,11 @@ of the supply, and the chip must budget its own share on top of it.
      - Drop (%)
      - Drop (mV)
    * - VDD
-     - 1.48
-     - 10.4
+     - 1.46
+     - 10.2
    * - VSS
-     - 1.55
-     - 10.8
+     - 1.53
+     - 10.7
 
 Hand-off views
 --------------
@@ -519,11 +519,14 @@ sign-off and our read-back do. ``make handoff`` writes such copies into ``build/
 one corner and the SRAMs' views, in a fresh OpenSTA session for each mode and corner. It
 fails on a command that does not read, an object that matches nothing, an untimed port, an
 endpoint that neither mode times, a negative slack, or a worst slack more than 2 ps from
-sign-off's. The read-back came within 0.1 ps of sign-off at every mode and corner (run r14).
+sign-off's. In run r21 the read-back matched sign-off in the functional mode and came
+within 0.1 ps of it in shift mode at TT and FF. In shift mode at SS it was more
+pessimistic than sign-off by 1.1 ps on setup and 1.4 ps on hold, inside the 2 ps that the
+check allows.
 ``make handoff-cases`` reads the broken constraints in ``tests/cases/`` and must fail on
 each.
 
-.. list-table:: Worst slack of the hand-off read back and of sign-off, run r14
+.. list-table:: Worst slack of the hand-off read back and of sign-off, run r21
    :header-rows: 1
    :widths: 12 12 19 19 19 19
 
@@ -535,40 +538,40 @@ each.
      - Hold, sign-off (ps)
    * - func
      - SS
-     - 103.5
-     - 103.5
-     - 37.3
-     - 37.3
+     - 48.9
+     - 48.9
+     - 34.6
+     - 34.6
    * - func
      - TT
-     - 263.4
-     - 263.4
-     - 22.6
-     - 22.6
+     - 224.9
+     - 224.9
+     - 21.8
+     - 21.8
    * - func
      - FF
-     - 274.9
-     - 274.9
-     - 6.8
-     - 6.8
+     - 290.7
+     - 290.7
+     - 11.7
+     - 11.7
    * - shift
      - SS
-     - 1790.2
-     - 1790.1
-     - 37.3
-     - 37.3
+     - 1794.4
+     - 1795.5
+     - 24.9
+     - 26.3
    * - shift
      - TT
-     - 1828.5
-     - 1828.6
-     - 22.6
-     - 22.6
+     - 1831.0
+     - 1831.0
+     - 14.9
+     - 15.0
    * - shift
      - FF
-     - 1850.4
-     - 1850.5
-     - 6.8
-     - 6.8
+     - 1851.5
+     - 1851.6
+     - 7.1
+     - 7.2
 
 
 
@@ -580,19 +583,20 @@ on ``core_clk``, AHB on ``hclk``) it sets the worst setup and hold slack of the 
 beside that of a flat session of the final netlist with sign-off's SPEF of the same
 corner. Both are taken without clock reconvergence pessimism removal, because a Liberty
 model cannot carry the credit that the flat session takes where a lane's launch and
-forwarded-clock flops share the ``tx_clk`` tree (about 19 ps at SS); the table prints it
-too. The check fails when the model is optimistic by more than 5 ps, or pessimistic by more
+forwarded-clock flops share the ``tx_clk`` tree, about 18 ps at SS in run r21. The table
+prints it too. The check fails when the model is optimistic by more than 5 ps, or pessimistic by more
 than 5 ps plus the gap at its clock input's driver, which drives a lumped pin in the model
 and the routed net in the flat session. ``make handoff-liberty-cases`` damages copies of
 the model in eight ways (``tests/cases/liberty_*.awk``) and each must fail.
 
-On run r14 the three corners passed with no fault. Model and flat slack lay within 2.1 ps
-of each other at every interface and corner, the model the more pessimistic where they
-differed by more than 0.5 ps. The largest gaps were on the ring outputs' hold (1.7 ps at
-SS, 2.1 ps at TT) and on the transmit lanes' hold (1.5 ps at SS). The credit that the
-model cannot carry was 18.7 to 20.8 ps on the transmit lanes at SS.
+On run r21 the three corners passed with no fault. Model and flat slack lay within 2.2 ps
+of each other at every interface and corner. The model was optimistic by at most 0.6 ps,
+on the AHB inputs' setup at FF, and was the more pessimistic wherever else they differed
+by more than 0.5 ps. The largest gaps were on the time base inputs' setup (2.2 ps at SS,
+1.6 ps at TT) and on the transmit lanes' hold (0.7 to 1.0 ps at every corner). The credit
+that the model cannot carry was 17.7 to 18.4 ps on the transmit lanes at SS.
 
-.. list-table:: Boundary slack of the hand-off Liberty and of the flat netlist at SS, run r14
+.. list-table:: Boundary slack of the hand-off Liberty and of the flat netlist at SS, run r21
    :header-rows: 1
    :widths: 20 12 17 17 17 17
 
@@ -604,79 +608,79 @@ model cannot carry was 18.7 to 20.8 ps on the transmit lanes at SS.
      - Verdict
    * - lane 0 receive
      - setup
-     - 1393.2
-     - 1393.5
-     - 1393.5
+     - 1373.8
+     - 1374.1
+     - 1374.1
      - pass
    * - lane 0 receive
      - hold
-     - 1122.3
-     - 1122.0
-     - 1122.0
+     - 1135.9
+     - 1135.7
+     - 1135.7
      - pass
    * - lane 0 transmit
      - setup
-     - 252.2
-     - 252.7
-     - 252.7
+     - 271.5
+     - 271.9
+     - 290.0
      - pass
    * - lane 0 transmit
      - hold
-     - 322.7
-     - 324.2
-     - 343.6
+     - 328.1
+     - 329.0
+     - 347.0
      - pass
    * - ring in
      - setup
-     - 147.7
-     - 148.6
-     - 148.6
+     - 189.3
+     - 189.5
+     - 189.5
      - pass
    * - ring in
      - hold
-     - 85.2
-     - 85.3
-     - 85.3
+     - 55.7
+     - 55.5
+     - 55.5
      - pass
    * - ring out
      - setup
-     - 165.8
-     - 166.3
-     - 166.3
+     - 93.4
+     - 93.9
+     - 93.9
      - pass
    * - ring out
      - hold
-     - 139.3
-     - 141.0
-     - 141.0
+     - 158.2
+     - 158.5
+     - 158.5
      - pass
    * - sync in
      - setup
-     - 150.8
-     - 151.2
-     - 151.2
+     - 171.5
+     - 173.7
+     - 173.7
      - pass
    * - sync out
      - setup
-     - 336.9
-     - 337.2
-     - 337.2
+     - 289.6
+     - 289.7
+     - 289.7
      - pass
    * - AHB in
      - setup
-     - 1712.4
-     - 1712.7
-     - 1712.7
+     - 1717.0
+     - 1716.9
+     - 1716.9
      - pass
    * - AHB out
      - setup
-     - 2063.3
-     - 2063.4
-     - 2063.4
+     - 2070.6
+     - 2071.0
+     - 2071.0
      - pass
 
 Lanes 1 to 3 and the remaining rows, and TT and FF, are in the run's log
-(``build/handoff_logs``); they lie within the same 2.1 ps.
+(``build/handoff_logs``); they lie within the same 2.2 ps.
 
 Estimates and unchecked items
 -----------------------------
@@ -692,11 +696,16 @@ simulation without cell delays, so glitch power is left out.
 The timing models hold the functional mode only. Shift mode is given by its SDC, for
 timing with the netlist.
 
+The clock gates take ``test_mode`` as their test enable, so every gate is open in a scan
+capture and a fault in the logic of a gate's enable cannot be seen by scan. A test program
+must cover those enables in functional mode.
+
 ASAP7 has no LVS deck, so sign-off's lvs check traced metal and vias to the pins without
 extracting devices, and the SRAMs were taken as their LEF pins. The DRC deck ran on the
 windows of 10 um that sign-off draws, 137 of 682 a draw, chosen mostly among windows with
-many signal wires. Eight draws on the release layout (sign-off's own and seeds 1 to 7,
-``make drc-draws``, runs r14 and r15) checked 470 windows and found no marker beyond the
-rules that stock blocks break. The flow's own deck (``make drc-rest``, run r15) ran on the
-212 windows that the eight draws missed and found only rules that the draws also showed. It is a weaker check than
-sign-off's, as the run record says.
+many signal wires. Eight draws on the layout of run r21 (sign-off's own and seeds 1 to 7,
+``make drc-draws``) checked 465 of the 682 windows (68.2%) and found no marker beyond the
+rules that stock blocks break. The flow's own deck (``make drc-rest``, run r21) ran on the
+217 windows that the eight draws missed, and it passed. Its 650 markers lie in six rules,
+all of which the draws also showed. It is a weaker check than sign-off's, as the record
+of run r12 says.

@@ -135,3 +135,29 @@ On the same build:
   multiplexers 3.26, 31.12 mW without the SRAMs.
 - ``make idle-window`` found the same stretch without frames as before (last frame at
   38,757.1 ns, end at 40,298.2 ns), so the idle configuration stands.
+- ``make idle-power``: 133.99 mW, and 27.91 mW without the SRAMs (r20: 28.11).
+- ``make handoff``: every view written, and the read-back found no fault in either mode at
+  SS, TT or FF. It matched sign-off in the functional mode and came within 1.4 ps of it in
+  shift mode. The block's Liberty lay within 2.2 ps of the flat netlist at every
+  interface and corner.
+- ``make sram-hold``: +16.0 ps against the 14.4 ps rise of hold from TT to FF, at
+  ``g_engine[3].u_vl_engine.u_desc.u_macro/addr_in[4]``, 1,672 inputs in each mode (r20:
+  +23.4 ps in sign-off's timing table).
+- ``make gate-enables``: all 654 enables timed in both modes at every corner, worst setup
+  +212.5 ps at SS and worst hold +54.0 ps at FF.
+- ``make drc-draws`` and ``make drc-rest``:
+
+.. code-block:: text
+
+   build/signoff: 137 clips on 137 grid cells, drc pass, 0 markers judged, 107262 in all
+   distinct grid cells over 8 draws: 465 of 682 (68.2%)
+   windows in no draw: 217
+   217 windows run, 650 markers in them, 108 s longest and 30 s mean per window
+   drc-rest PASS
+
+Every rule that the stand-in found (GATE.S.1, M4.S.3, M4.S.4, M4.S.5, M5.S.5 and
+V4.M5.AUX.2) is one that the draws on the same layout also showed.
+
+Not run on this build: ``make worst-paths``, and ``make handoff-cases`` and ``make
+handoff-liberty-cases``, which hold the read-back to broken inputs and do not depend on
+the layout.
