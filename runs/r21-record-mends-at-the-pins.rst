@@ -90,7 +90,8 @@ Setup margin fell by 5 ps and ``core_clk`` insertion rose by 17 ps to 336.9 ps, 
 inside the 350 ps limit. The mends leave the netlist about the same size (203 fewer
 cells, 36 fewer registers), but the placement and the trees are new. We did not trace the
 change to single paths. The insertion is the figure to watch in the next layout. The
-hold figure of the shift mode at FF, 7.2 ps, is counted after the 10 ps hold uncertainty.
+hold figure of the shift mode at FF, 7.2 ps, is counted after the 10 ps hold uncertainty,
+on a scan input (see below).
 
 The mutant draw has one new control survivor, in the crossing FIFO's new handshake:
 
@@ -158,6 +159,14 @@ On the same build:
 Every rule that the stand-in found (GATE.S.1, M4.S.3, M4.S.4, M4.S.5, M5.S.5 and
 V4.M5.AUX.2) is one that the draws on the same layout also showed.
 
-Not run on this build: ``make worst-paths``, and ``make handoff-cases`` and ``make
-handoff-liberty-cases``, which hold the read-back to broken inputs and do not depend on
-the layout.
+``make handoff-cases`` and ``make handoff-liberty-cases`` failed on each of their broken
+inputs, as they must. ``make worst-paths`` gave the worst setup path of the functional
+mode at SS and the worst hold path of the shift mode at FF:
+
+.. code-block:: text
+
+   g_engine[2].u_vl_engine.cap[0]  ->  g_engine[2].u_vl_engine.rmw_result[3]      +48.9 ps
+   scan_in[9]  ->  g_lane[3].u_tx_fifo.storage[0][36] (SI)                        +7.1 ps
+
+The setup path is the policer's bucket update. The shift-mode hold figure is the scan
+input into the first flop of its chain.
